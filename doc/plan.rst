@@ -1,0 +1,567 @@
+Aukiview-VPU design plan
+========================
+
+Aukiview-VPU is a 128 x 128-pixel vision sensor with pixel-parallel
+processing. The sensor team's pixel-array macro converts one row at a time
+and sends it to the chip as 16 beats of 64 bits. The chip writes the rows
+into three tile-row buffers, loads each 16 x 16 tile into a 16 x 16 array of
+bit-serial processing elements (PEs), runs a microcoded program on the tile,
+sums the PE results by column into moment and SAD accumulators, and sends an
+8-word result record for every tile out of a 16-bit port with a forwarded
+70 MHz clock. An SPI target loads the program, the model tiles and the
+registers. The chip is built in IHP SG13G2 and runs at 140 MHz (7.142 ns)
+from the CLK pad.
+
+The pins, registers and protocols are specified in the interface
+specification (doc/interface.rst). This page covers the units, the
+instruction set, the budgets, the floorplan, the clocks and resets, power and
+test.
+
+Data flow
+---------
+
+A frame is 128 rows, read in 8 bands of 16 rows. The bands use the three
+tile-row buffers in turn (0, 1, 2, 0 and so on, continuing across frames, and
+starting at 0 after a reset). Once a band is complete, its eight tiles
+(16 x 16 pixels, tile number ``8 * band + column``) are processed in raster
+order while the next band arrives in another buffer. For every tile the
+program:
+
+#. waits for the tile and loads its 256 pixels into the PEs (8 bits a PE),
+#. binarizes the pixels against a threshold register,
+#. sums the binary image into the moments m00, m10, m01, m20, m11 and m02,
+#. computes the sum of absolute differences (SAD) between the tile and each
+   loaded model tile,
+#. writes the tile's result record into the results ring.
+
+The output port sends each record as 32 beats of 16 bits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module (instance)
+     - Function
+   * - Pixel array
+     - ``pixel_array`` (``u_pixel_array``)
+     - Black box. Converts the addressed row and sends it as 16 beats of
+       64 bits with DATA_VALID.
+   * - Sensor interface
+     - ``sensor_if``
+     - Drives ROW_ADDR, ROW_READ and ROW_RESET, captures each beat in a
+       register under the macro's data pins and writes it into the tile-row
+       buffer one cycle later. It accepts beats only for a row that it
+       strobed.
+   * - Tile-row buffers
+     - ``sram_256x64`` (``u_trb0`` to ``u_trb2``)
+     - One band each, at word ``16 * (row mod 16) + beat``.
+   * - Loader
+     - ``loader``
+     - Reads a tile from a tile-row buffer, or a model tile from both model
+       memories at once, and writes one PE row a cycle into the array.
+   * - Model memories
+     - ``sram_256x64`` (``u_model0``, ``u_model1``)
+     - Sixteen model tiles. ``u_model0`` holds columns 0 to 7 of each model
+       row, ``u_model1`` columns 8 to 15.
+   * - Sequencer
+     - ``sequencer`` with ``sram_256x48`` (``u_ucode0``, ``u_ucode1``)
+     - 512-word program store, one bank per macro, selected by address bit 8.
+       Issues one instruction a cycle, with two loop counters, jumps, and a
+       wait for the next tile. Holds the active thresholds.
+   * - PE array
+     - ``pe_array`` (``u_pe_array``), hardened partition
+     - 256 PEs, the instruction row registers, the load write path and the
+       column counters.
+   * - Moment accumulators
+     - ``moment_acc``
+     - Weights the 16 column counts and adds them into the 32-bit
+       accumulators, keeps the SAD slots and writes the result record.
+   * - Results ring
+     - ``sram_256x64`` (``u_results``)
+     - 32 records of 8 words.
+   * - Output port
+     - ``dout_port``
+     - Reads the ring and sends each word as four beats on ``clk_div2``.
+   * - SPI target
+     - ``spi_target``
+     - Mode 0 target at up to 20 MHz, with a toggle handshake into ``clk``.
+   * - Registers
+     - ``register_file``
+     - Control and status registers in the ``clk`` domain.
+   * - Frame control
+     - ``frame_ctrl``
+     - Row slots, free-running and triggered frames, exposure, STROBE, IRQ and
+       the soft reset.
+   * - Clocks and resets
+     - ``clock_reset``
+     - Divider, DOUT_CLK register, test-mode clock muxes and reset
+       synchronizers.
+   * - Chip top
+     - ``aukiview``
+     - The 60 pads, the macro, the SRAMs, the partition and the units above.
+
+Every SRAM is an RM_IHPSG13_1P macro behind a wrapper (``sram_256x64``,
+``sram_256x48``) that ties the BIST port off, the bit mask to all ones and
+A_DLY to 1. Clock gates (``clock_gate``, an sg13g2_slgcp_1 with its test
+enable on SCAN_EN), clock muxes (``clock_mux``), clock buffers
+(``clock_buffer``) and synchronizers (``sync_2ff``) are wrappers too.
+
+Processing element
+------------------
+
+Each PE holds ``MEM_DEPTH`` bits of memory, a carry flag C and a mask flag M.
+``MEM_DEPTH`` is a parameter of ``pe_array`` between 12 and 20. In every cycle
+the PE at row ``r`` (north is row 0) and column ``c`` (west is column 0)
+executes the broadcast instruction:
+
+#. Operand A is memory bit ``a_addr``. An address at or above ``MEM_DEPTH``
+   reads 0.
+#. Operand B is selected by ``b_sel`` (table below).
+#. With ``xor_mask`` set, X = M, else X = 0. A' = A xor X and
+   B' = B xor ``invert_b`` xor X.
+#. The result is R = ``lut[4*A' + 2*B' + C]`` and the majority is
+   K = maj(A', B', C).
+#. Writes take effect at the end of the cycle. A write to memory or carry is
+   skipped where ``masked`` is set and M is 0. A memory write to an address
+   at or above ``MEM_DEPTH`` is dropped.
+
+.. list-table:: Operand B
+   :header-rows: 1
+
+   * - ``b_sel``
+     - Operand B
+   * - 0
+     - Memory bit ``b_addr``
+   * - 1
+     - Operand A of the north neighbour (row ``r - 1``)
+   * - 2
+     - Operand A of the east neighbour (column ``c + 1``)
+   * - 3
+     - Operand A of the south neighbour (row ``r + 1``)
+   * - 4
+     - Operand A of the west neighbour (column ``c - 1``)
+   * - 5
+     - Bit ``b_addr[2:0]`` of threshold register ``b_addr[4:3]``
+   * - 6
+     - Own mask flag M
+   * - 7
+     - 0
+
+A neighbour outside the tile reads 0. The neighbour's operand A is its memory
+bit before the mask xor.
+
+.. list-table:: Destination
+   :header-rows: 1
+
+   * - ``dest``
+     - Write
+   * - 0
+     - None
+   * - 1
+     - Memory bit ``d_addr`` takes R (masked)
+   * - 2
+     - M takes R (never masked)
+   * - 3
+     - C takes R (masked)
+
+With ``carry_write`` set and ``dest`` other than 3, C takes K (masked). An
+addition of two bit-serial numbers is therefore one instruction a bit:
+``lut`` = 0x96 (A' xor B' xor C) with ``carry_write``. A subtraction sets
+C to 1 first and then uses ``invert_b``.
+
+Every PE also forms its count bit, R, for the column counters. An instruction
+with a summing operation (below) counts R in the rows it enables, and the
+array sends the 16 column counts of 5 bits to ``moment_acc``.
+
+Instruction set
+---------------
+
+An instruction is 48 bits. Bits 31 to 0 are the PE fields, executed by every
+instruction except a load. Bits 47 and 46 give the class of the operation in
+bits 45 to 32.
+
+.. list-table:: PE fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - ``a_addr``
+   * - 9:5
+     - ``b_addr``
+   * - 12:10
+     - ``b_sel``
+   * - 20:13
+     - ``lut``
+   * - 21
+     - ``invert_b``
+   * - 22
+     - ``xor_mask``
+   * - 27:23
+     - ``d_addr``
+   * - 29:28
+     - ``dest``
+   * - 30
+     - ``carry_write``
+   * - 31
+     - ``masked``
+
+.. list-table:: Operation classes
+   :header-rows: 1
+
+   * - Bits 47:46
+     - Class
+     - Bits 45:32
+   * - 0
+     - None
+     - 0
+   * - 1
+     - Summing
+     - ``kind`` (45:44), ``shift`` (43:41), ``row`` (40:37), 0 (36:32)
+   * - 2
+     - Sequencer
+     - ``op`` (45:43), ``counter`` (42 for loops), ``value`` (40:32)
+   * - 3
+     - Load
+     - ``source`` (45), ``plane_mode`` (44), ``model`` (43:40), ``plane``
+       (39:37), ``base`` (36:32)
+
+.. list-table:: Summing kinds
+   :header-rows: 1
+
+   * - ``kind``
+     - Rows counted
+     - Accumulation, with S0 = sum of c_x, S1 = sum of x c_x, S2 = sum of x^2 c_x over the column counts c_x
+   * - 0
+     - All
+     - m00 += S0 << shift, m10 += S1 << shift, m20 += S2 << shift
+   * - 1
+     - Row ``row`` (y) only
+     - m01 += (y S0) << shift, m11 += (y S1) << shift, m02 += (y^2 S0) << shift
+   * - 2
+     - All
+     - SAD += S0 << shift
+   * - 3
+     - None
+     - Control, by ``shift``: 0 clears the accumulators, the SAD slots, the
+       model count and the best model; 1 stores SAD into slot ``row``,
+       updates the count and the best model, and clears SAD; 2 writes the
+       tile's record into the ring
+
+Summing operations travel with the count through a fixed pipeline, so a
+control operation acts after every count issued ahead of it. A PE result
+reaches its accumulator 5 cycles after the PE executes, within the 6 cycles
+that the budget allows.
+
+.. list-table:: Sequencer operations
+   :header-rows: 1
+
+   * - ``op``
+     - Name
+     - Action
+   * - 0
+     - NOP
+     - None
+   * - 1
+     - JUMP
+     - Continue at ``value``
+   * - 2
+     - LOOP
+     - Load loop counter ``counter`` with ``value`` and its start address
+       with the address of the next instruction
+   * - 3
+     - ENDLOOP
+     - If loop counter ``counter`` is not 0, decrement it and continue at its
+       start address
+   * - 4
+     - WAIT_TILE
+     - Stall until the next tile in order is complete in a tile-row buffer,
+       then make it the current tile
+   * - 5
+     - HALT
+     - Stop the sequencer and set STATUS.SEQ_HALTED
+
+A load (class 3) copies a tile or a model into the PE memories. With
+``source`` 0 it reads the current tile from its tile-row buffer; with 1 it
+reads model ``model`` from both model memories. With ``plane_mode`` 0 each PE
+receives its pixel's 8 bits at memory bits ``base`` to ``base + 7`` (bit 0 at
+``base``); with 1 it receives bit ``plane`` of its pixel at memory bit
+``base``. Bits above ``MEM_DEPTH - 1`` are dropped. The sequencer stalls
+until the last row is written. Loading the last tile of a band releases its
+buffer.
+
+Pipeline
+--------
+
+The instruction passes through five registers: the fetch register at the
+program SRAM's pins (after a 2:1 bank mux), the decode register in
+``sequencer``, the input register at the partition's west edge, the row
+register of each PE row, and the PE's own flags and memory.
+
+.. list-table:: Cycle counts
+   :header-rows: 1
+
+   * - Instruction
+     - Cycles
+   * - PE, summing or sequencer operation
+     - 1
+   * - Taken JUMP or ENDLOOP
+     - 2 (the following instruction is squashed)
+   * - WAIT_TILE with the tile ready
+     - At most 3
+   * - Load of a tile
+     - At most 40 (32 SRAM reads)
+   * - Load of a model or a plane
+     - At most 24 (16 SRAM reads of both model memories)
+
+The loader writes a PE row only after every instruction ahead of the load has
+executed, and the instruction after a load sees the loaded bits. The count of
+a PE result is registered in the PE, reduced in two register stages of the
+column counters and leaves the partition on ``sum_count``; ``moment_acc``
+forms S0, S1 and S2 in one stage and accumulates in the next.
+
+Thresholds
+----------
+
+Four 8-bit threshold registers are written over SPI. The sequencer keeps an
+active copy, which it loads from the written values when it starts tile 0 of
+a frame and when it starts running. A tile therefore always sees one set of
+thresholds, old or new, even when the host writes during a frame.
+
+Tile program and matching
+-------------------------
+
+The per-tile program (model/programs/tile.asm) is assembled by
+model/assemble.py into a program image. It waits for the tile, loads its
+pixels at bits 0 to 7, binarizes them against threshold 0 into bit 8
+(pixel at least the threshold gives 1), counts bit 8 in all rows and then in
+each row, and matches the tile against the loaded models.
+
+The SAD against a model uses two passes over the pixel's bits. The first
+pass compares pixel P and model value Q with the carry alone and stores the
+sign s = (P < Q) in the mask flag. The second pass subtracts (P xor s) minus
+(Q xor s), which is |P - Q|, bit by bit with ``xor_mask``, and counts each
+difference bit with the shift of its bit position. Nothing but the sign is
+stored, so the difference needs no memory bits.
+
+With 16 or more memory bits, a model is loaded as bytes at bits 8 to 15 and
+both passes take 8 instructions. Below 16 bits the model does not fit next to
+the pixel, so each pass loads the model one plane at a time into bit 9
+(16 plane loads a model). The number of models matched per tile follows from
+the cycles left in the tile budget:
+
+.. list-table:: Models matched per tile
+   :header-rows: 1
+
+   * - MEM_DEPTH
+     - Load mode
+     - Cycles a model
+     - Models a tile
+   * - 12 to 15
+     - Plane
+     - 420
+     - 2
+   * - 16 to 20
+     - Byte
+     - 45
+     - 16
+
+The figures come from the reference model (model/aukiview_model.py) running
+the assembled programs; the table is checked by its test at depths 12, 16
+and 20.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - Frame
+     - 70,000 cycles
+     - 140 MHz / 2,000 frames/s
+   * - Tile
+     - 1,093 cycles
+     - 70,000 / 64 tiles
+   * - Row slot
+     - 544 cycles (ROW_PERIOD), 546 at most
+     - 128 slots in 69,632 cycles, leaving 368 for blanking
+   * - Conversion
+     - 512 cycles, then 16 beats
+     - The macro's figure as the model assumes it; 528 cycles fit a 544-cycle slot
+   * - Band
+     - 8,704 cycles
+     - 16 slots, for 8 tiles of at most 1,088 cycles
+   * - Tile load
+     - At most 40 cycles
+     - 32 reads of 64 bits, within the 64 allowed
+   * - Binarization and moments
+     - 30 cycles
+     - 10 for the comparison, 17 counts, 3 for control
+   * - Matching, depth 16
+     - 16 x 45 = 720 cycles
+     - Leaves about 290 cycles of the tile unused
+   * - Column sums
+     - 5 cycles
+     - At most 6
+   * - Sensor bus
+     - 7.142 - 0.2 - 3.7 = 3.24 ns
+     - Less setup and derate, from the macro's CLK pin to the capture register
+   * - Macro inputs
+     - Valid 2.6 ns before the macro's CLK pin edge
+     - The pin is clocked 0.9 ns early, so 3.5 ns before the register edge
+   * - SRAM reads
+     - 5.2 ns clock to output
+     - Registered at the pins, with at most a 2:1 mux ahead
+   * - PE cycle
+     - 7.142 - 0.2 ns less 5% OCV
+     - Row register, neighbour's A mux, link, B mux, xor, LUT, write mux, scan mux
+   * - Clock
+     - Insertion at most 3.5 ns, skew at most 0.6 ns
+     - About 0.8 ns pad, 0.5 ns trunk, 1.5 ns tree and gates
+   * - IR drop
+     - 2.0% top plus 1.0% partition
+     - The 3% limit per core rail, shared
+   * - Cells
+     - About 30,000
+     - 21,000 in the partition, 9,000 at the top
+
+Floorplan
+---------
+
+The pixel array is centred left to right with its top edge 30 um below the
+core edge. The core starts at about 2,000 x 2,660 um, and each side of the
+die adds about 350 um (seal ring and offset 70 um, bond pads 70 um, I/O cells
+180 um and a 30 um gap), giving a die of about 2,700 x 3,360 um. The
+outline is derived again at RTL freeze from 50% utilization of the core less
+the macro, the SRAMs and their halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Top centre
+     - ``u_pixel_array``, 1,440 x 1,600 um, with a 30 um halo left, top and
+       right that holds no cells and no wiring other than the sensor supplies
+   * - Left of the macro
+     - ``u_ucode0`` and ``u_ucode1`` turned by 90 degrees, stacked, pins
+       facing the macro, with ``sequencer`` between them and the halo; the
+       clock trunk runs down this column
+   * - Right of the macro
+     - ``u_model0`` and ``u_model1`` turned by 90 degrees, stacked, pins facing
+       the macro, with ``spi_target`` and ``register_file`` near the SPI pads
+   * - Under the readout strip
+     - A channel of about 120 um with the beat capture registers, the row
+       address and strobe registers, and the loader's row staging
+   * - Centre, under the channel
+     - ``u_pe_array``, about 1,300 x 760 um at first
+   * - Left of the array
+     - ``u_trb0`` and ``u_trb1`` turned by 90 degrees, pins facing east
+   * - Right of the array
+     - ``u_trb2`` and ``u_results`` turned by 90 degrees, pins facing west
+   * - Under the array
+     - ``moment_acc`` in a strip of about 150 um, ``dout_port`` near the
+       DOUT pads
+
+Inside ``pe_array`` the PEs sit on a regular 16 x 16 grid with rows running
+east to west. The instruction enters on the west edge, the load bus on the
+north edge (8 bits a column) and the column counts leave on the south edge.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``clk``
+     - CLK pad
+     - 7.142 ns (func), 40 ns (shift)
+     - Everything not listed below, the macro and the partition
+   * - ``clk_div2``
+     - Divider register on ``clk``
+     - 14.284 ns
+     - DOUT and DOUT_VALID registers
+   * - ``dout_clk``
+     - Falling-edge register on ``clk``, generated clock on DOUT_CLK
+     - 14.284 ns
+     - The receiver
+   * - ``sclk``
+     - SPI_SCLK pad
+     - 50 ns
+     - SPI shift logic
+
+DOUT changes on the rising edge of ``clk_div2``. DOUT_CLK rises on the
+falling ``clk`` edge half a ``clk`` period (3.57 ns) before each change, so
+the data meets the receiver's window (valid 6.4 ns before to 2.0 ns after
+the DOUT_CLK rising edge).
+
+RST_N asserts reset in every domain at once. In the ``clk`` domain it is
+released through a two-register synchronizer. The divider is held in reset
+with it, and the port reset keeps DOUT, DOUT_VALID and DOUT_CLK in reset
+until ``clk_div2`` has risen once after the release, so the first rising
+DOUT_CLK edge finds DOUT_VALID low. The port registers take their reset
+synchronously, so the port stops at a beat boundary with DOUT_CLK low and
+never sends a short pulse.
+
+The SPI domain has no synchronizer because SCLK runs only during transfers.
+Its bit counter and shift register are reset while SPI_CS_N is high. The held
+word, its address and the request toggle are reset by RST_N alone, so a word
+completed just before SPI_CS_N rises is still delivered. RST_N must be
+released while SPI_CS_N is high.
+
+A soft reset (CONTROL.SOFT_RESET) resets ``frame_ctrl``, ``sensor_if``,
+``sequencer``, ``loader``, ``moment_acc`` and ``dout_port``, but not the
+registers, the memories, ``pe_array`` or ``clock_reset``. It takes effect once
+no row is being converted or sent by the macro and no record is being sent
+by the port, and it lasts 4 cycles.
+
+After RST_N is released, and after a soft reset, ``sensor_if`` discards every
+beat and issues no strobe for 544 cycles, the longest conversion plus 16
+beats, so that a row started before the reset is never stored as a new row.
+
+TRIGGER goes through a two-register synchronizer on ``clk``. In scan mode
+(TEST_MODE high) ``sclk`` and ``clk_div2`` are taken from CLK through clock
+muxes, the reset synchronizers are bypassed and every clock gate is opened by
+SCAN_EN.
+
+The clock enters at the top-left corner. A root buffer beside the pad drives
+two wide-wire branches placed by script, one down the left column to the
+tree root under the readout strip and one along the top margin, outside the
+core and the macro's halo, into the right column. The tree reaches the
+macro's CLK pin 0.9 ns before the mean register arrival, matching the macro's
+internal insertion.
+
+Power
+-----
+
+Core VDD and VSS use Metal1 rails, TopMetal1 straps running north to south
+and TopMetal2 straps running east to west, fed from six core pad pairs. Each
+SRAM gets a macro grid whose TopMetal1 straps cross its Metal4 supply stripes.
+The partition has Metal1 rails and TopMetal1 straps, with its supply pins on
+TopMetal1, and is joined from TopMetal2. The grid does not cross the pixel
+area. AVDD, AVSS and VRST run from their seven top pads straight down on
+TopMetal2 to the macro's top edge and never join the core grid or the I/O
+ring. The 3% static IR-drop limit per core rail is shared as 2.0% at the top
+and 1.0% inside the partition.
+
+Test
+----
+
+Every register is a scan register. There are two chip chains, each a top
+segment followed by one partition chain, shifted at 25 MHz. Chains are
+ordered by location, with a lockup latch wherever a chain crosses a clock
+domain, a clock edge or the partition boundary, and no chain ends on a
+synchronizer's first stage. The memory bits of the PEs are clock-gated per PE
+row and memory address, from the registered write address, and the mask is
+applied in the data path.
