@@ -565,3 +565,86 @@ domain, a clock edge or the partition boundary, and no chain ends on a
 synchronizer's first stage. The memory bits of the PEs are clock-gated per PE
 row and memory address, from the registered write address, and the mask is
 applied in the data path.
+Unit interfaces
+---------------
+
+All ``clk``-domain logic uses an asynchronous active-low reset ``rst_n`` (the synchronized chip reset) and, where the plan says so, a synchronous ``soft_reset`` (a 4-cycle pulse in the clk domain). Pulses are one clk cycle wide.
+
+pe_array #(parameter MEM_DEPTH = 16)  (hardened partition; written by the PE-array engineer)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: verilog
+
+   input  clk, rst_n,
+   input  [4:0] instr_a_addr, input [4:0] instr_b_addr, input [2:0] instr_b_sel, input [7:0] instr_lut,
+   input  instr_invert_b, input instr_xor_mask, input [4:0] instr_d_addr, input [1:0] instr_dest,
+   input  instr_carry_write, input instr_masked, input instr_threshold_bit,
+   input  instr_count_enable, input instr_count_all, input [3:0] instr_count_row,
+   input  [127:0] load_data, input [3:0] load_row, input load_valid, input load_plane_mode, input [4:0] load_base,
+   output [79:0] sum_count, output sum_valid,
+   input  scan_en, input test_mode, input [1:0] scan_in, output [1:0] scan_out
+
+instr_* are the decoded fields of the instruction in the decode register (driven straight from the sequencer's decode register); the partition registers them at its edge (input register), then in 16 row registers, then the PEs execute: an instruction presented on instr_* in cycle t (i.e. captured by the input register at the end of t) executes in cycle t+2 and its writes land at the end of t+2. A no-op is instr_dest=0, instr_carry_write=0, instr_count_enable=0. instr_threshold_bit is the threshold bit already selected by the sequencer (b_sel 5). instr_count_enable: count R in the enabled rows (instr_count_all=1: all rows; else only row instr_count_row). load_*: registered at the partition edge; a row write presented in cycle t lands in the PE memories at the end of cycle t+1. load_data[8c+7:8c] is column c's byte; in plane mode (load_plane_mode=1) bit c of load_data[15:0] is column c's single bit, written at load_base; in byte mode bits load_base..load_base+7 take the byte (bit 0 at load_base); bits at or above MEM_DEPTH are dropped. sum_count[5c+4:5c] is column c's count (0..16) of the counted R bits of one instruction; sum_valid marks it. An instruction with count enable executing in cycle t (t+2 above) gives sum_valid with its counts exactly 3 cycles later (in cycle t+5 relative to instr_* presentation in cycle t: fixed latency COUNT_LATENCY = 5 from instr_* port to sum_* port). scan_out is tied low in RTL (chains are stitched in layout).
+
+sequencer
+~~~~~~~~~
+
+.. code-block:: verilog
+
+   input  clk, rst_n, soft_reset,
+   input  seq_run, input [8:0] program_start, input [31:0] thresholds,   // thresholds[8t+7:8t] = threshold t, as written over SPI
+   output seq_running, output seq_halted,                                 // seq_halted: pulse when HALT executes
+   output [5:0] current_tile, output [7:0] current_frame,
+   input  program_write_valid, input [8:0] program_write_address, input [47:0] program_write_data,
+   output program_write_rejected,                                          // pulse: write while running, dropped
+   output ucode0_enable, output ucode1_enable, output ucode_write, output [7:0] ucode_address, output [47:0] ucode_write_data,
+   input  [47:0] ucode0_read_data, input [47:0] ucode1_read_data,
+   input  band_ready,                                                      // pulse from sensor_if: next band of the rotation is complete
+   output load_start, output load_source, output load_plane_mode, output [3:0] load_model, output [2:0] load_plane, output [4:0] load_base,
+   output [1:0] load_buffer, output [2:0] load_column,                     // buffer (rotation index) and tile column of the current tile
+   input  load_done,                                                       // pulse from loader: last row handed to pe_array
+   output [4:0] instr_a_addr, ... every instr_* port of pe_array above (same names and widths),
+   output sum_op_valid, output [1:0] sum_kind, output [2:0] sum_shift, output [3:0] sum_row, output [5:0] sum_tile, output [7:0] sum_frame
+
+sum_op_* leave the decode register in the same cycle as the instruction's instr_* fields (moment_acc delays them by COUNT_LATENCY to meet sum_valid).
+
+loader
+~~~~~~
+
+.. code-block:: verilog
+
+   input  clk, rst_n, soft_reset,
+   input  load_start, input load_source, input load_plane_mode, input [3:0] load_model, input [2:0] load_plane, input [4:0] load_base,
+   input  [1:0] load_buffer, input [2:0] load_column,
+   output load_done, output band_release,                                 // band_release: pulse when a tile load of column 7 completes (frees that buffer)
+   output [2:0] trb_read_enable, output [7:0] trb_read_address,
+   input  [63:0] trb0_read_data, input [63:0] trb1_read_data, input [63:0] trb2_read_data,
+   input  model_write_valid, input model_write_select, input [7:0] model_write_address, input [63:0] model_write_data,   // from SPI (select 0: u_model0, 1: u_model1)
+   output model_write_overflow,                                            // pulse: word dropped because the one-word buffer was full
+   output model0_enable, output model0_write, output model1_enable, output model1_write, output [7:0] model_address, output [63:0] model_write_data_out,
+   input  [63:0] model0_read_data, input [63:0] model1_read_data,
+   output [127:0] load_data, output [3:0] load_row, output load_valid, output load_plane_mode_out, output [4:0] load_base_out
+
+
+moment_acc
+~~~~~~~~~~
+
+.. code-block:: verilog
+
+   input  clk, rst_n, soft_reset,
+   input  [79:0] sum_count, input sum_valid,
+   input  sum_op_valid, input [1:0] sum_kind, input [2:0] sum_shift, input [3:0] sum_row, input [5:0] sum_tile, input [7:0] sum_frame,
+   output result_write_enable, output [7:0] result_write_address, output [63:0] result_write_data,
+   output record_written,                                                  // pulse after word 7 of a record is written
+   output frame_done                                                       // pulse when the record of tile 63 is written
+
+
+TRB and results SRAM sharing (in the top, aukiview)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+sensor_if drives ``trb_write_enable[2:0], trb_write_address[7:0], trb_write_data[63:0]``; the loader drives ``trb_read_enable[2:0], trb_read_address[7:0]``. A buffer is never written and read in one cycle (a buffer is written only while it is not being processed), so each TRB wrapper gets enable = write|read, write = write, address = write ? write_address : read_address. moment_acc writes ``u_results``; dout_port drives ``result_read_enable, result_read_address[7:0]`` and receives ``result_read_grant`` (= read_enable & ~result_write_enable: the write wins) and ``result_read_data[63:0]`` (valid the cycle after a granted read, registered inside dout_port).
+
+SRAM wrappers (one module per file)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sram_256x64 (input clk, enable, write, [7:0] address, [63:0] write_data, output [63:0] read_data)`` and ``sram_256x48 (... [47:0] ...)``: instantiate RM_IHPSG13_1P_256x64_c2_bm_bist / RM_IHPSG13_1P_256x48_c2_bm_bist as ``u_macro``, A_MEN = enable, A_WEN = write, A_REN = enable & ~write, A_BM all ones, A_DLY = 1, every A_BIST_* input tied 0. Read data appear after the clock edge that takes the address (valid in the next cycle) and must be registered by the user at the pins. Top instance names: u_trb0, u_trb1, u_trb2, u_model0, u_model1, u_ucode0, u_ucode1, u_results.
