@@ -1,0 +1,158 @@
+Aukiview-VPU design review
+==========================
+
+The plan was reviewed before design work by reading and arithmetic against
+the statement of work, by reviewers who had no part in it. Each finding below
+was shown with a failing case, and the plan was changed as stated. The last
+column names the test or run that covers the finding; where it does not
+exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A one-word SPI write completes and SPI_CS_N rises before the
+       ``clk`` side has taken the word. Resetting the whole SPI domain on
+       SPI_CS_N clears the held word and flips the toggle back, so the word
+       is lost or a word of zeros is written.
+     - Serious
+     - SPI_CS_N resets only the bit counter and the shift register. The held
+       word, its address and the toggle are reset by RST_N alone.
+     - Bench run ``reset_cs``: one, two and three words with SPI_CS_N rising
+       at the earliest allowed time, each written exactly once.
+   * - R2
+     - The SPI reset is released by a synchronizer on SCLK, so the first two
+       SCLK edges of the first transfer after RST_N are lost.
+     - Serious
+     - No synchronizer in the SPI domain. It is released when SPI_CS_N
+       falls, and RST_N must be released while SPI_CS_N is high.
+     - Bench run ``spi_first``: a read and a write as the first transfer
+       after RST_N and after a soft reset, checked bit for bit.
+   * - R3
+     - A soft reset during beat 9 of a row restarts frame control while the
+       macro still sends beats 10 to 15, which are taken as the start of
+       row 0.
+     - Serious
+     - The soft reset includes the sensor interface, waits for the row's
+       last beat, and beats are accepted only for a row that the chip
+       strobed.
+     - Bench run ``reset_soft``: a soft reset at each beat position and
+       between rows, each followed by a checked frame.
+   * - R4
+     - With the loader fixed to memory bits 7 to 0, no model can be matched
+       at depth 12, and the model count does not follow the depth.
+     - Serious
+     - Load instructions give a base address and a byte or bit-plane mode.
+       Below 16 bits the model arrives plane by plane and the absolute
+       difference is counted without being stored.
+     - Reference model test at depths 12, 16 and 20, and the unit bench of
+       ``pe_array`` at depths 12 and 20, against the models-per-tile table.
+   * - R5
+     - A four-word record holds six moments and one 32-bit SAD, although
+       about ten models fit in a tile.
+     - Serious
+     - Eight-word records with sixteen 16-bit SAD slots and a status word.
+       The ring wraps every 32 tiles.
+     - Bench run ``workload``: every SAD slot and status word of two frames.
+   * - R6
+     - MISO launched on the falling SCLK edge leaves about -1.2 ns of slack
+       at the slow corner through a 30 mA pad into 10 pF.
+     - Serious
+     - MISO is launched on the rising edge just after the host samples, and
+       its first bit is driven when SPI_CS_N falls, leaving 30 ns.
+     - Sign-off timing in mode ``func`` on SPI_MISO (not run yet; the
+       chip is placed but not routed). The bench reads at 20 MHz.
+   * - R7
+     - On a 2,460 um die the bottom pad row is 1,820 um long for 24 pads of
+       80 um, because the seal ring and bond pads take 140 um a side.
+     - Serious
+     - The die is the core plus about 350 um a side, about 2,700 x 3,360 um.
+     - Floorplan stage places all 60 pads and bond pads inside the seal
+       ring. DRC at sign-off is not run yet.
+   * - R8
+     - The partition and the accumulator strip were planned at 62 to 80%
+       and 75% utilization.
+     - Serious
+     - The partition is sized at about 60% from its synthesized area and
+       the strip is about 150 um.
+     - First placement of each level, with utilization and global-route
+       overflow in the run records.
+   * - R9
+     - A minimum-width buffered clock from the top-left pad to the right
+       column is about 5 mm long and gives about 4.0 ns of insertion.
+     - Serious
+     - A root buffer drives two wide-wire branches placed by script, one
+       down the left column and one along the top margin.
+     - Insertion and skew script on the first clock tree (not built yet).
+   * - R10
+     - A turned SRAM's Metal4 supply stripes run parallel to Metal5 straps,
+       which never cross them.
+     - Moderate
+     - Each SRAM gets a macro grid with TopMetal1 straps crossing its
+       stripes.
+     - Sign-off grid, macro and IR-drop checks (not run yet).
+   * - R11
+     - A threshold written over SPI cannot reach a PE operand.
+     - Moderate
+     - Operand B can be a bit of a threshold register that the instruction
+       selects.
+     - Bench run ``threshold``: two frames at different thresholds with the
+       same program.
+   * - R12
+     - RST_N falling just after a DOUT_CLK edge cuts the high phase to about
+       1 ns and changes DOUT inside the receiver's hold window.
+     - Moderate
+     - DOUT, DOUT_VALID and DOUT_CLK take the synchronized reset, so the
+       port stops at a beat boundary with DOUT_CLK low.
+     - Bench run ``dout_reset``: RST_N at several clock phases, with pulse
+       widths and the DOUT window checked.
+   * - R13
+     - The macro inputs were budgeted 2.6 ns before the register edge
+       although the macro's pin is clocked 0.9 ns early.
+     - Minor
+     - The views take the worse reading of each datasheet figure, and the
+       inputs are budgeted 3.5 ns before the register edge.
+     - Macro interface budget script on the routed chip (not written yet),
+       and sign-off timing.
+   * - R14
+     - Nothing may enter the halo, yet the sensor supplies must reach the
+       macro from the top pads.
+     - Noted
+     - Only AVDD, AVSS and VRST cross the top halo, straight from their
+       pads.
+     - Halo script on the routed chip (not written yet).
+   * - R15
+     - A threshold written between the instructions that compare bits 3 and
+       4 makes the PEs compare against a mix of old and new bits (0x7F to
+       0x80 gives 0x8F), with no error flag.
+     - Serious
+     - The sequencer keeps an active copy of the thresholds and loads it
+       only when it starts tile 0 of a frame or starts running.
+     - Bench run ``threshold``: a write in the middle of a frame, with every
+       tile of the frame checked against one value.
+   * - R16
+     - With the divider held in reset, DOUT_VALID is cleared only by the
+       first ``clk_div2`` edge after RST_N is released, but DOUT_CLK rises
+       half a cycle earlier, so the receiver takes a beat that was never
+       sent.
+     - Serious
+     - The port stays in reset, with DOUT_CLK low, until ``clk_div2`` has
+       risen once after the release.
+     - Bench runs ``reset_rst`` and ``dout_reset``: the first DOUT_CLK edge
+       after the release samples DOUT_VALID low.
+   * - R17
+     - RST_N pulsed just after a row is strobed lets the sensor interface
+       strobe row 0 while the macro still converts the old row, whose
+       beats are then stored as row 0.
+     - Serious
+     - After RST_N or a soft reset the sensor interface drops every beat
+       and issues no strobe for 544 cycles, the longest conversion plus 16
+       beats.
+     - Bench run ``row_reset``: RST_N just after a strobe, with only the
+       run bits written again, and the next frame checked.
