@@ -1,0 +1,58 @@
+# Aukiview-VPU chip, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# clk
+# In scan mode the clock muxes take SPI_SCLK's and the divider's registers
+# onto CLK as well, so clk is the only clock.
+set period 40.0
+create_clock -name clk -period $period [get_ports CLK]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Shift mode
+# TEST_MODE selects CLK in every clock mux and bypasses the reset
+# synchronizers. SCAN_EN holds every scan flop on its scan input and opens
+# every clock gate, so only the shift paths are timed.
+set_case_analysis 1 [get_ports TEST_MODE]
+set_case_analysis 1 [get_ports SCAN_EN]
+
+# Board drivers and loads
+set clock_ports [get_ports {CLK SPI_SCLK}]
+set data_inputs [get_ports {RST_N TRIGGER SPI_CS_N SPI_MOSI SCAN_IN[*]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $clock_ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_load 10.0 [all_outputs]
+
+# On-chip variation, 5% both ways
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The pixel array's views hold one set of typical figures at every corner,
+# so its arcs take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_cells u_pixel_array]
+set_timing_derate -late -cell_delay 1.10 [get_cells u_pixel_array]
+
+# The kit gives the analog pads one set of figures at every corner too.
+set analog_pads [get_cells -filter "ref_name == sg13g2_IOPadAnalog" *]
+set_timing_derate -early -cell_delay 0.90 $analog_pads
+set_timing_derate -late -cell_delay 1.10 $analog_pads
+
+# Scan ports and the other pins, 40% of the shift period each way
+set outside [at_mean_arrival clk]
+set shift_inputs [get_ports {SCAN_IN[*] SPI_CS_N SPI_MOSI}]
+set shift_outputs [all_outputs]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $shift_inputs
+set_input_delay {*}$outside -min 0.0 $shift_inputs
+set_output_delay {*}$outside -max [expr {0.40 * $period}] $shift_outputs
+set_output_delay {*}$outside -min 0.0 $shift_outputs
+
+# Asynchronous inputs
+# With the synchronizers bypassed RST_N clears every register directly. It
+# is bounded to one shift period and has no hold check, since its edge is
+# not related to CLK.
+set asynchronous [get_ports {RST_N TRIGGER}]
+set_max_delay -ignore_clock_latency -from $asynchronous $period
+set_false_path -hold -from $asynchronous
