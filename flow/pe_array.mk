@@ -1,0 +1,184 @@
+# PE array partition
+
+PE_ARRAY_DIR ?= build/pe_array
+PE_ARRAY_SOURCES ?= $(call design_files,pe_array)
+PE_ARRAY_FLOW := flow/pe_array
+PE_ARRAY_SDC := constraints/pe_array_func.sdc
+PE_ARRAY_SHIFT_SDC := constraints/pe_array_shift.sdc
+pe_array_logs := $(PE_ARRAY_DIR)/logs
+pe_array_netlist := $(PE_ARRAY_DIR)/synth/pe_array.v
+
+# Synthesis
+# Scan flops are barred because the swap after the floorplan puts them in,
+# and the library's own bar on the clock gate is lifted by instantiation.
+pe_array_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" \
+	SYNTH_DONT_USE="sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_IOPad*" \
+	SYNTH_RESET=rst_n SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+# Floorplan
+# Synthesis gives 560,318 um2 with 5,814 plain flops. Their scan twins add
+# 14.5 um2 each, so the placed netlist holds about 644,700 um2, and 60%
+# utilization asks for a core of 1,074,500 um2. The core is 169 sites by
+# 14 rows for each PE (81.12 x 52.92 um), so the PEs fall on a regular
+# 16 x 16 grid of 1,297.92 x 846.72 um (1,098,975 um2, 58.7% before repair).
+# Each PE holds 19 registers: 16 memory bits, mask, carry and count. They
+# take 1,207 um2 as scan flops, which a band of 6 rows across the PE
+# (1,840 um2) holds at 66%, and the PE's logic fills the 8 rows between two
+# bands at about 46%.
+pe_array_floorplan_settings := CORE_ROWS=224 CORE_SITES=2704 CORE_MARGIN_SITES=9 CORE_MARGIN_ROWS=1 \
+	PIN_LAYER_WEST=Metal3 PIN_LAYER_NORTH_SOUTH=Metal4 PE_REGISTERS=19 PE_BAND_ROWS=6
+
+# Power grid
+# One VDD and one VSS strap of TopMetal1 run over each PE column, a quarter
+# of the column in from its edges.
+pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=81.12 STRAP_OFFSET=20.28
+
+# Placement
+pe_array_place_settings := PLACE_DENSITY=0.65 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2
+
+# Settings that every layout stage reads
+pe_array_session := FLOW_DIR=$(PE_ARRAY_FLOW) LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
+	LIBERTY_SLOW="$(LIBERTY_SLOW)" SDC_FILE=$(PE_ARRAY_SDC) RC_FILE=$(RC_FILE) SIGNAL_LAYERS=Metal2-Metal5
+
+.PHONY: pe_array-synth pe_array-floorplan pe_array-scan pe_array-pdn pe_array-place pe_array-reports \
+	pe_array-eqcheck pe_array-eqcheck-place pe_array-checks pe_array-picture pe_array-views ci-pe_array
+
+pe_array-synth: $(pe_array_netlist)
+pe_array-floorplan: $(PE_ARRAY_DIR)/floorplan.odb
+pe_array-scan: $(PE_ARRAY_DIR)/scan.odb
+pe_array-pdn: $(PE_ARRAY_DIR)/pdn.odb
+pe_array-place: $(PE_ARRAY_DIR)/place.odb
+pe_array-reports: $(PE_ARRAY_DIR)/reports/place.txt
+
+# Synthesize
+$(PE_ARRAY_DIR)/synth.key: $(PE_ARRAY_SOURCES) $(PE_ARRAY_SDC) tools/synth.tcl tools/flow.mk FORCE
+	$(call refresh_key,$^,$(pe_array_synth_settings))
+
+$(pe_array_netlist): $(PE_ARRAY_DIR)/synth.key
+	@mkdir -p $(pe_array_logs)
+	@echo "synth: pe_array from $(words $(PE_ARRAY_SOURCES)) files"
+	@$(pe_array_synth_settings) $(call synthesize,pe_array,pe_array,$(PE_ARRAY_DIR)/synth,$(PE_ARRAY_SDC),$(PE_ARRAY_SOURCES),$(pe_array_logs)/synth.log) \
+		|| { tail -20 $(pe_array_logs)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(pe_array_logs)/synth.log
+
+# Run one layout stage: its key, then its script on the stage before
+# $(call pe_array_stage,STAGE,INPUT,SCRIPT,SETTINGS)
+define pe_array_stage
+$(PE_ARRAY_DIR)/$(1).key: $(2) $(PE_ARRAY_FLOW)/$(3) $(PE_ARRAY_FLOW)/load.tcl $(PE_ARRAY_FLOW)/save.tcl $(PE_ARRAY_SDC) FORCE
+	$$(call refresh_key,$$^,$(4) $(pe_array_session))
+
+$(PE_ARRAY_DIR)/$(1).odb: $(PE_ARRAY_DIR)/$(1).key
+	@mkdir -p $(pe_array_logs)
+	@echo "$(1): running $(PE_ARRAY_FLOW)/$(3)"
+	@$(4) $(pe_array_session) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ NETLIST=$(pe_array_netlist) \
+		$$(call lay_out,$(PE_ARRAY_FLOW)/$(3),$(pe_array_logs)/$(1).log) \
+		|| { tail -30 $(pe_array_logs)/$(1).log; exit 1; }
+	@grep -E "^(floorplan|scan|place|saved)" $(pe_array_logs)/$(1).log || true
+endef
+
+$(eval $(call pe_array_stage,floorplan,$(pe_array_netlist),floorplan.tcl,$(pe_array_floorplan_settings)))
+$(eval $(call pe_array_stage,scan,$(PE_ARRAY_DIR)/floorplan.odb,scan_swap.tcl,))
+$(eval $(call pe_array_stage,pdn,$(PE_ARRAY_DIR)/scan.odb,pdn.tcl,$(pe_array_pdn_settings)))
+$(eval $(call pe_array_stage,place_global,$(PE_ARRAY_DIR)/pdn.odb,place_global.tcl,$(pe_array_place_settings)))
+$(eval $(call pe_array_stage,stitch,$(PE_ARRAY_DIR)/place_global.odb,scan_stitch.tcl,$(pe_array_place_settings)))
+$(eval $(call pe_array_stage,place,$(PE_ARRAY_DIR)/stitch.odb,place.tcl,$(pe_array_place_settings)))
+
+# Report timing, cells, utilization and overflow at placement
+pe_array_reports := $(PE_ARRAY_DIR)/reports
+pe_array_report_settings := ROUTING_ADJUSTMENT=0.3 REPORT_HOOK=$(REPORT_HOOK)
+
+$(PE_ARRAY_DIR)/reports.key: $(PE_ARRAY_DIR)/place.odb $(PE_ARRAY_FLOW)/reports.tcl $(PE_ARRAY_FLOW)/load.tcl $(REPORT_HOOK) $(PE_ARRAY_SDC) FORCE
+	$(call refresh_key,$^,$(pe_array_report_settings) $(pe_array_session))
+
+$(pe_array_reports)/place.txt: $(PE_ARRAY_DIR)/reports.key
+	@mkdir -p $(pe_array_logs) $(pe_array_reports)
+	@echo "reports: timing, cells and overflow of the placement"
+	@$(pe_array_report_settings) $(pe_array_session) STAGE_INPUT=$(PE_ARRAY_DIR)/place.odb REPORT_DIR=$(pe_array_reports) \
+		$(call lay_out,$(PE_ARRAY_FLOW)/reports.tcl,$(pe_array_logs)/reports.log) \
+		|| { tail -30 $(pe_array_logs)/reports.log; exit 1; }
+	@grep -E "^Total|GRT-9038" $(pe_array_logs)/reports.log | tail -2
+	@cat $@
+	@python3 $(PE_ARRAY_FLOW)/pe_grid.py $(PE_ARRAY_DIR)/place.def --report $(pe_array_reports)/pe_grid.txt \
+		--picture $(PE_ARRAY_DIR)/pe_grid.png
+
+# Draw the placement
+pe_array-picture: $(PE_ARRAY_DIR)/place.png
+
+$(PE_ARRAY_DIR)/place.png: $(PE_ARRAY_DIR)/place.odb $(PE_ARRAY_FLOW)/picture.tcl
+	@QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF)" PICTURE_DEF=$(PE_ARRAY_DIR)/place.def PICTURE=$@ \
+		openroad -exit -no_init -no_splash -threads $(THREADS) $(PE_ARRAY_FLOW)/picture.tcl > $(pe_array_logs)/picture.log 2>&1 \
+		|| { tail -20 $(pe_array_logs)/picture.log; exit 1; }
+	@echo "picture: wrote $@"
+
+# Prove the synthesized and the placed netlist against the RTL
+# The scan outputs leave the reference, since the chains exist only in the
+# layout, and the scan enable is held low.
+pe_array_reference := $(PE_ARRAY_DIR)/eqcheck/reference.v
+
+$(PE_ARRAY_DIR)/reference.key: $(PE_ARRAY_SOURCES) tools/flow.mk FORCE
+	$(call refresh_key,$^,$(LIBERTY_SLOW))
+
+$(pe_array_reference): $(PE_ARRAY_DIR)/reference.key
+	@mkdir -p $(@D) $(pe_array_logs)
+	@echo "eqcheck: reference of the RTL"
+	@$(call write_reference,pe_array,$(LIBERTY_SLOW),$@,$(PE_ARRAY_SOURCES),scan_out,$(pe_array_logs)/reference.log) \
+		|| { tail -20 $(pe_array_logs)/reference.log; exit 1; }
+
+pe_array-eqcheck: $(pe_array_netlist) $(pe_array_reference)
+	@$(call prove,$(PE_ARRAY_DIR)/eqcheck/synth,pe_array,$(pe_array_reference),$(pe_array_netlist),$(PE_ARRAY_DIR)/synth/hints,$(LIBERTY_SLOW),scan_out,scan_en=0)
+
+$(PE_ARRAY_DIR)/place.v: $(PE_ARRAY_DIR)/place.odb $(PE_ARRAY_FLOW)/netlist.tcl
+	@STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(call lay_out,$(PE_ARRAY_FLOW)/netlist.tcl,$(pe_array_logs)/netlist.log) \
+		|| { tail -20 $(pe_array_logs)/netlist.log; exit 1; }
+
+pe_array-eqcheck-place: $(PE_ARRAY_DIR)/place.v $(pe_array_reference)
+	@$(call prove,$(PE_ARRAY_DIR)/eqcheck/place,pe_array,$(pe_array_reference),$<,$(PE_ARRAY_DIR)/synth/hints,$(LIBERTY_SLOW),scan_out,scan_en=0)
+
+# Check constraints, placement and supplies of the placed database in both modes
+pe_array_checks := $(PE_ARRAY_DIR)/checks
+
+pe_array-checks: $(PE_ARRAY_DIR)/place.odb
+	@mkdir -p $(pe_array_checks)/func $(pe_array_checks)/shift
+	@$(pe_array_session) STAGE_INPUT=$< CHECK_DIR=$(pe_array_checks)/func \
+		$(call lay_out,$(PE_ARRAY_FLOW)/checks.tcl,$(pe_array_logs)/checks_func.log); \
+		status=$$?; grep "^checks:" $(pe_array_logs)/checks_func.log; exit $$status
+	@$(pe_array_session) SDC_FILE=$(PE_ARRAY_SHIFT_SDC) STAGE_INPUT=$< CHECK_DIR=$(pe_array_checks)/shift \
+		$(call lay_out,$(PE_ARRAY_FLOW)/checks.tcl,$(pe_array_logs)/checks_shift.log); \
+		status=$$?; grep "^checks:" $(pe_array_logs)/checks_shift.log; exit $$status
+
+# Write the partition's abstract and timing views from the placement
+# Each corner gets a session of its own, from constraints without the port
+# drivers, which the top's own cells replace. These are estimates: placed,
+# neither clocked nor routed.
+pe_array_views := $(PE_ARRAY_DIR)/views
+pe_array_view_settings := VIEW_PIN_STRIP=2.0
+
+$(pe_array_views)/pe_array_views.sdc: $(PE_ARRAY_SDC)
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+	@echo "views: constraints without drivers in $@"
+
+$(pe_array_views)/pe_array_%.lib: $(PE_ARRAY_DIR)/place.odb $(pe_array_views)/pe_array_views.sdc $(PE_ARRAY_FLOW)/views.tcl
+	@mkdir -p $(pe_array_logs)
+	@$(pe_array_session) $(pe_array_view_settings) STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBERTY=$(LIBERTY_$(shell echo $* | tr a-z A-Z)) \
+		VIEW_SDC=$(pe_array_views)/pe_array_views.sdc VIEW_LIB=$@ VIEW_LEF=$(pe_array_views)/pe_array.lef \
+		$(call lay_out,$(PE_ARRAY_FLOW)/views.tcl,$(pe_array_logs)/views_$*.log) \
+		|| { tail -20 $(pe_array_logs)/views_$*.log; exit 1; }
+	@grep "^views:" $(pe_array_logs)/views_$*.log
+
+$(pe_array_views)/pe_array.lef: $(pe_array_views)/pe_array_slow.lib
+
+pe_array-views: $(pe_array_views)/pe_array.lef $(pe_array_views)/pe_array_slow.lib \
+	$(pe_array_views)/pe_array_typ.lib $(pe_array_views)/pe_array_fast.lib
+
+# Continuous integration: through placement, with the layout checks, the
+# equivalence of the synthesized netlist and the early sign-off checks
+ci-pe_array:
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory pe_array-reports pe_array-checks pe_array-eqcheck && \
+	echo "ci-pe_array: early sign-off checks" && \
+	signoff run signoff/pe_array.toml --early $(PE_ARRAY_DIR)/place.def --out build/signoff/pe_array.early \
+		> $(pe_array_logs)/signoff_early.log 2>&1; \
+	status=$$?; tail -8 $(pe_array_logs)/signoff_early.log; \
+	echo "ci-pe_array: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$((SECONDS - start)) s"; \
+	exit $$status
