@@ -41,3 +41,10 @@ name = "scan_en"
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
+
+# Scan chains are swapped and stitched in layout, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after the first placement, so the RTL ties scan_out low"
