@@ -96,7 +96,8 @@ $(pe_array_reports)/place.txt: $(PE_ARRAY_DIR)/reports.key
 	@$(pe_array_report_settings) $(pe_array_session) STAGE_INPUT=$(PE_ARRAY_DIR)/place.odb REPORT_DIR=$(pe_array_reports) \
 		$(call lay_out,$(PE_ARRAY_FLOW)/reports.tcl,$(pe_array_logs)/reports.log) \
 		|| { tail -30 $(pe_array_logs)/reports.log; exit 1; }
-	@grep -E "^Total|GRT-9038" $(pe_array_logs)/reports.log | tail -2
+	@awk '/^Total/ { total = $$NF } END { if (total == "") exit 1; print "global_route_overflow " total }' \
+		$(pe_array_logs)/reports.log >> $@ || { echo "reports: no congestion report in the log"; rm -f $@; exit 1; }
 	@cat $@
 	@python3 $(PE_ARRAY_FLOW)/pe_grid.py $(PE_ARRAY_DIR)/place.def --report $(pe_array_reports)/pe_grid.txt \
 		--picture $(PE_ARRAY_DIR)/pe_grid.png

@@ -10,6 +10,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/setup_paths.txt
 report_checks -path_delay max -group_path_count 100 -format end -digits 3 > $report_dir/setup_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/register_paths.txt
 puts $figures [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
 puts $figures [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
 
