@@ -85,6 +85,86 @@ foreach net {VDD VSS} {
     }
 }
 
+# Trace each scan chain from scan_in through the flops to scan_out, once the
+# chains are stitched, and check that every scan flop lies on exactly one
+# The repair may put buffers or inverter pairs between a flop and the next
+# one's scan input, so the trace passes through both and counts the
+# inverted links.
+proc scan_successors {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net inverted]
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName] $inverted
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend flops [list $inst $inverted]
+            } elseif {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst findITerm X] getNet] $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            }
+        }
+    }
+    return [list $flops $ports]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+set scan_in_net [[$block findBTerm {scan_in[0]}] getNet]
+set stitched [expr {$scan_in_net ne "NULL" && [llength [lindex [scan_successors $scan_in_net] 0]] > 0}]
+set traced 0
+for {set chain 0} {$stitched && $chain < 2} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set wire 0.0
+    set inverted 0
+    set last ""
+    while {1} {
+        lassign [scan_successors $net] next ports
+        if {[llength $next] != 1} break
+        lassign [lindex $next 0] inst flip
+        incr inverted $flip
+        if {[info exists seen($inst)]} {
+            lappend failures "scan chain $chain loops at [$inst getName]"
+            break
+        }
+        set seen($inst) 1
+        if {$last ne ""} {
+            lassign [$last getLocation] x0 y0
+            lassign [$inst getLocation] x1 y1
+            set wire [expr {$wire + double(abs($x1 - $x0) + abs($y1 - $y0)) / [$block getDbUnitsPerMicron]}]
+        }
+        set last $inst
+        incr length
+        set net [[$inst findITerm Q] getNet]
+    }
+    if {[llength $next] > 1} {
+        lappend failures "scan chain $chain forks after $length flops"
+    } elseif {![dict exists $ports "scan_out\[$chain\]"]} {
+        lappend failures "scan chain $chain stops after $length flops without reaching scan_out\[$chain\]"
+    }
+    incr traced $length
+    puts [format "checks: scan chain %d holds %d flops over %.0f um, %d links inverted" \
+        $chain $length $wire $inverted]
+}
+if {$stitched && $traced != $scan_flops} {
+    lappend failures "the scan chains hold $traced of $scan_flops scan flops"
+}
+if {!$stitched} {
+    puts "checks: scan chains not stitched yet, $scan_flops scan flops"
+}
+
 # Report and stop on any failure
 foreach failure $failures {
     puts "checks: FAIL $failure"
