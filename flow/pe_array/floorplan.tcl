@@ -102,8 +102,6 @@ for {set column 0} {$column < 16} {incr column} {
 place_pin -pin_name sum_valid -layer $north -location [list $centre 0] -force_to_die_boundary
 
 # Put the instruction on the west edge across the middle rows
-# Each chain starts at the top of its half and snakes back to the west edge
-# one band further down, so its scan_in and scan_out sit at either end.
 set west $::env(PIN_LAYER_WEST)
 set instruction [concat [bus_bits instr_a_addr 5] [bus_bits instr_b_addr 5] [bus_bits instr_b_sel 3] \
     [bus_bits instr_lut 8] instr_invert_b instr_xor_mask [bus_bits instr_d_addr 5] [bus_bits instr_dest 2] \
@@ -113,6 +111,9 @@ place_edge_pins $instruction west [expr {$core_bottom + 4 * $row_pitch}] \
     [expr {$core_bottom + 12 * $row_pitch}] $west
 
 # Put the scan ports at the ends of the two chains
+# Each chain snakes east and west through an even number of bands of its
+# half, from the north edge of the half to its south edge, so it starts and
+# ends on the west edge.
 place_pin -pin_name {scan_in[0]} -layer $west -location [list 0 [expr {$core_top - 0.5 * $row_pitch}]] -force_to_die_boundary
 place_pin -pin_name {scan_out[0]} -layer $west -location [list 0 [expr {$core_bottom + 8.5 * $row_pitch}]] -force_to_die_boundary
 place_pin -pin_name {scan_in[1]} -layer $west -location [list 0 [expr {$core_bottom + 7.5 * $row_pitch}]] -force_to_die_boundary
