@@ -164,6 +164,9 @@ when its last bit has been received, and the address then increments. A
 partial word when SPI_CS_N rises is discarded. Writes to spaces 4 to 7 and to
 unused or read-only registers have no effect.
 
+Addresses wrap at 9 bits. Model words sent to addresses 256 to 511 are
+dropped, and words of spaces 4 to 7 are taken as 16 bits and dropped.
+
 A read sends 8 dummy bits after the header, during which the target fetches
 the first word, and then any number of 16-bit words from consecutive
 addresses. Reads of spaces other than 0 and of unused register addresses
@@ -274,7 +277,9 @@ progress completes). HALT clears SEQ_RUN. CONTROL.FRAMES_ON lets
 ``frame_ctrl`` read frames, free-running when TRIGGERED is 0 and one a
 trigger when it is 1. Writing 1 to CONTROL.SOFT_RESET requests a soft reset.
 The bit reads 1 until the soft reset has ended, then clears; writing 0 has
-no effect.
+no effect. CONTROL.SOFT_RESET and STATUS.SOFT_RESET_BUSY read 1 while a soft
+reset is pending or active. When HALT and a CONTROL write meet in one cycle,
+HALT wins and SEQ_RUN reads 0.
 
 IRQ is high while any STATUS bit from 0 to 4 is set with its IRQ_ENABLE bit.
 A STATUS event bit is set by its event and cleared by writing 1 to it. An
@@ -296,13 +301,19 @@ Frames
 ------
 
 A frame is 128 row slots of ROW_PERIOD cycles. In slot ``s`` the chip reads
-row ``s`` and resets row ``(s + EXPOSURE) mod 128``, so every row is exposed
-for EXPOSURE slots. In free-running mode (FRAMES_ON = 1, TRIGGERED = 0) a new
+row ``s`` (ROW_READ in the slot's first cycle) and resets row
+``(s + EXPOSURE) mod 128`` (ROW_RESET in its second cycle), so every row is
+exposed for EXPOSURE x ROW_PERIOD - 1 cycles, plus the blanking between two
+free-running frames for the rows whose reset falls in the previous frame. In
+the first free-running frame rows 0 to EXPOSURE - 1 have had no reset.
+EXPOSURE and the mode are taken at the start of a frame, ROW_PERIOD at once,
+and STROBE_LENGTH at slot 0. In free-running mode (FRAMES_ON = 1, TRIGGERED = 0) a new
 frame starts every FRAME_PERIOD cycles, or as soon as the previous frame's
 128 slots are over if that is later. In triggered mode a frame starts on a
 rising TRIGGER edge or a write to FRAME_START, with EXPOSURE slots that only
 reset rows 0 to EXPOSURE - 1 ahead of the 128 read slots. A trigger that
-arrives while a frame is being read is ignored.
+arrives while a frame is being read, during the 544 cycles after a reset or
+while a soft reset is pending is ignored.
 
 STROBE is high from the start of slot 0 of a frame for STROBE_LENGTH slots.
 
@@ -427,7 +438,8 @@ Resets
        ``clk_div2`` edge after the release
      - 0
    * - DOUT_CLK
-     - Low (stops at a beat boundary)
+     - Low, stopping at a beat boundary within 3 cycles of RST_N falling
+       (the port takes the reset through its own synchronizer)
      - Runs
    * - STROBE, IRQ
      - 0

@@ -285,14 +285,29 @@ that the budget allows.
      - HALT
      - Stop the sequencer and set STATUS.SEQ_HALTED
 
+LOOP with ``value`` v runs its body v + 1 times (the counters have 9 bits).
+Sequencer operations 6 and 7 and control codes 3 to 7 do nothing. SEQ_RUN
+is registered on entry, so a start or stop acts one cycle after the register
+write. After a HALT the sequencer starts again only once SEQ_RUN has been
+written 0 and then 1. A stop keeps the tile order, the pending bands and the
+frame number, so the next WAIT_TILE takes the next tile in order.
+
+The record is read from the live accumulators during the 8 cycles after its
+control operation reaches the accumulators, so a program must issue no
+summing operation within 8 instructions after a record write. Every word of
+a record is written, with the slots that no store has filled set to 0.
+SAD accumulation saturates at 0xFFFF when it is stored and the moments wrap
+at 32 bits. The model count counts store operations.
+
 A load (class 3) copies a tile or a model into the PE memories. With
 ``source`` 0 it reads the current tile from its tile-row buffer; with 1 it
 reads model ``model`` from both model memories. With ``plane_mode`` 0 each PE
 receives its pixel's 8 bits at memory bits ``base`` to ``base + 7`` (bit 0 at
 ``base``); with 1 it receives bit ``plane`` of its pixel at memory bit
 ``base``. Bits above ``MEM_DEPTH - 1`` are dropped. The sequencer stalls
-until the last row is written. Loading the last tile of a band releases its
-buffer.
+until the last row is written. The load of column 7 of a band releases its
+buffer, after which the sensor interface may overwrite it, so a program must
+load every tile of a band exactly once, in order.
 
 Pipeline
 --------
@@ -312,7 +327,8 @@ register of each PE row, and the PE's own flags and memory.
    * - Taken JUMP or ENDLOOP
      - 2 (the following instruction is squashed)
    * - WAIT_TILE with the tile ready
-     - At most 3
+     - 1 (a WAIT_TILE that finds no tile is fetched again 3 cycles after
+       the band arrives)
    * - Load of a tile
      - At most 40 (32 SRAM reads)
    * - Load of a model or a plane
