@@ -1,0 +1,125 @@
+# Chip level
+
+AUKIVIEW_DIR ?= build/aukiview
+AUKIVIEW_SOURCES ?= $(call design_files,aukiview)
+AUKIVIEW_FLOW := flow/aukiview
+AUKIVIEW_SDC := constraints/aukiview_func.sdc
+AUKIVIEW_SHIFT_SDC := constraints/aukiview_shift.sdc
+aukiview_logs := $(AUKIVIEW_DIR)/logs
+aukiview_netlist := $(AUKIVIEW_DIR)/synth/aukiview.v
+
+# Views of the blocks
+# The partition's views are abstracts of its placed layout, so every figure
+# that rests on them is an estimate until the partition is routed.
+PIXEL_LEF := macro/pixel_array/pixel_array.lef
+PIXEL_LIB := macro/pixel_array/pixel_array_slow.lib
+PARTITION_LEF ?= build/pe_array/views/pe_array.lef
+PARTITION_LIB ?= build/pe_array/views/pe_array_slow.lib
+# The platform's pad Liberty leaves out the analog pad, so the pads' timing
+# view comes from the kit itself.
+aukiview_io_lib := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+aukiview_sram_libs := $(foreach size,256x64 256x48,$(PLATFORM)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+aukiview_block_libs := $(aukiview_sram_libs) $(PIXEL_LIB) $(PARTITION_LIB)
+
+# Synthesis reads the pads' Liberty from a copy without the analog pad's
+# self arc, which it refuses
+aukiview_synth_io_lib := $(AUKIVIEW_DIR)/views/sg13g2_io_slow.lib
+
+$(aukiview_synth_io_lib): $(aukiview_io_lib) $(AUKIVIEW_FLOW)/io_liberty.py
+	@mkdir -p $(@D)
+	@python3 $(AUKIVIEW_FLOW)/io_liberty.py $< $@
+
+# Synthesis
+# The partition stays a black box timed by its view, and the pixel array's
+# stub is a black box of its own. Pads and scan flops are barred, as in the
+# partition.
+aukiview_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW) $(aukiview_synth_io_lib) $(aukiview_block_libs)" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" \
+	SYNTH_DONT_USE="sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_IOPad*" \
+	SYNTH_RESET=RST_N SYNTH_BLACKBOX=pe_array SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+# Placement
+# The logic outside the partition is small against the free core, so the
+# placer packs it near its pins at a density well under the row capacity.
+aukiview_place_settings := PLACE_DENSITY=0.60 PLACE_SEED=1
+
+# Reports
+aukiview_report_settings := ROUTING_ADJUSTMENT=0.3 REPORT_HOOK=$(REPORT_HOOK)
+
+# Settings that every layout stage reads
+aukiview_session := FLOW_DIR=$(AUKIVIEW_FLOW) LIBERTY_SLOW="$(LIBERTY_SLOW) $(aukiview_io_lib) $(aukiview_block_libs)" SDC_FILE=$(AUKIVIEW_SDC) \
+	RC_FILE=$(RC_FILE) PIXEL_LEF=$(PIXEL_LEF) PARTITION_LEF=$(PARTITION_LEF)
+
+.PHONY: aukiview-synth aukiview-floorplan aukiview-place aukiview-reports aukiview-picture \
+	aukiview-check aukiview-early
+
+aukiview-synth: $(aukiview_netlist)
+aukiview-floorplan: $(AUKIVIEW_DIR)/floorplan.odb
+aukiview-place: $(AUKIVIEW_DIR)/place.odb
+aukiview-reports: $(AUKIVIEW_DIR)/reports/place.txt
+aukiview-picture: $(AUKIVIEW_DIR)/place.png
+
+# Synthesize
+$(AUKIVIEW_DIR)/synth.key: $(AUKIVIEW_SOURCES) $(AUKIVIEW_SDC) $(aukiview_synth_io_lib) $(aukiview_block_libs) tools/synth.tcl tools/flow.mk FORCE
+	$(call refresh_key,$^,$(aukiview_synth_settings))
+
+$(aukiview_netlist): $(AUKIVIEW_DIR)/synth.key
+	@mkdir -p $(aukiview_logs)
+	@echo "synth: aukiview from $(words $(AUKIVIEW_SOURCES)) files"
+	@$(aukiview_synth_settings) $(call synthesize,aukiview,aukiview,$(AUKIVIEW_DIR)/synth,$(AUKIVIEW_SDC),$(AUKIVIEW_SOURCES),$(aukiview_logs)/synth.log) \
+		|| { tail -20 $(aukiview_logs)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(aukiview_logs)/synth.log
+
+aukiview_common_scripts := $(addprefix $(AUKIVIEW_FLOW)/,load.tcl save.tcl settings.tcl lookup.tcl)
+
+# Run one layout stage: its key, then its script on the stage before
+# $(call aukiview_stage,STAGE,INPUT,SCRIPT,SETTINGS,EXTRA_INPUTS)
+define aukiview_stage
+$(AUKIVIEW_DIR)/$(1).key: $(2) $(5) $(AUKIVIEW_FLOW)/$(3) $(aukiview_common_scripts) $(AUKIVIEW_SDC) \
+		$(PARTITION_LEF) $(PARTITION_LIB) $(PIXEL_LEF) FORCE
+	$$(call refresh_key,$$^,$(4) $(aukiview_session))
+
+$(AUKIVIEW_DIR)/$(1).odb: $(AUKIVIEW_DIR)/$(1).key
+	@mkdir -p $(aukiview_logs)
+	@echo "$(1): running $(AUKIVIEW_FLOW)/$(3)"
+	@$(4) $(aukiview_session) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
+		$$(call lay_out,$(AUKIVIEW_FLOW)/$(3),$(aukiview_logs)/$(1).log) \
+		|| { tail -30 $(aukiview_logs)/$(1).log; exit 1; }
+	@grep -E "^(floorplan|macros|pads|power|scan|regions|saved)" $(aukiview_logs)/$(1).log || true
+endef
+
+aukiview_floorplan_scripts := $(addprefix $(AUKIVIEW_FLOW)/,macros.tcl pads.tcl scan_swap.tcl power.tcl)
+$(eval $(call aukiview_stage,floorplan,$(aukiview_netlist),floorplan.tcl,,$(aukiview_floorplan_scripts)))
+$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl)))
+
+# Report timing, utilization, overflow and cells at placement
+aukiview_reports := $(AUKIVIEW_DIR)/reports
+
+$(AUKIVIEW_DIR)/reports.key: $(AUKIVIEW_DIR)/place.odb $(AUKIVIEW_FLOW)/reports.tcl $(aukiview_common_scripts) $(REPORT_HOOK) $(AUKIVIEW_SDC) FORCE
+	$(call refresh_key,$^,$(aukiview_report_settings) $(aukiview_session))
+
+$(aukiview_reports)/place.txt: $(AUKIVIEW_DIR)/reports.key
+	@mkdir -p $(aukiview_logs) $(aukiview_reports)
+	@echo "reports: timing, utilization, overflow and cells of the placement"
+	@$(aukiview_report_settings) $(aukiview_session) STAGE_INPUT=$(AUKIVIEW_DIR)/place.odb REPORT_DIR=$(aukiview_reports) \
+		$(call lay_out,$(AUKIVIEW_FLOW)/reports.tcl,$(aukiview_logs)/reports.log) \
+		|| { tail -30 $(aukiview_logs)/reports.log; exit 1; }
+	@cat $@
+
+# Draw the placement
+$(AUKIVIEW_DIR)/place.png: $(AUKIVIEW_DIR)/place.odb $(AUKIVIEW_FLOW)/picture.tcl
+	@echo "picture: $@"
+	@PICTURE_DEF=$(AUKIVIEW_DIR)/place.def PICTURE=$@ PIXEL_LEF=$(PIXEL_LEF) PARTITION_LEF=$(PARTITION_LEF) \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(AUKIVIEW_FLOW)/picture.tcl \
+		> $(aukiview_logs)/picture.log 2>&1 || { tail -20 $(aukiview_logs)/picture.log; exit 1; }
+
+# Hold the placement to the floorplan and scan targets
+aukiview-check: $(AUKIVIEW_DIR)/place.odb
+	@mkdir -p $(aukiview_logs)
+	@PLACED_DEF=$(AUKIVIEW_DIR)/place.def PIXEL_LEF=$(PIXEL_LEF) PARTITION_LEF=$(PARTITION_LEF) \
+		openroad -exit -no_splash scripts/check_floorplan.tcl > $(aukiview_logs)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E "^(ok|MISS|check|Error)" $(aukiview_logs)/check_floorplan.log; exit $$status
+
+# Constraints and taps before routing
+aukiview-early: $(AUKIVIEW_DIR)/place.odb $(AUKIVIEW_SDC) $(AUKIVIEW_SHIFT_SDC)
+	signoff run signoff/aukiview.toml --early $(AUKIVIEW_DIR)/place.def --out build/signoff/aukiview.early -j 4

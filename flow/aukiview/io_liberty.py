@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# Pad Liberty for synthesis
+#
+# Generates a run-time copy of the kit's pad Liberty under build/; nothing
+# it writes is committed.
+
+import sys
+
+
+def drop_analog_arc(text):
+    # The analog pad's pad pin has a timing arc to itself with 1,000 ns
+    # delays. Synthesis reads the pin's function as a buffer and refuses the
+    # delays, so that one timing group is dropped.
+    cell = text.find("cell (sg13g2_IOPadAnalog)")
+    pin = text.find("pin (pad)", cell)
+    start = text.find("timing ()", pin)
+    if min(cell, pin, start) < 0 or text.find("pin (", pin + 1, start) != -1:
+        raise SystemExit("io_liberty: no timing group on the analog pad's pad pin")
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        if text[end] == "{":
+            depth += 1
+        elif text[end] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[:start] + text[end + 1:]
+    raise SystemExit("io_liberty: the analog pad's timing group does not close")
+
+
+def main():
+    if len(sys.argv) != 3:
+        raise SystemExit("usage: io_liberty.py KIT_LIBERTY OUT")
+    source, out = sys.argv[1:]
+    with open(source) as handle:
+        copy = drop_analog_arc(handle.read())
+    with open(out, "w") as handle:
+        handle.write(copy)
+    print(f"io_liberty: wrote {out} without the analog pad's pad-to-pad arc")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,107 @@
+# Power grid
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Core supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+
+# Sensor supplies, on nets of their own
+# They join the macro's pins only and never the core grid or the pad ring.
+# Their routes from the seven analog pads straight down to the pins on the
+# macro's top edge are not drawn yet.
+foreach name $sensor_supplies {
+    set use [expr {$name eq "AVSS" ? "-ground" : "-power"}]
+    add_global_connection -net $name -inst_pattern "^$pixel_instance\$" -pin_pattern "^$name\$" $use
+}
+global_connect
+
+# Core grid
+# Metal1 rails, TopMetal1 straps north to south and TopMetal2 straps east to
+# west, 10 um wide, VDD and VSS alternating every 80 um. The TopMetal1 straps
+# sit on the pitch of the readout strip's supply pins, so that each strap
+# below the macro runs into one pin. The ring takes 10 um for each net with
+# the 5 um that long TopMetal2 wires need between them, 4 um off the core,
+# inside the 30 um gap to the pad ring, and is fed from the six VDD and VSS
+# pad pairs through the pad ring's own rails.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+set strap_width 10.0
+set strap_pitch 160.0
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+set pixel_box [[$block findInst $pixel_instance] getBBox]
+set first_vdd_pin_centre 40.0
+set vdd_offset [expr {fmod([ord::dbu_to_microns [$pixel_box xMin]] + $first_vdd_pin_centre - $core_x0, $strap_pitch)}]
+if {$vdd_offset >= $strap_pitch / 2} {
+    set tm1_first GROUND
+    set tm1_offset [expr {$vdd_offset - $strap_pitch / 2}]
+} else {
+    set tm1_first POWER
+    set tm1_offset $vdd_offset
+}
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $strap_width -spacings 5.0 \
+    -core_offsets 4.0 -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -spacing $strap_spacing -offset $tm1_offset -starts_with $tm1_first -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
+    -spacing $strap_spacing -offset 40.0 -starts_with GROUND -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM grids
+# The turned SRAMs' Metal4 supply stripes run east to west, under TopMetal1
+# straps of their own.
+define_pdn_grid -macro -name sram -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer TopMetal1 -width 6.0 -pitch 40.0 -offset 10.0 -starts_with GROUND
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
+
+# Partition, joined from TopMetal2 onto its TopMetal1 pins
+define_pdn_grid -macro -name partition -instances "^$partition_instance\$"
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Join the readout strip's supply pins
+# The core straps stop short of the macro's edge. A TopMetal1 patch of each
+# pin's width runs from the end of the strap below into the pin.
+set tm1 [$tech findLayer TopMetal1]
+set pixel [$block findInst $pixel_instance]
+set joined 0
+foreach iterm [$pixel getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} continue
+    set wire [lindex [$net getSWires] 0]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+            if {[$pin_box getTechLayer] ne $tm1} continue
+            set box [odb::Rect]
+            $box init [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]
+            [$pixel getTransform] apply $box
+            set reach 0
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox getTechLayer] ne $tm1 || [$sbox isVia]} continue
+                    if {[$sbox xMax] <= [$box xMin] || [$sbox xMin] >= [$box xMax]} continue
+                    if {[$sbox yMax] > [$box yMin]} continue
+                    set reach [expr {max($reach, [$sbox yMax])}]
+                }
+            }
+            if {!$reach} { error "no strap under the [$net getName] pin at [ord::dbu_to_microns [$box xMin]] um" }
+            odb::dbSBox_create $wire $tm1 [$box xMin] [expr {$reach - [ord::microns_to_dbu 1.0]}] \
+                [$box xMax] [$box yMax] STRIPE
+            incr joined
+        }
+    }
+}
+puts "power: $joined readout strip supply pins joined to the core straps"
+
+# Check that every supply shape and pin reaches the grid
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} { error "power: parts of $net are cut off from the grid" }
+}

@@ -1,0 +1,118 @@
+# Capture regions
+
+set block [ord::get_db_block]
+proc um {value} { ord::microns_to_dbu $value }
+
+# Find the registers that a set of output pins feeds, straight or through a
+# few gates of low fanout: the buffers, bank mux and enable hold mux that
+# synthesis puts between a pin and its register
+proc captured_by {iterms {depth 5}} {
+    set found {}
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 5} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isPad]} continue
+            if {[$master isSequential]} {
+                if {[[$load getMTerm] getName] eq "D"} { dict set found [$inst getName] $inst }
+            } elseif {$depth > 0} {
+                set outputs [lmap output [$inst getITerms] { expr {[$output isOutputSignal] ? $output : [continue]} }]
+                foreach register [captured_by $outputs [expr {$depth - 1}]] { dict set found [$register getName] $register }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Find the registers that drive a set of input pins
+proc launched_into {iterms} {
+    set found {}
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+                dict set found [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Keep a set of registers inside one box
+proc hold_in {name insts x0 y0 x1 y1} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    foreach inst $insts { $region addInst $inst }
+    puts [format "regions: %-16s %4d registers in %7.1f %7.1f %7.1f %7.1f" $name [llength $insts] $x0 $y0 $x1 $y1]
+}
+
+proc box_um {inst} {
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+}
+
+# SRAM read registers in front of the pins
+# The read data leave 5.2 ns after the clock at the slow corner, so the
+# registers that take them sit in a band just past the halo on the pin side,
+# as long as the SRAMs that feed them.
+set band 40.0
+set sram_groups {{u_ucode0 u_ucode1} {u_model0 u_model1} {u_trb0} {u_trb1} {u_trb2} {u_results}}
+foreach units $sram_groups {
+    set outputs {}
+    set y0 1e9
+    set y1 -1e9
+    foreach unit $units {
+        set inst [block_instance $unit]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+        }
+        lassign [box_um $inst] x_min y_min x_max y_max
+        set y0 [expr {min($y0, $y_min)}]
+        set y1 [expr {max($y1, $y_max)}]
+    }
+    if {[dict get $sram_plan [lindex $units 0] faces] eq "east"} {
+        set x0 [expr {$x_max + $sram_halo}]
+        set x1 [expr {$x0 + $band}]
+    } else {
+        set x1 [expr {$x_min - $sram_halo}]
+        set x0 [expr {$x1 - $band}]
+    }
+    hold_in [join $units _] [captured_by $outputs] $x0 $y0 $x1 $y1
+}
+
+# Beat capture and row strobe registers under the readout strip
+set pixel [$block findInst $pixel_instance]
+set pixel_outputs {}
+set pixel_inputs {}
+foreach iterm [$pixel getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+    if {[$iterm isOutputSignal]} { lappend pixel_outputs $iterm } elseif {[$iterm isInputSignal]} { lappend pixel_inputs $iterm }
+}
+lassign [box_um $pixel] x_min y_min x_max y_max
+hold_in readout [concat [captured_by $pixel_outputs] [launched_into $pixel_inputs]] \
+    $x_min [expr {$y_min - $band}] $x_max $y_min
+
+# Load bus registers over the partition's north edge
+set partition [$block findInst $partition_instance]
+lassign [box_um $partition] x_min y_min x_max y_max
+set load_pins [lmap iterm [$partition getITerms] { expr {[string match load_* [[$iterm getMTerm] getName]] ? $iterm : [continue]} }]
+hold_in load_bus [launched_into $load_pins] $x_min $y_max $x_max [expr {$y_max + $band}]
+
+# Result port registers along the bottom edge, over their pads
+set port_pins {}
+foreach port [$block getBTerms] {
+    if {![string match DOUT* [$port getName]]} continue
+    set pad [pad_for_port [$port getName]]
+    lappend port_pins [$pad findITerm c2p]
+}
+set results_box [box_um [block_instance u_results]]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+hold_in result_port [launched_into $port_pins] \
+    $core_x0 $core_y0 [expr {[lindex $results_box 0] - $sram_halo}] [expr {$core_y0 + $band}]

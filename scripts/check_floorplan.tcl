@@ -1,0 +1,283 @@
+# Floorplan and scan check
+
+set flow_dir [file join [file dirname [file normalize [info script]]] .. flow aukiview]
+source $flow_dir/settings.tcl
+source $flow_dir/lookup.tcl
+
+set misses 0
+proc check {name ok detail} {
+    global misses
+    if {$ok} {
+        puts "ok    $name: $detail"
+    } else {
+        puts "MISS  $name: $detail"
+        incr misses
+    }
+}
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc overlaps {a b} {
+    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+proc rect {x0 y0 x1 y1} {
+    set box [odb::Rect]
+    $box init [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    return $box
+}
+
+# Find the loads of a net past the buffers that repair put on it
+proc loads_through_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set loads [concat $loads [loads_through_buffers [[$inst findITerm X] getNet]]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Find the net that a chain of buffers starts from
+proc source_of {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Read the placed layout
+foreach lef [list $tech_lef $cell_lef $io_lef $bondpad_lef] { read_lef $lef }
+foreach sram $sram_masters { read_lef $sram_lef_dir/$sram.lef }
+read_lef $::env(PIXEL_LEF)
+read_lef $::env(PARTITION_LEF)
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+puts "check: [file tail $::env(PLACED_DEF)], core [um [$core dx]] x [um [$core dy]] um"
+
+# Routing layers
+check routing_layers [expr {$signal_layers eq "Metal1-Metal5"}] "signal layers $signal_layers in the settings"
+set high {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach layer {TopMetal1 TopMetal2} {
+        if {[string first $layer [$wire getRawWireData]] >= 0} { lappend high [$net getName] }
+    }
+}
+check signal_wires [expr {![llength $high]}] "[llength $high] signal nets above Metal5"
+
+# Pixel array: orientation, place and halo
+set pixel [$block findInst $pixel_instance]
+set pixel_box [$pixel getBBox]
+check pixel_orientation [expr {[$pixel getOrient] eq "R0"}] "$pixel_instance is [$pixel getOrient]"
+set centre_offset [expr {abs(([$pixel_box xMin] + [$pixel_box xMax]) - ([$core xMin] + [$core xMax])) / 2}]
+check pixel_centred [expr {[um $centre_offset] <= $site_width}] "[um $centre_offset] um off the core's centre line"
+set top_margin [um [expr {[$core yMax] - [$pixel_box yMax]}]]
+check pixel_top_margin [expr {abs($top_margin - $pixel_top_margin) < 0.01}] "top edge $top_margin um under the core's edge"
+set x0 [um [$pixel_box xMin]]
+set y0 [um [$pixel_box yMin]]
+set x1 [um [$pixel_box xMax]]
+set y1 [um [$pixel_box yMax]]
+set keep_out [list \
+    [rect [expr {$x0 - $pixel_halo}] $y0 $x0 [expr {$y1 + $pixel_halo}]] \
+    [rect $x1 $y0 [expr {$x1 + $pixel_halo}] [expr {$y1 + $pixel_halo}]] \
+    [rect $x0 $y1 $x1 [expr {$y1 + $pixel_halo}]] \
+    $pixel_box]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {$inst eq $pixel || [[$inst getMaster] isPad] || [[$inst getMaster] getType] eq "COVER"} continue
+    foreach box $keep_out {
+        if {[overlaps [$inst getBBox] $box]} { lappend intruders [$inst getName]; break }
+    }
+}
+check pixel_keep_out [expr {![llength $intruders]}] "[llength $intruders] cells in the macro or its halo [lrange $intruders 0 4]"
+
+# Core straps stay off the pixel area and the halo; the readout strip's
+# joints end inside the strip
+set strip_top [expr {[$pixel_box yMin] + [ord::microns_to_dbu 122.0]}]
+set straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            foreach box $keep_out {
+                if {![overlaps $sbox $box]} continue
+                if {$box eq $pixel_box && [$sbox yMax] <= $strip_top} continue
+                lappend straps "[$net getName] [[$sbox getTechLayer] getName] [um [$sbox xMin]] [um [$sbox yMin]]"
+                break
+            }
+        }
+    }
+}
+check grid_keep_out [expr {![llength $straps]}] "[llength $straps] core supply shapes over the pixel area or in the halo [lrange $straps 0 2]"
+
+# SRAMs: turned, pins facing as planned
+foreach {unit plan} $sram_plan {
+    set inst [block_instance $unit]
+    set box [$inst getBBox]
+    set pin_x 0.0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+        incr pins
+    }
+    set pin_x [expr {$pin_x / $pins}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set faces [expr {$pin_x > $centre ? "east" : "west"}]
+    set turned [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90}}]
+    check sram_$unit [expr {$turned && $faces eq [dict get $plan faces]}] \
+        "[$inst getOrient], pins face $faces, planned [dict get $plan faces]"
+}
+
+# Pads on the edges of the pad order, in order
+set die [$block getDieArea]
+set pads_taken {}
+foreach {edge names} $pad_order {
+    set placed {}
+    set wrong {}
+    foreach name $names {
+        if {[dict exists $supply_pad_masters $name]} {
+            set master [dict get $supply_pad_masters $name]
+            set candidates {}
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] ne $master || [$inst getName] in $pads_taken} continue
+                if {$master eq "sg13g2_IOPadAnalog" && ![string match -nocase "*$name*" [$inst getName]]} continue
+                lappend candidates [$inst getName]
+            }
+            set found [lindex [lsort -dictionary $candidates] 0]
+            lappend pads_taken $found
+            set inst [$block findInst $found]
+        } else {
+            set inst [pad_for_port $name]
+        }
+        set box [$inst getBBox]
+        set side [dict create \
+            north [expr {[$die yMax] - [$box yMax]}] south [expr {[$box yMin] - [$die yMin]}] \
+            east [expr {[$die xMax] - [$box xMax]}] west [expr {[$box xMin] - [$die xMin]}]]
+        set nearest [lindex [lsort -stride 2 -index 1 -integer $side] 0]
+        if {$nearest ne $edge} { lappend wrong "$name on $nearest" }
+        lappend placed [expr {$edge in {north south} ? [$box xMin] : -[$box yMin]}]
+    }
+    set in_order [expr {$placed eq [lsort -integer $placed]}]
+    check pads_$edge [expr {![llength $wrong] && $in_order}] \
+        "[llength $names] pads, [llength $wrong] off the edge [lrange $wrong 0 2], [expr {$in_order ? {in order} : {out of order}}]"
+}
+
+# Utilization of the core less the pixel array, the SRAMs, the partition and
+# their halos
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getType] eq "COVER"} continue
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set taken [expr {([um [$pixel_box getDX]] + 2 * $pixel_halo) * ([um [$pixel_box getDY]] + $pixel_halo)}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || $inst eq $pixel} continue
+    set box [$inst getBBox]
+    set west 0.0
+    set east 0.0
+    set vertical 0.0
+    if {[lsearch -exact $sram_masters [$master getName]] >= 0} {
+        set pins_west [expr {[$inst getOrient] eq "R270"}]
+        set west [expr {$pins_west ? $sram_halo : $sram_back_halo}]
+        set east [expr {$pins_west ? $sram_back_halo : $sram_halo}]
+        set vertical $sram_back_halo
+    }
+    set x0 [expr {max([um [$box xMin]] - $west, [um [$core xMin]])}]
+    set x1 [expr {min([um [$box xMax]] + $east, [um [$core xMax]])}]
+    set y0 [expr {max([um [$box yMin]] - $vertical, [um [$core yMin]])}]
+    set y1 [expr {min([um [$box yMax]] + $vertical, [um [$core yMax]])}]
+    set taken [expr {$taken + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set free [expr {[um [$core dx]] * [um [$core dy]] - $taken}]
+set utilization [expr {100.0 * $cell_area / $free}]
+check utilization [expr {$utilization <= $utilization_max}] [format "%.1f%% of %.0f um2, at most %.0f%%" $utilization $free $utilization_max]
+
+# Scan chains: SCAN_IN, chip flops, lockup latches, the partition, SCAN_OUT
+set partition [$block findInst $partition_instance]
+set test_mode [[[pad_for_port TEST_MODE] findITerm p2c] getNet]
+set stitched {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[[pad_for_port "SCAN_IN\[$chain\]"] findITerm p2c] getNet]
+    set flops 0
+    set lockups 0
+    set last_root ""
+    set broken ""
+    set reached 0
+    set unlocked {}
+    set last_flop ""
+    while {1} {
+        set next {}
+        foreach iterm [loads_through_buffers $net] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_master) \
+                    || ($inst eq $partition && $pin eq "scan_in\[$chain\]")} {
+                lappend next $iterm
+            }
+        }
+        if {[llength $next] != 1} { set broken "[llength $next] chain loads on [$net getName]"; break }
+        set iterm [lindex $next 0]
+        set inst [$iterm getInst]
+        if {$inst eq $partition} {
+            set reached 1
+            break
+        }
+        if {[[$inst getMaster] getName] eq $lockup_master} {
+            incr lockups
+            set last_root ""
+        } else {
+            set root [clock_root [$inst findITerm CLK]]
+            if {$last_root ne "" && $root ne $last_root} {
+                lappend unlocked "[$inst getName] ([lindex $root 0] after [lindex $last_root 0])"
+            }
+            set last_root $root
+            set last_flop $inst
+            incr flops
+            dict set stitched [$inst getName] $chain
+        }
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} { set broken "[$inst getName] drives nothing"; break }
+    }
+    check scan_chain_$chain [expr {$reached && $broken eq ""}] \
+        "$flops chip flops and $lockups lockup latches to the partition's scan_in\[$chain\] $broken"
+    set last_name [expr {$last_flop eq "" ? "" : [$last_flop getName]}]
+    check scan_end_$chain [expr {$last_flop ne "" && ![string match "*sync*stage1*" $last_name]}] \
+        "the chip segment ends on $last_name, then the partition"
+    check scan_lockups_$chain [expr {![llength $unlocked]}] \
+        "[llength $unlocked] changes of clock branch or edge without a lockup latch [lrange $unlocked 0 1]"
+    set driver [driver_of [source_of [[$partition findITerm "scan_in\[$chain\]"] getNet]]]
+    set driver_master [expr {$driver eq "" ? "port" : [[[$driver getInst] getMaster] getName]}]
+    check scan_handover_$chain [expr {$driver_master eq $lockup_master}] "the partition's scan_in\[$chain\] comes from a $driver_master"
+    set gate [driver_of [source_of [[[pad_for_port "SCAN_OUT\[$chain\]"] findITerm c2p] getNet]]]
+    set gated 0
+    if {$gate ne ""} {
+        set gate [$gate getInst]
+        set inputs [lmap pin [$gate getITerms] { expr {[$pin isInputSignal] ? [source_of [$pin getNet]] : [continue]} }]
+        set from_partition [source_of [[$partition findITerm "scan_out\[$chain\]"] getNet]]
+        set gated [expr {[string match sg13g2_and2_* [[$gate getMaster] getName]] && [source_of $test_mode] in $inputs && $from_partition in $inputs}]
+    }
+    check scan_out_$chain $gated "SCAN_OUT\[$chain\] is the partition's scan_out\[$chain\] gated by TEST_MODE"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+}
+check scan_coverage [expr {[dict size $stitched] == $scan_flops}] "[dict size $stitched] of $scan_flops scan flops on a chain"
+
+if {$misses} {
+    puts "check: $misses misses"
+    exit 1
+}
+puts "check: all passed"
+exit 0
