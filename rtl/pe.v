@@ -34,7 +34,7 @@ module pe #(
     reg                  carry;
     reg                  count;
 
-    // Pad memory to the address range
+    // Pad memory to 32 addresses
     wire [31:0] memory_padded = {{(32 - MEM_DEPTH){1'b0}}, memory};
 
     // Read operands and old bit
@@ -69,8 +69,8 @@ module pe #(
     // Qualify writes by mask
     wire write_ok = write_unmasked | (write_masked & mask);
 
-    // A row that writes no memory parks d_addr out of range, so old_bit and
-    // write_bit are 0 there and a load passes through the OR below unchanged.
+    // A load never lands beside an instruction write, and rows without one
+    // get d_addr 31 and no write enable, so write_bit is 0 under a load.
     wire write_bit = write_ok ? result : old_bit;
 
     // Store memory bits

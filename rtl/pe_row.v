@@ -29,7 +29,7 @@ module pe_row #(
     output [15:0]             count_bits
 );
 
-    // Row register
+    // Hold the row's copy of the instruction
     reg [4:0] a_addr_q;
     reg [4:0] b_addr_q;
     reg [2:0] b_sel_q;
@@ -116,7 +116,7 @@ module pe_row #(
         .gated_clk  (carry_clk)
     );
 
-    // Place elements west to east
+    // Chain elements west to east
     wire [17:0] a_line = {1'b0, a_out, 1'b0};
 
     generate
