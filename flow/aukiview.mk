@@ -85,17 +85,17 @@ $(AUKIVIEW_DIR)/$(1).odb: $(AUKIVIEW_DIR)/$(1).key
 	@$(4) $(aukiview_session) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
 		$$(call lay_out,$(AUKIVIEW_FLOW)/$(3),$(aukiview_logs)/$(1).log) \
 		|| { tail -30 $(aukiview_logs)/$(1).log; exit 1; }
-	@grep -E "^(floorplan|macros|pads|power|scan|regions|saved)" $(aukiview_logs)/$(1).log || true
+	@grep -E "^(floorplan|macros|pads|power|scan|regions|clock|saved)" $(aukiview_logs)/$(1).log || true
 endef
 
 aukiview_floorplan_scripts := $(addprefix $(AUKIVIEW_FLOW)/,macros.tcl pads.tcl scan_swap.tcl power.tcl)
 $(eval $(call aukiview_stage,floorplan,$(aukiview_netlist),floorplan.tcl,,$(aukiview_floorplan_scripts)))
-$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl)))
+$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl clock_estimate.tcl)))
 
 # Report timing, utilization, overflow and cells at placement
 aukiview_reports := $(AUKIVIEW_DIR)/reports
 
-$(AUKIVIEW_DIR)/reports.key: $(AUKIVIEW_DIR)/place.odb $(AUKIVIEW_FLOW)/reports.tcl $(aukiview_common_scripts) $(REPORT_HOOK) $(AUKIVIEW_SDC) FORCE
+$(AUKIVIEW_DIR)/reports.key: $(AUKIVIEW_DIR)/place.odb $(AUKIVIEW_FLOW)/reports.tcl $(AUKIVIEW_FLOW)/clock_estimate.tcl $(aukiview_common_scripts) $(REPORT_HOOK) $(AUKIVIEW_SDC) FORCE
 	$(call refresh_key,$^,$(aukiview_report_settings) $(aukiview_session))
 
 $(aukiview_reports)/place.txt: $(AUKIVIEW_DIR)/reports.key
@@ -104,6 +104,8 @@ $(aukiview_reports)/place.txt: $(AUKIVIEW_DIR)/reports.key
 	@$(aukiview_report_settings) $(aukiview_session) STAGE_INPUT=$(AUKIVIEW_DIR)/place.odb REPORT_DIR=$(aukiview_reports) \
 		$(call lay_out,$(AUKIVIEW_FLOW)/reports.tcl,$(aukiview_logs)/reports.log) \
 		|| { tail -30 $(aukiview_logs)/reports.log; exit 1; }
+	@awk '/^Total/ { total = $$NF } END { if (total == "") exit 1; print "global_route_overflow " total }' \
+		$(aukiview_logs)/reports.log >> $@ || { echo "reports: no congestion report in the log"; rm -f $@; exit 1; }
 	@cat $@
 
 # Draw the placement

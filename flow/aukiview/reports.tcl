@@ -17,10 +17,7 @@ puts $figures [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
 puts $figures [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
 puts $figures [format "hold_wns_ns %.3f" [sta::worst_slack -min]]
 
-# Give the worst setup slack of each path group
-# With ideal clocks dout_clk has no latency yet, so the result port's
-# figure leaves out the forwarded clock's own register and pad; the tree
-# stage adds them to its required time.
+# Give the worst setup slack of each path group, with ideal clocks
 with_output_to_variable ends { report_checks -path_delay max -group_path_count 1 -format end -digits 3 }
 set group ""
 foreach line [split $ends "\n"] {
@@ -30,6 +27,14 @@ foreach line [split $ends "\n"] {
         set group ""
     }
 }
+
+# Estimate the result port's slack with the clocks' own cells
+source $::env(FLOW_DIR)/clock_estimate.tcl
+puts $figures [format "dout_clk_latency_estimate_ns %.3f" $dout_latency]
+puts $figures [format "clk_div2_latency_estimate_ns %.3f" $div2_latency]
+puts $figures [format "setup_wns_estimate_ns %.3f" [sta::worst_slack -max]]
+puts $figures [format "setup_tns_estimate_ns %.3f" [sta::total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 5 -digits 3 -to [get_ports {DOUT[*] DOUT_VALID}] > $report_dir/result_port_estimate.txt
 
 # Count the standard cells by kind, and their area
 set counts [dict create total 0 buffers 0 inverters 0 flops 0 scan_flops 0 lockups 0 ties 0]
