@@ -69,8 +69,8 @@ module pe #(
     // Qualify writes by mask
     wire write_ok = write_unmasked | (write_masked & mask);
 
-    // A load never lands beside an instruction write, and rows without one
-    // get d_addr 31 and no write enable, so write_bit is 0 under a load.
+    // A load never lands beside a memory or carry write, and rows without
+    // one get d_addr 31 and no write enable, so write_bit is 0 under a load.
     wire write_bit = write_ok ? result : old_bit;
 
     // Store memory bits
