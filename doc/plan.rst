@@ -114,7 +114,8 @@ Processing element
 ------------------
 
 Each PE holds ``MEM_DEPTH`` bits of memory, a carry flag C and a mask flag M.
-``MEM_DEPTH`` is a parameter of ``pe_array`` between 12 and 20. In every cycle
+``MEM_DEPTH`` is a parameter of ``pe_array`` between 12 and 20, set to 12
+(see Size). In every cycle
 the PE at row ``r`` (north is row 0) and column ``c`` (west is column 0)
 executes the broadcast instruction:
 
@@ -379,12 +380,12 @@ the cycles left in the tile budget:
      - Models a tile
    * - 12 to 15
      - Plane
-     - 420
+     - 402
      - 2
    * - 16 to 20
      - Byte
-     - 45
-     - 16
+     - 42
+     - 16 (the budget would allow 24, the record holds 16)
 
 The figures come from the reference model (model/aukiview_model.py) running
 the assembled programs; the table is checked by its test at depths 12, 16
@@ -418,11 +419,11 @@ Budgets
      - At most 40 cycles
      - 32 reads of 64 bits, within the 64 allowed
    * - Binarization and moments
-     - 30 cycles
-     - 10 for the comparison, 17 counts, 3 for control
-   * - Matching, depth 16
-     - 16 x 45 = 720 cycles
-     - Leaves about 290 cycles of the tile unused
+     - 27 cycles
+     - 8 for the comparison, 17 counts, 2 for control
+   * - Matching, depth 12
+     - 2 x 402 = 804 cycles
+     - A tile takes 876 cycles in all, leaving 217 unused
    * - Column sums
      - 5 cycles
      - At most 6
@@ -445,8 +446,21 @@ Budgets
      - 2.0% top plus 1.0% partition
      - The 3% limit per core rail, shared
    * - Cells
-     - About 30,000
-     - 21,000 in the partition, 9,000 at the top
+     - About 30,000 planned
+     - 21,000 in the partition, 9,000 at the top (see Size for the
+       synthesized counts)
+
+Size
+----
+
+The memory depth was chosen after the first synthesis, which counted the
+whole chip at about 47,400 cells with 16 bits a PE (35,361 in the
+partition, about 12,000 at the top). The partition alone gives 29,354 cells
+at 12 bits, 35,361 at 16 and 40,769 at 20 (run 002 of the run table), so
+12 bits brings the chip nearest the planned 30,000 cells. A PE comes to
+about 100 cells: 15 registers, three 12-bit memory read ports, the load and
+write merge of every memory bit, the operand and result logic and its share
+of the row registers. At 12 bits the program matches two models a tile.
 
 Floorplan
 ---------

@@ -16,22 +16,23 @@ pe_array_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_LEF="$(TECH_LEF
 	SYNTH_RESET=rst_n SYNTH_EFFORT=$(SYNTH_EFFORT)
 
 # Floorplan
-# Synthesis gives 560,318 um2 with 5,814 plain flops. Their scan twins add
-# 14.5 um2 each, so the placed netlist holds about 644,700 um2, and 60%
-# utilization asks for a core of 1,074,500 um2. The core is 169 sites by
-# 14 rows for each PE (81.12 x 52.92 um), so the PEs fall on a regular
-# 16 x 16 grid of 1,297.92 x 846.72 um (1,098,975 um2, 58.7% before repair).
-# Each PE holds 19 registers: 16 memory bits, mask, carry and count. They
-# take 1,207 um2 as scan flops, which a band of 6 rows across the PE
-# (1,840 um2) holds at 66%, and the PE's logic fills the 8 rows between two
-# bands at about 46%.
-pe_array_floorplan_settings := CORE_ROWS=224 CORE_SITES=2704 CORE_MARGIN_SITES=9 CORE_MARGIN_ROWS=1 \
-	PIN_LAYER_WEST=Metal3 PIN_LAYER_NORTH_SOUTH=Metal4 PE_REGISTERS=19 PE_BAND_ROWS=6
+# With 12 memory bits a PE, synthesis gives 464,869 um2 with 4,790 plain
+# flops. Their scan twins add 14.5 um2 each, so the placed netlist holds about
+# 534,300 um2, and 60% utilization asks for a core of 890,500 um2. The core is
+# 160 sites by 12 rows for each PE (76.80 x 45.36 um), so the PEs fall on a
+# regular 16 x 16 grid of 1,228.80 x 725.76 um (891,818 um2, 59.9% before
+# repair). Each PE holds 15 registers: 12 memory bits, mask, carry and count.
+# They take about 950 um2 as scan flops, which a band of 5 rows across the PE
+# (1,452 um2) holds at 65%, and the PE's logic fills the 7 rows between two
+# bands.
+PE_MEMORY_DEPTH := $(shell sed -n 's/.*parameter MEM_DEPTH = \([0-9]*\).*/\1/p' rtl/pe_array.v)
+pe_array_floorplan_settings := CORE_ROWS=192 CORE_SITES=2560 CORE_MARGIN_SITES=9 CORE_MARGIN_ROWS=1 \
+	PIN_LAYER_WEST=Metal3 PIN_LAYER_NORTH_SOUTH=Metal4 PE_REGISTERS=$(shell echo $$(($(PE_MEMORY_DEPTH) + 3))) PE_BAND_ROWS=5
 
 # Power grid
 # One VDD and one VSS strap of TopMetal1 run over each PE column, a quarter
 # of the column in from its edges.
-pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=81.12 STRAP_OFFSET=20.28
+pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=76.80 STRAP_OFFSET=19.20
 
 # Placement
 pe_array_place_settings := PLACE_DENSITY=0.65 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2
