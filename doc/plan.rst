@@ -600,7 +600,7 @@ Unit interfaces
 
 All ``clk``-domain logic uses an asynchronous active-low reset ``rst_n`` (the synchronized chip reset) and, where the plan says so, a synchronous ``soft_reset`` (a 4-cycle pulse in the clk domain). Pulses are one clk cycle wide.
 
-pe_array #(parameter MEM_DEPTH = 16)  (hardened partition; written by the PE-array engineer)
+pe_array #(parameter MEM_DEPTH = 12) (hardened partition)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: verilog
