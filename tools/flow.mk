@@ -35,3 +35,11 @@ prove = $(EQUIVALENCE_JOB) $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)' '$(8)'
 
 # The layout tool's own reports, sourced by the report stage
 REPORT_HOOK := tools/report_hook.tcl
+
+# Check that the four tools of the flow are installed
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		if command -v $$tool > /dev/null; then echo "tools: $$tool $$($$tool --version 2>&1 | head -n 1)"; \
+		else echo "tools: $$tool is missing"; exit 1; fi; \
+	done
