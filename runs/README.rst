@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainty, by the
+layout tool's placement estimate unless the stage says otherwise. A record
+of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - pe_array, 16 bits
+     - Placement
+     - +1.034
+     - 0
+     - not run
+     - 9
+     - not run
+     - 667,868
+     - `001 <001-partition-first-placement.rst>`_
+   * - 002
+     - pe_array, 12 to 20 bits
+     - Synthesis
+     - +0.80 (12 bits)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 464,869 (12 bits)
+     - `002 <002-memory-depth.rst>`_
+   * - 003
+     - pe_array, 12 bits
+     - Placement
+     - +0.982
+     - 0
+     - not run
+     - 35
+     - not run
+     - 556,070
+     - `003 <003-partition-placement-12-bits.rst>`_
