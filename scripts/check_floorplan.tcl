@@ -24,27 +24,40 @@ proc rect {x0 y0 x1 y1} {
     return $box
 }
 
-# Find the loads of a net past the buffers that repair put on it
-proc loads_through_buffers {net} {
+# Find the loads of a net past the buffers and inverter pairs that repair put
+# on it, with the number of inversions on the way
+proc loads_through_buffers {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set loads [concat $loads [loads_through_buffers [[$inst findITerm X] getNet]]]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set loads [concat $loads [loads_through_buffers [[$inst findITerm X] getNet] $inverted]]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set loads [concat $loads [loads_through_buffers [[$inst findITerm Y] getNet] [expr {!$inverted}]]]
         } else {
-            lappend loads $iterm
+            lappend loads [list $iterm $inverted]
         }
     }
     return $loads
 }
 
-# Find the net that a chain of buffers starts from
+# Find the net that a chain of buffers and inverter pairs starts from
 proc source_of {net} {
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return $net }
-        set net [[[$driver getInst] findITerm A] getNet]
+        if {$driver eq ""} { return $net }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {![string match sg13g2_inv_* $master]} { return $net }
+        set before [driver_of [[$inst findITerm A] getNet]]
+        if {$before eq "" || ![string match sg13g2_inv_* [[[$before getInst] getMaster] getName]]} { return $net }
+        set net [[[$before getInst] findITerm A] getNet]
     }
 }
 
@@ -215,15 +228,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set broken ""
     set reached 0
     set unlocked {}
+    set flipped {}
     set last_flop ""
     while {1} {
         set next {}
-        foreach iterm [loads_through_buffers $net] {
+        foreach load [loads_through_buffers $net] {
+            lassign $load iterm inverted
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_master) \
                     || ($inst eq $partition && $pin eq "scan_in\[$chain\]")} {
                 lappend next $iterm
+                if {$inverted} { lappend flipped [$inst getName] }
             }
         }
         if {[llength $next] != 1} { set broken "[llength $next] chain loads on [$net getName]"; break }
@@ -254,6 +270,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last_name [expr {$last_flop eq "" ? "" : [$last_flop getName]}]
     check scan_end_$chain [expr {$last_flop ne "" && ![string match "*sync*stage1*" $last_name]}] \
         "the chip segment ends on $last_name, then the partition"
+    check scan_polarity_$chain [expr {![llength $flipped]}] "[llength $flipped] chain links inverted [lrange $flipped 0 1]"
     check scan_lockups_$chain [expr {![llength $unlocked]}] \
         "[llength $unlocked] changes of clock branch or edge without a lockup latch [lrange $unlocked 0 1]"
     set driver [driver_of [source_of [[$partition findITerm "scan_in\[$chain\]"] getNet]]]

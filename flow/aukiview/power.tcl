@@ -22,9 +22,12 @@ global_connect
 
 # Core grid
 # Metal1 rails, TopMetal1 straps north to south and TopMetal2 straps east to
-# west, 10 um wide, VDD and VSS alternating every 80 um. The TopMetal1 straps
-# sit on the pitch of the readout strip's supply pins, so that each strap
-# below the macro runs into one pin. The ring takes 10 um for each net with
+# west, VDD and VSS alternating every 80 um. The TopMetal1 straps sit on the
+# pitch of the readout strip's supply pins, so that each strap below the
+# macro runs into one pin. They are 4 um wide, since the via stacks down to
+# the rails close Metal2 and Metal4 under them and the columns in front of
+# the turned SRAMs' pins have only those two layers to run north to south;
+# the TopMetal2 straps are 10 um wide. The ring takes 10 um for each net with
 # the 5 um that long TopMetal2 wires need between them, 4 um off the core,
 # inside the 30 um gap to the pad ring, and is fed from the six VDD and VSS
 # pad pairs through the pad ring's own rails.
@@ -33,6 +36,8 @@ define_pdn_grid -name core -voltage_domains CORE
 set strap_width 10.0
 set strap_pitch 160.0
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+set tm1_width 4.0
+set tm1_spacing [expr {$strap_pitch / 2 - $tm1_width}]
 set pixel_box [[$block findInst $pixel_instance] getBBox]
 set first_vdd_pin_centre 40.0
 set vdd_offset [expr {fmod([ord::dbu_to_microns [$pixel_box xMin]] + $first_vdd_pin_centre - $core_x0, $strap_pitch)}]
@@ -46,8 +51,8 @@ if {$vdd_offset >= $strap_pitch / 2} {
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $strap_width -spacings 5.0 \
     -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-    -spacing $strap_spacing -offset $tm1_offset -starts_with $tm1_first -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $strap_pitch \
+    -spacing $tm1_spacing -offset $tm1_offset -starts_with $tm1_first -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
     -spacing $strap_spacing -offset 40.0 -starts_with GROUND -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -27,15 +27,23 @@ proc captured_by {iterms {depth 5}} {
     return [dict values $found]
 }
 
-# Find the registers that drive a set of input pins
-proc launched_into {iterms} {
+# Find the registers that drive a set of input pins, straight or through a
+# few gates: the address and write muxes in front of the SRAMs
+proc launched_into {iterms {depth 0}} {
     set found {}
     foreach iterm $iterms {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
-                dict set found [[$driver getInst] getName] [$driver getInst]
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isPad]} continue
+            if {[$master isSequential]} {
+                dict set found [$inst getName] $inst
+            } elseif {$depth > 0} {
+                set inputs [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+                foreach register [launched_into $inputs [expr {$depth - 1}]] { dict set found [$register getName] $register }
             }
         }
     }
@@ -49,6 +57,7 @@ proc hold_in {name insts x0 y0 x1 y1} {
     odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
     foreach inst $insts { $region addInst $inst }
     puts [format "regions: %-16s %4d registers in %7.1f %7.1f %7.1f %7.1f" $name [llength $insts] $x0 $y0 $x1 $y1]
+    return $region
 }
 
 proc box_um {inst} {
@@ -56,12 +65,26 @@ proc box_um {inst} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
 }
 
-# SRAM read registers in front of the pins
+# SRAM registers in front of the pins
 # The read data leave 5.2 ns after the clock at the slow corner, so the
 # registers that take them sit in a band just past the halo on the pin side,
-# as long as the SRAMs that feed them.
+# as long as the SRAMs that feed them. The registers that drive the address,
+# enable and write data through the muxes in front of the pins join them,
+# unless they serve SRAMs of another group too.
 set band 40.0
 set sram_groups {{u_ucode0 u_ucode1} {u_model0 u_model1} {u_trb0} {u_trb1} {u_trb2} {u_results}}
+set launchers {}
+foreach units $sram_groups {
+    set inputs {}
+    foreach unit $units {
+        foreach iterm [[block_instance $unit] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "A_CLK"} {
+                lappend inputs $iterm
+            }
+        }
+    }
+    foreach register [launched_into $inputs 3] { dict lappend launchers [$register getName] $units }
+}
 foreach units $sram_groups {
     set outputs {}
     set y0 1e9
@@ -82,7 +105,14 @@ foreach units $sram_groups {
         set x1 [expr {$x_min - $sram_halo}]
         set x0 [expr {$x1 - $band}]
     }
-    hold_in [join $units _] [captured_by $outputs] $x0 $y0 $x1 $y1
+    set members [captured_by $outputs]
+    dict for {name groups} $launchers {
+        if {[llength [lsort -unique $groups]] == 1 && [lindex $groups 0] eq $units} {
+            lappend members [$block findInst $name]
+        }
+    }
+    set members [lsort -unique $members]
+    hold_in [join $units _] $members $x0 $y0 $x1 $y1
 }
 
 # Beat capture and row strobe registers under the readout strip
@@ -114,5 +144,12 @@ set results_box [box_um [block_instance u_results]]
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
-hold_in result_port [launched_into $port_pins] \
+# The forwarded clock's register takes the divider's state half a period
+# after it changes, so the registers that feed it stand beside it
+set port_registers [launched_into $port_pins]
+foreach register $port_registers {
+    if {[[[$register findITerm Q] getNet] getName] ne [[[[pad_for_port DOUT_CLK] findITerm c2p] getNet] getName]} continue
+    set port_registers [concat $port_registers [launched_into [list [$register findITerm D]] 2]]
+}
+hold_in result_port [lsort -unique $port_registers] \
     $core_x0 $core_y0 [expr {[lindex $results_box 0] - $sram_halo}] [expr {$core_y0 + $band}]

@@ -60,14 +60,21 @@ foreach inst [$block getInsts] {
 }
 if {$flop_count < $scan_chains} { error "scan stitch: $flop_count scan flops" }
 
-# Rising-edge branches go first, the largest leading, and falling-edge ones
-# last: a falling-edge flop next to SCAN_IN would have half a period for the
-# pad and the port budget in the functional mode
+# Order the branches by size, each root's rising edge before its falling
+# edge: a falling-edge flop next to SCAN_IN would have half a period for the
+# pad and the port budget in the functional mode, and one behind another
+# root's lockup latch would take that root's latency into half a period
+set sizes {}
+foreach key [dict keys $groups] {
+    dict incr sizes [lindex $key 0] [llength [dict get $groups $key]]
+}
 set order {}
 foreach key [dict keys $groups] {
-    lappend order [list $key [lindex $key 1] [llength [dict get $groups $key]]]
+    lappend order [list $key [dict get $sizes [lindex $key 0]] [lindex $key 0] [lindex $key 1]]
 }
-set order [lmap entry [lsort -integer -index 1 [lsort -integer -decreasing -index 2 $order]] { lindex $entry 0 }]
+set order [lsort -integer -index 3 $order]
+set order [lsort -index 2 $order]
+set order [lmap entry [lsort -integer -decreasing -index 1 $order] { lindex $entry 0 }]
 foreach key $order {
     set driver [driver_of [[ord::get_db_block] findNet [lindex $key 0]]]
     set root [expr {$driver eq "" ? [lindex $key 0] : [[$driver getInst] getName]}]
