@@ -434,12 +434,12 @@ Resets
      - 0, no transfer is accepted
      - Works normally
    * - DOUT[15:0], DOUT_VALID
-     - Hold their last value while DOUT_CLK is low, then 0 from the first
-       ``clk_div2`` edge after the release
+     - 0 from the first beat boundary after the port's reset synchronizer
+       has taken RST_N (within 3 cycles of RST_N falling), then held
      - 0
    * - DOUT_CLK
-     - Low, stopping at a beat boundary within 3 cycles of RST_N falling
-       (the port takes the reset through its own synchronizer)
+     - Runs for up to 3 cycles after RST_N falls, then stops low at a beat
+       boundary, never with a short pulse
      - Runs
    * - STROBE, IRQ
      - 0
