@@ -1,6 +1,7 @@
 # Tool commands of the flow
 
-# Threads for every tool, fixed so that runs repeat exactly
+# Threads for every tool, fixed so that runs repeat exactly; a level may
+# give its own targets another fixed count
 THREADS := 8
 export THREADS
 
@@ -11,7 +12,7 @@ SYNTH_EFFORT ?= medium
 export SYNTH_EFFORT
 
 # Layout: OpenROAD's command line and Tcl
-LAYOUT := laypnr -exit -no_init -no_splash -threads $(THREADS)
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # Simulation and equivalence
 SIMULATION := poppy sim
