@@ -2,7 +2,8 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-# Keep the SRAM read and readout registers at their pins
+# Keep the registers of the SRAMs, the readout strip, the load bus and the
+# result port at their pins
 source $::env(FLOW_DIR)/regions.tcl
 
 # Take out the buffers of synthesis, which were chosen before the cells had

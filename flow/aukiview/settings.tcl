@@ -3,8 +3,7 @@
 # Kit
 # Sign-off reads the layout with the abstracts of the kit's flow platform,
 # whose via rules and pad sites differ from the kit's own LEF, so the layout
-# is made with the same abstracts. Timing views come from the kit.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# is made with the same abstracts.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
@@ -16,7 +15,6 @@ set bondpad_master bondpad_70x70
 
 # Routing layers
 set signal_layers Metal1-Metal5
-set supply_layers {Metal1 TopMetal1 TopMetal2}
 
 # Die and core
 # Each side of the die holds the seal ring and its offset (70 um), the bond
@@ -63,18 +61,18 @@ set supply_pad_masters {
 }
 set sensor_supplies {AVDD AVSS VRST}
 
-# SRAM placement: column beside the macro or the partition, and the side the
-# pins face. The halo is wide on the pin side, where the read registers and
-# the pin wiring need room, and narrow on the other sides.
+# SRAM placement: the side that each SRAM's pins face. The halo is wide on
+# the pin side, where the read registers and the pin wiring need room, and
+# narrow on the other sides.
 set sram_plan {
-    u_ucode0 {column macro_west faces east}
-    u_ucode1 {column macro_west faces east}
-    u_model0 {column macro_east faces west}
-    u_model1 {column macro_east faces west}
-    u_trb0 {column array_west faces east}
-    u_trb1 {column array_west faces east}
-    u_trb2 {column array_east faces west}
-    u_results {column array_east faces west}
+    u_ucode0 {faces east}
+    u_ucode1 {faces east}
+    u_model0 {faces west}
+    u_model1 {faces west}
+    u_trb0 {faces east}
+    u_trb1 {faces east}
+    u_trb2 {faces west}
+    u_results {faces west}
 }
 set sram_halo 20.0
 set sram_back_halo 5.0
@@ -90,5 +88,6 @@ set scan_map {
 }
 set lockup_master sg13g2_dllrq_1
 
-# Utilization of the core less the macro, the SRAMs and their halos
+# Utilization of the core less the macro, the SRAMs, the partition and the
+# halos
 set utilization_max 50.0
