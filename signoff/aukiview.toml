@@ -15,6 +15,55 @@ sdc = ["constraints/aukiview_func.sdc"]
 name = "shift"
 sdc = ["constraints/aukiview_shift.sdc"]
 
+# Pad views by corner
+# The platform's pad Liberty lacks the analog pad, so the kit's own pad
+# Liberty of each corner is added.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Port budgets beyond the specification's limits
+# The tester alone switches the scan ports in the functional mode, and
+# STROBE and IRQ must settle within one period at the pin.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["SCAN_EN"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["SCAN_IN*"]
+modes = ["func"]
+input_ns = [0.0, 2.857]
+
+[[timing.port]]
+name = ["SCAN_OUT*"]
+modes = ["func"]
+output_ns = [0.0, 2.857]
+
+[[timing.port]]
+name = ["STROBE", "IRQ"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "pixel_array"
 lef = "macro/pixel_array/pixel_array.lef"
