@@ -34,7 +34,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=spi",
+      "+test=reset_rst",
+      "+test=reset_cs",
+      "+test=reset_soft",
+      "+test=spi_first",
+      "+test=threshold",
+      "+test=dout_reset",
+      "+test=row_reset",
+      "+test=trigger"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/aukiview_model.py",

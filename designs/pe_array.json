@@ -7,7 +7,8 @@
   "bench": {
     "top": "aukiview_tb",
     "files": [
-      "macro/pixel_array/pixel_array.v",
+      "tb/pixel_scene_pkg.sv",
+      "tb/pixel_array_model.sv",
       "rtl/clock_mux.v",
       "rtl/clock_buffer.v",
       "rtl/sync_2ff.v",
@@ -23,11 +24,10 @@
       "rtl/sensor_if.v",
       "rtl/dout_port.v",
       "rtl/aukiview.v",
-      "tb/pixel_scene_pkg.sv",
       "tb/aukiview_tb.sv"
     ],
     "instance": "dut.u_pe_array",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=threshold"]
   },
   "spec": "doc/plan.rst",
   "model": "model/aukiview_model.py",
