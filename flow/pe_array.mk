@@ -8,12 +8,17 @@ PE_ARRAY_SHIFT_SDC := constraints/pe_array_shift.sdc
 pe_array_logs := $(PE_ARRAY_DIR)/logs
 pe_array_netlist := $(PE_ARRAY_DIR)/synth/pe_array.v
 
+# Threads of every partition step
+# The count enters each stage's key, so a run with another count is a new run.
+PE_ARRAY_THREADS := 6
+$(PE_ARRAY_DIR)/% pe_array-% ci-pe_array: THREADS = $(PE_ARRAY_THREADS)
+
 # Synthesis
 # Scan flops are barred because the swap after the floorplan puts them in,
 # and the library's own bar on the clock gate is lifted by instantiation.
-pe_array_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" \
+pe_array_synth_settings = SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" \
 	SYNTH_DONT_USE="sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_IOPad*" \
-	SYNTH_RESET=rst_n SYNTH_EFFORT=$(SYNTH_EFFORT)
+	SYNTH_RESET=rst_n SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS)
 
 # Floorplan
 # With 12 memory bits a PE, synthesis gives 464,869 um2 with 4,790 plain
@@ -38,13 +43,16 @@ pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=76.80 STRAP
 pe_array_place_settings := PLACE_DENSITY=0.65 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2
 
 # Settings that every layout stage reads
-pe_array_session := FLOW_DIR=$(PE_ARRAY_FLOW) LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
-	LIBERTY_SLOW="$(LIBERTY_SLOW)" SDC_FILE=$(PE_ARRAY_SDC) RC_FILE=$(RC_FILE) SIGNAL_LAYERS=Metal2-Metal5
+pe_array_session = FLOW_DIR=$(PE_ARRAY_FLOW) LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
+	LIBERTY_SLOW="$(LIBERTY_SLOW)" SDC_FILE=$(PE_ARRAY_SDC) RC_FILE=$(RC_FILE) SIGNAL_LAYERS=Metal2-Metal5 THREADS=$(THREADS)
 
 .PHONY: pe_array-synth pe_array-floorplan pe_array-scan pe_array-pdn pe_array-place pe_array-reports \
-	pe_array-eqcheck pe_array-eqcheck-place pe_array-checks pe_array-picture pe_array-views ci-pe_array
+	pe_array-eqcheck pe_array-eqcheck-place pe_array-checks pe_array-picture pe_array-views ci-pe_array \
+	pe_array-cts pe_array-route pe_array-gds pe_array-final-views pe_array-signoff
 
 pe_array-synth: $(pe_array_netlist)
+pe_array-cts: $(PE_ARRAY_DIR)/cts.odb
+pe_array-route: $(PE_ARRAY_DIR)/final.odb
 pe_array-floorplan: $(PE_ARRAY_DIR)/floorplan.odb
 pe_array-scan: $(PE_ARRAY_DIR)/scan.odb
 pe_array-pdn: $(PE_ARRAY_DIR)/pdn.odb
@@ -63,18 +71,18 @@ $(pe_array_netlist): $(PE_ARRAY_DIR)/synth.key
 	@grep -E "FLOW-040|PROOF-001" $(pe_array_logs)/synth.log
 
 # Run one layout stage: its key, then its script on the stage before
-# $(call pe_array_stage,STAGE,INPUT,SCRIPT,SETTINGS)
+# $(call pe_array_stage,STAGE,INPUT,SCRIPT,SETTINGS[,MORE_INPUTS])
 define pe_array_stage
-$(PE_ARRAY_DIR)/$(1).key: $(2) $(PE_ARRAY_FLOW)/$(3) $(PE_ARRAY_FLOW)/load.tcl $(PE_ARRAY_FLOW)/save.tcl $(PE_ARRAY_SDC) FORCE
-	$$(call refresh_key,$$^,$(4) $(pe_array_session))
+$(PE_ARRAY_DIR)/$(1).key: $(2) $(PE_ARRAY_FLOW)/$(3) $(PE_ARRAY_FLOW)/load.tcl $(PE_ARRAY_FLOW)/save.tcl $(PE_ARRAY_SDC) $(5) FORCE
+	$$(call refresh_key,$$^,$$(pe_array_session) $(4))
 
 $(PE_ARRAY_DIR)/$(1).odb: $(PE_ARRAY_DIR)/$(1).key
 	@mkdir -p $(pe_array_logs)
 	@echo "$(1): running $(PE_ARRAY_FLOW)/$(3)"
-	@$(4) $(pe_array_session) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ NETLIST=$(pe_array_netlist) \
+	@$$(pe_array_session) $(4) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ NETLIST=$(pe_array_netlist) \
 		$$(call lay_out,$(PE_ARRAY_FLOW)/$(3),$(pe_array_logs)/$(1).log) \
 		|| { tail -30 $(pe_array_logs)/$(1).log; exit 1; }
-	@grep -E "^(floorplan|scan|place|saved)" $(pe_array_logs)/$(1).log || true
+	@grep -E "^($(1)|floorplan|scan|place|saved)" $(pe_array_logs)/$(1).log || true
 endef
 
 $(eval $(call pe_array_stage,floorplan,$(pe_array_netlist),floorplan.tcl,$(pe_array_floorplan_settings)))
@@ -83,6 +91,49 @@ $(eval $(call pe_array_stage,pdn,$(PE_ARRAY_DIR)/scan.odb,pdn.tcl,$(pe_array_pdn
 $(eval $(call pe_array_stage,place_global,$(PE_ARRAY_DIR)/pdn.odb,place_global.tcl,$(pe_array_place_settings)))
 $(eval $(call pe_array_stage,stitch,$(PE_ARRAY_DIR)/place_global.odb,scan_stitch.tcl,$(pe_array_place_settings)))
 $(eval $(call pe_array_stage,place,$(PE_ARRAY_DIR)/stitch.odb,place.tcl,$(pe_array_place_settings)))
+
+# Settings of the stages that time both corners
+# Cells that the repairs must not pick: clock gates and latches other than
+# the instantiated ones, tristate drivers, the scan flop with set and reset,
+# and the diode, which only the antenna repair places.
+pe_array_corner_settings = LIBERTY_FAST="$(LIBERTY_FAST)" \
+	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sdfbbp_1 sg13g2_antennanp"
+pe_array_corner_inputs := $(PE_ARRAY_FLOW)/load_corners.tcl $(PE_ARRAY_SHIFT_SDC)
+
+# Clock tree
+# Leaves of 8 at most, for the Liberty fanout limit, and 0.15 ns of skew at
+# most. Hold is repaired to 0.1 ns, which covers the spread between the
+# placement's wire estimate and extraction at the fast corner.
+pe_array_cts_settings = $(pe_array_corner_settings) CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+	CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 SETUP_MARGIN=0.1 HOLD_MARGIN=0.1
+
+$(eval $(call pe_array_stage,tree,$(PE_ARRAY_DIR)/place.odb,cts.tcl,$$(pe_array_cts_settings),$(pe_array_corner_inputs)))
+
+# Hold in the shift mode, on the tree
+pe_array_shift_settings = $(pe_array_corner_settings) CLOCK_TREE_BUILT=1 HOLD_MARGIN=0.1 SDC_FILE=$(PE_ARRAY_SHIFT_SDC)
+
+$(eval $(call pe_array_stage,cts,$(PE_ARRAY_DIR)/tree.odb,cts_shift.tcl,$$(pe_array_shift_settings),$(pe_array_corner_inputs)))
+
+# Routing
+# Signals stay on Metal2 to Metal5, with pin access on Metal1; TopMetal1
+# holds the supply straps alone. The fillers hold no decoupling cells, whose
+# Metal1 breaks the kit's rule M1.b.
+pe_array_route_settings = $(pe_array_corner_settings) CLOCK_TREE_BUILT=1 REPORT_DIR=$(PE_ARRAY_DIR)/reports \
+	ROUTING_ADJUSTMENTS="Metal2 0.3 Metal3 0.15 Metal4 0.3 Metal5 0.15" SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 \
+	DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	BOTTOM_LAYER=Metal2 TOP_LAYER=Metal5
+
+$(eval $(call pe_array_stage,route,$(PE_ARRAY_DIR)/cts.odb,route.tcl,$$(pe_array_route_settings),$(pe_array_corner_inputs)))
+
+# Extraction and the last repair on the routed layout
+# The repair runs only where an end misses, or a net breaks a limit, on the
+# extracted wires at either corner. It leaves the database that sign-off
+# reads, its DEF and a netlist without fillers and diodes.
+pe_array_final_settings = $(pe_array_route_settings) RCX_RULES=$(PLATFORM)/IHP_rcx_patterns.rules \
+	SPEF_DIR=$(PE_ARRAY_DIR)/spef SETUP_MARGIN=0.0 HOLD_MARGIN=0.02 \
+	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp"
+
+$(eval $(call pe_array_stage,final,$(PE_ARRAY_DIR)/route.odb,eco.tcl,$$(pe_array_final_settings),$(pe_array_corner_inputs) $(PE_ARRAY_FLOW)/extract.tcl))
 
 # Report timing, cells, utilization and overflow at placement
 pe_array_reports := $(PE_ARRAY_DIR)/reports
@@ -111,6 +162,26 @@ $(PE_ARRAY_DIR)/place.png: $(PE_ARRAY_DIR)/place.odb $(PE_ARRAY_FLOW)/picture.tc
 		openroad -exit -no_init -no_splash -threads $(THREADS) $(PE_ARRAY_FLOW)/picture.tcl > $(pe_array_logs)/picture.log 2>&1 \
 		|| { tail -20 $(pe_array_logs)/picture.log; exit 1; }
 	@echo "picture: wrote $@"
+
+# Merge the kit's cell layouts into the routed DEF, and draw the result
+pe_array_final := $(PE_ARRAY_DIR)/final
+pe_array_gds_settings := LEF_FILES="$(TECH_LEF) $(CELL_LEF)" LAYER_MAP=$(PLATFORM)/sg13g2.map \
+	CELL_GDS=$(PLATFORM)/gds/sg13g2_stdcell.gds TOP=pe_array
+
+$(pe_array_final)/pe_array.gds: $(PE_ARRAY_DIR)/final.odb $(PE_ARRAY_FLOW)/gds.py
+	@mkdir -p $(pe_array_logs)
+	@$(pe_array_gds_settings) GDS_DEF=$(pe_array_final)/pe_array.def GDS=$@ \
+		$(PYTHON_EXE) $(PE_ARRAY_FLOW)/gds.py > $(pe_array_logs)/gds.log 2>&1 \
+		|| { tail -20 $(pe_array_logs)/gds.log; rm -f $@; exit 1; }
+	@grep "^gds:" $(pe_array_logs)/gds.log
+
+$(PE_ARRAY_DIR)/final.png: $(PE_ARRAY_DIR)/final.odb $(PE_ARRAY_FLOW)/picture.tcl
+	@QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF)" PICTURE_DEF=$(pe_array_final)/pe_array.def PICTURE=$@ \
+		openroad -exit -no_init -no_splash -threads $(THREADS) $(PE_ARRAY_FLOW)/picture.tcl > $(pe_array_logs)/final_picture.log 2>&1 \
+		|| { tail -20 $(pe_array_logs)/final_picture.log; exit 1; }
+	@echo "picture: wrote $@"
+
+pe_array-gds: $(pe_array_final)/pe_array.gds $(PE_ARRAY_DIR)/final.png
 
 # Prove the synthesized and the placed netlist against the RTL
 # The scan outputs leave the reference, since the chains exist only in the
@@ -148,30 +219,45 @@ pe_array-checks: $(PE_ARRAY_DIR)/place.odb
 		$(call lay_out,$(PE_ARRAY_FLOW)/checks.tcl,$(pe_array_logs)/checks_shift.log); \
 		status=$$?; grep "^checks:" $(pe_array_logs)/checks_shift.log; exit $$status
 
-# Write the partition's abstract and timing views from the placement
-# Each corner gets a session of its own, from constraints without the port
-# drivers, which the top's own cells replace. These are estimates: placed,
-# neither clocked nor routed.
+# Write the partition's abstract and timing views from the routed layout
+# Each corner gets a session of its own, with that corner's cells and
+# extracted wires, from constraints without the port drivers, which the top's
+# own cells replace. The typical view takes the nominal extraction.
 pe_array_views := $(PE_ARRAY_DIR)/views
 pe_array_view_settings := VIEW_PIN_STRIP=2.0
+pe_array_spef_slow := slow
+pe_array_spef_typ := nominal
+pe_array_spef_fast := fast
 
 $(pe_array_views)/pe_array_views.sdc: $(PE_ARRAY_SDC)
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
 	@echo "views: constraints without drivers in $@"
 
-$(pe_array_views)/pe_array_%.lib: $(PE_ARRAY_DIR)/place.odb $(pe_array_views)/pe_array_views.sdc $(PE_ARRAY_FLOW)/views.tcl
+$(pe_array_views)/pe_array_%.lib: $(PE_ARRAY_DIR)/final.odb $(pe_array_views)/pe_array_views.sdc $(PE_ARRAY_FLOW)/views.tcl
 	@mkdir -p $(pe_array_logs)
 	@$(pe_array_session) $(pe_array_view_settings) STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBERTY=$(LIBERTY_$(shell echo $* | tr a-z A-Z)) \
-		VIEW_SDC=$(pe_array_views)/pe_array_views.sdc VIEW_LIB=$@ VIEW_LEF=$(pe_array_views)/pe_array.lef \
+		VIEW_SPEF=$(PE_ARRAY_DIR)/spef/$(pe_array_spef_$*).spef VIEW_SDC=$(pe_array_views)/pe_array_views.sdc \
+		VIEW_LIB=$@ VIEW_LEF=$(pe_array_views)/pe_array.lef \
 		$(call lay_out,$(PE_ARRAY_FLOW)/views.tcl,$(pe_array_logs)/views_$*.log) \
 		|| { tail -20 $(pe_array_logs)/views_$*.log; exit 1; }
 	@grep "^views:" $(pe_array_logs)/views_$*.log
 
 $(pe_array_views)/pe_array.lef: $(pe_array_views)/pe_array_slow.lib
 
-pe_array-views: $(pe_array_views)/pe_array.lef $(pe_array_views)/pe_array_slow.lib \
+pe_array-final-views: $(pe_array_views)/pe_array.lef $(pe_array_views)/pe_array_slow.lib \
 	$(pe_array_views)/pe_array_typ.lib $(pe_array_views)/pe_array_fast.lib
+
+pe_array-views: pe_array-final-views
+
+# Sign off the routed partition, a whole run
+pe_array-signoff: pe_array-gds pe_array-final-views
+	@mkdir -p $(pe_array_logs)
+	@echo "signoff: pe_array, whole run into build/signoff/pe_array"
+	@start=$$SECONDS; signoff run signoff/pe_array.toml --out build/signoff/pe_array -j $(PE_ARRAY_THREADS) \
+		> $(pe_array_logs)/signoff.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|signoff)|^ +(fail|error)" $(pe_array_logs)/signoff.log; \
+	echo "signoff: exit $$status after $$((SECONDS - start)) s"; exit $$status
 
 # Continuous integration: through placement, with the layout checks, the
 # equivalence of the synthesized netlist and the early sign-off checks

@@ -1,13 +1,15 @@
 # Partition views of one corner
 
-# Read the placement with one corner's cells alone, so that the view holds
-# that corner's delays and no other
-read_db $::env(STAGE_INPUT)
+# Read the routed layout with one corner's cells and parasitics alone, so
+# that the view holds that corner's delays and no other
 read_liberty $::env(VIEW_LIBERTY)
+read_db $::env(STAGE_INPUT)
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(RC_FILE)
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+puts [format "views: %s setup WNS %.3f ns, hold WNS %.3f ns" $::env(VIEW_CORNER) \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Write the timing view
 write_timing_model -library_name pe_array_$::env(VIEW_CORNER) -cell_name pe_array $::env(VIEW_LIB)
@@ -15,8 +17,8 @@ puts "views: wrote $::env(VIEW_LIB)"
 
 # Write the abstract once, from the slow session
 # The signal layers are blocked over the whole core, less a strip at the die
-# edge for the pins, because the partition's own routes will fill them once
-# it is routed.
+# edge for the pins, so that the top routes over none of the partition's
+# wires.
 if {$::env(VIEW_CORNER) eq "slow"} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]

@@ -1,0 +1,34 @@
+# Clock tree and repair after it
+
+source $::env(FLOW_DIR)/load_corners.tcl
+estimate_parasitics -placement
+report_corners "tree: placed"
+
+# Build the tree from the port through the 224 clock gates to the registers
+# The fanout limit of 8 holds on clock nets as on data nets, so no leaf
+# drives more than 8 sinks. The skew bound keeps the builder from spending
+# skew on paths, since every memory bit sits behind a gate and the gated
+# branches have to land with the free registers.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -no_inverters \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+
+# Time the ports from the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_corners "tree: tree built"
+
+# Repair setup, then hold with a margin, at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "tree: repaired"
+
+source $::env(FLOW_DIR)/save.tcl

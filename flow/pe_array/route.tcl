@@ -1,0 +1,47 @@
+# Global and detailed routing
+
+source $::env(FLOW_DIR)/load_corners.tcl
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+estimate_parasitics -placement
+report_corners "route: placed"
+
+# Route globally, with a smaller reserve on the horizontal layers
+# The row broadcasts, the gated clock rows and the PE read muxes make the
+# horizontal demand about three times the vertical one. With 0.3 on every
+# layer, Metal3 and Metal5 ran over on 2,670 gcell edges behind the tree,
+# while Metal2 and Metal4 stayed under 40% full.
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/congestion_route.rpt -verbose
+
+# Repair on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_corners "route: global"
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "route: repaired"
+
+# Put diodes where the global routes break the antenna rules
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+
+# Fill the rows before detailed routing, so that the router sees the fillers
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Route in detail up to Metal5, and count what the router's checker finds
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $::env(BOTTOM_LAYER) \
+    -top_routing_layer $::env(TOP_LAYER) -verbose 1
+set markers [count_markers $report_dir/route_drc_check.rpt]
+set antennas [check_antennas -report_file $report_dir/antennas_route.rpt]
+puts "route: $markers router markers, $antennas antenna violations"
+
+source $::env(FLOW_DIR)/save.tcl
