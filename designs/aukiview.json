@@ -8,8 +8,6 @@
     "rtl/sync_2ff.v",
     "rtl/sram_256x64.v",
     "rtl/sram_256x48.v",
-    "rtl/pe.v",
-    "rtl/pe_row.v",
     "rtl/pe_array.v",
     "rtl/sequencer.v",
     "rtl/loader.v",

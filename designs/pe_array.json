@@ -1,6 +1,6 @@
 {
   "top": "pe_array",
-  "files": ["rtl/clock_gate.v", "rtl/pe.v", "rtl/pe_row.v", "rtl/pe_array.v"],
+  "files": ["rtl/clock_gate.v", "rtl/pe_array.v"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 7.142, "target_ns": 7.142}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -12,7 +12,7 @@ output=build/model/pe_array_bench
 
 # Collect the sources once each
 sources=(tb/pe_array_tb.sv tb/models/sg13g2_slgcp_1.v)
-for file in rtl/pe_array.v rtl/pe*.v rtl/clock_gate.v; do
+for file in rtl/pe_array.v rtl/clock_gate.v; do
     if [ ! -f "$file" ]; then
         echo "missing $file"
         echo "pe_array bench: FAIL"

@@ -156,7 +156,7 @@ for {set row 0} {$row < 16} {incr row} {
 }
 set grouped 0
 foreach inst [$block getInsts] {
-    if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_row\.g_column\\?\[(\d+)\\?\]\.u_pe\.} [$inst getName] -> row column]} {
+    if {[regexp {^g_row\\?\[(\d+)\\?\]\.g_column\\?\[(\d+)\\?\]\.} [$inst getName] -> row column]} {
         [dict get $groups $row,$column] addInst $inst
         incr grouped
     }

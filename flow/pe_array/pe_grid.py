@@ -8,7 +8,7 @@ import struct
 import sys
 import zlib
 
-PE_NAME = re.compile(r"g_row\\?\[(\d+)\\?\]\.u_row\.g_column\\?\[(\d+)\\?\]\.u_pe\.")
+PE_NAME = re.compile(r"g_row\\?\[(\d+)\\?\]\.g_column\\?\[(\d+)\\?\]\.")
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
