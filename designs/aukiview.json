@@ -22,15 +22,32 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "CLK", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "SPI_SCLK", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "CLK",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "SPI_SCLK",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "RST_N", "active": "low", "sync": false},
+  "reset": {
+    "port": "RST_N",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "aukiview_tb",
-    "files": ["tb/pixel_scene_pkg.sv", "tb/aukiview_tb.sv"],
+    "files": [
+      "tb/pixel_scene_pkg.sv",
+      "tb/aukiview_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -47,9 +64,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/aukiview_model.py",
-  "macros": ["pixel_array", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": [
+    "pixel_array",
+    "pe_array",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/aukiview.tcl", "sdc": ["constraints/aukiview_func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/aukiview.mk",
+    "sdc": [
+      "constraints/aukiview_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,9 +1,22 @@
 {
   "top": "pe_array",
-  "files": ["rtl/clock_gate.v", "rtl/pe_array.v"],
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/pe_array.v"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.142, "target_ns": 7.142}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "aukiview_tb",
     "files": [
@@ -27,13 +40,27 @@
       "tb/aukiview_tb.sv"
     ],
     "instance": "dut.u_pe_array",
-    "plusargs": ["+test=workload", "+test=threshold"]
+    "plusargs": [
+      "+test=workload",
+      "+test=threshold"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/aukiview_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/pe_array.tcl", "sdc": ["constraints/pe_array_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pe_array.mk",
+    "sdc": [
+      "constraints/pe_array_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
