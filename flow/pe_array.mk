@@ -251,10 +251,14 @@ pe_array-final-views: $(pe_array_views)/pe_array.lef $(pe_array_views)/pe_array_
 pe_array-views: pe_array-final-views
 
 # Sign off the routed partition, a whole run
+# PE_ARRAY_SIGNOFF_FLAGS=--record renews the partition's row of the run
+# figures, after a change that moves them.
+PE_ARRAY_SIGNOFF_FLAGS ?=
+
 pe_array-signoff: pe_array-gds pe_array-final-views
 	@mkdir -p $(pe_array_logs)
 	@echo "signoff: pe_array, whole run into build/signoff/pe_array"
-	@start=$$SECONDS; signoff run signoff/pe_array.toml --out build/signoff/pe_array -j $(PE_ARRAY_THREADS) \
+	@start=$$SECONDS; signoff run signoff/pe_array.toml --out build/signoff/pe_array -j $(PE_ARRAY_THREADS) $(PE_ARRAY_SIGNOFF_FLAGS) \
 		> $(pe_array_logs)/signoff.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|signoff)|^ +(fail|error)" $(pe_array_logs)/signoff.log; \
 	echo "signoff: exit $$status after $$((SECONDS - start)) s"; exit $$status

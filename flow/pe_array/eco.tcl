@@ -43,20 +43,8 @@ if {$found} {
     puts "final: $found misses left after the repair"
 }
 
-# Count the ports that meet anything but a single buffer
-# An unread port has nothing to buffer; the clock meets the tree's root.
-set unbuffered {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set iterms [$net getITerms]
-    if {![llength $iterms]} continue
-    set master [[[lindex $iterms 0] getInst] getMaster]
-    if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [$master getName]]} {
-        lappend unbuffered [$bterm getName]
-    }
-}
-puts "final: [llength $unbuffered] ports without a buffer of their own [lrange $unbuffered 0 4]"
+# Count the ports that meet anything but buffers
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # Count the router's markers and the antenna violations
 set markers [count_markers $::env(REPORT_DIR)/final_drc.rpt]
