@@ -108,6 +108,12 @@ set asynchronous [get_ports {RST_N TRIGGER}]
 set_max_delay -ignore_clock_latency -from $asynchronous $period
 set_false_path -hold -from $asynchronous
 
+# RST_N also holds SPI_MISO low through a gate, with no register between
+# the pins. Its bound is the same clk period from pin to pin, so the MISO
+# budget, which the timer takes off every path to the port, is added back.
+set_max_delay -ignore_clock_latency -from [get_ports RST_N] -to [get_ports SPI_MISO] \
+    [expr {$period + 0.40 * $spi_period}]
+
 # Crossings between sclk and the clk domains
 # The SPI target holds each word, its address and a request toggle in the
 # sclk domain, and clk takes them two register stages after the toggle;
