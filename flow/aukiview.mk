@@ -15,11 +15,16 @@ PIXEL_LEF := macro/pixel_array/pixel_array.lef
 PIXEL_LIB := macro/pixel_array/pixel_array_slow.lib
 PARTITION_LEF ?= build/pe_array/views/pe_array.lef
 PARTITION_LIB ?= build/pe_array/views/pe_array_slow.lib
+# The chip takes the partition's views as its flow left them: they enter the
+# stage keys by content, never as prerequisites, so that a chip build never
+# runs the partition's stages.
+aukiview_partition_views := $(PARTITION_LEF) $(PARTITION_LIB)
 # The platform's pad Liberty leaves out the analog pad, so the pads' timing
 # view comes from the kit itself.
 aukiview_io_lib := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 aukiview_sram_libs := $(foreach size,256x64 256x48,$(PLATFORM)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 aukiview_block_libs := $(aukiview_sram_libs) $(PIXEL_LIB) $(PARTITION_LIB)
+aukiview_own_libs := $(aukiview_sram_libs) $(PIXEL_LIB)
 
 # Synthesis reads the pads' Liberty from a copy without the analog pad's
 # self arc, which it refuses
@@ -41,7 +46,9 @@ aukiview_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW) $(aukiview_synth_io_li
 # Placement
 # The logic outside the partition is small against the free core, so the
 # placer packs it near its pins at a density well under the row capacity.
-aukiview_place_settings := PLACE_DENSITY=0.60 PLACE_SEED=1
+# The layout tool's own settings come from a hook of its own.
+AUKIVIEW_PLACE_HOOK ?= tools/aukiview_place.tcl
+aukiview_place_settings := PLACE_DENSITY=0.60 PLACE_SEED=1 PLACE_HOOK=$(AUKIVIEW_PLACE_HOOK)
 
 # Reports
 aukiview_report_settings := ROUTING_ADJUSTMENT=0.3 REPORT_HOOK=$(REPORT_HOOK)
@@ -60,8 +67,8 @@ aukiview-reports: $(AUKIVIEW_DIR)/reports/place.txt
 aukiview-picture: $(AUKIVIEW_DIR)/place.png
 
 # Synthesize
-$(AUKIVIEW_DIR)/synth.key: $(AUKIVIEW_SOURCES) $(AUKIVIEW_SDC) $(aukiview_synth_io_lib) $(aukiview_block_libs) tools/synth.tcl tools/flow.mk FORCE
-	$(call refresh_key,$^,$(aukiview_synth_settings))
+$(AUKIVIEW_DIR)/synth.key: $(AUKIVIEW_SOURCES) $(AUKIVIEW_SDC) $(aukiview_synth_io_lib) $(aukiview_own_libs) tools/synth.tcl tools/flow.mk FORCE
+	$(call refresh_key,$^ $(aukiview_partition_views),$(aukiview_synth_settings))
 
 $(aukiview_netlist): $(AUKIVIEW_DIR)/synth.key
 	@mkdir -p $(aukiview_logs)
@@ -76,8 +83,8 @@ aukiview_common_scripts := $(addprefix $(AUKIVIEW_FLOW)/,load.tcl save.tcl setti
 # $(call aukiview_stage,STAGE,INPUT,SCRIPT,SETTINGS,EXTRA_INPUTS)
 define aukiview_stage
 $(AUKIVIEW_DIR)/$(1).key: $(2) $(5) $(AUKIVIEW_FLOW)/$(3) $(aukiview_common_scripts) $(AUKIVIEW_SDC) \
-		$(PARTITION_LEF) $(PARTITION_LIB) $(PIXEL_LEF) FORCE
-	$$(call refresh_key,$$^,$(4) $(aukiview_session))
+		$(PIXEL_LEF) FORCE
+	$$(call refresh_key,$$^ $(aukiview_partition_views),$(4) $(aukiview_session))
 
 $(AUKIVIEW_DIR)/$(1).odb: $(AUKIVIEW_DIR)/$(1).key
 	@mkdir -p $(aukiview_logs)
@@ -90,7 +97,7 @@ endef
 
 aukiview_floorplan_scripts := $(addprefix $(AUKIVIEW_FLOW)/,macros.tcl pads.tcl scan_swap.tcl power.tcl)
 $(eval $(call aukiview_stage,floorplan,$(aukiview_netlist),floorplan.tcl,,$(aukiview_floorplan_scripts)))
-$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl clock_estimate.tcl)))
+$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl clock_estimate.tcl) $(AUKIVIEW_PLACE_HOOK)))
 
 # Report timing, utilization, overflow and cells at placement
 aukiview_reports := $(AUKIVIEW_DIR)/reports

@@ -49,3 +49,13 @@ of each run stands beside this table.
      - not run
      - 556,070
      - `003 <003-partition-placement-12-bits.rst>`_
+   * - 010
+     - aukiview
+     - Placement
+     - -0.064
+     - -0.508
+     - -0.629
+     - 51
+     - not run
+     - 275,393
+     - `010 <010-chip-placement-channels.rst>`_

@@ -149,6 +149,76 @@ foreach {unit plan} $sram_plan {
         "[$inst getOrient], pins face $faces, planned [dict get $plan faces]"
 }
 
+# SRAM channels: each as wide as its wires need, measured from the pins to
+# the next macro's halo, the pixel array's halo or the partition
+set partition [$block findInst $partition_instance]
+set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach units {{u_ucode0 u_ucode1} {u_model0 u_model1} u_trb0 u_trb1 u_trb2 u_results} {
+    set first [block_instance [lindex $units 0]]
+    set box [$first getBBox]
+    set east [expr {[dict get $sram_plan [lindex $units 0] faces] eq "east"}]
+    set edge [expr {$east ? [um [$box xMax]] : [um [$box xMin]]}]
+    set y_low 1e9
+    set y_high -1e9
+    foreach unit $units {
+        set unit_box [[block_instance $unit] getBBox]
+        set y_low [expr {min($y_low, [um [$unit_box yMin]])}]
+        set y_high [expr {max($y_high, [um [$unit_box yMax]])}]
+    }
+    set limit [expr {$east ? [um [$core xMax]] : [um [$core xMin]]}]
+    set facing "the core's edge"
+    foreach other $blocks {
+        if {[lsearch -exact [lmap unit $units { block_instance $unit }] $other] >= 0} continue
+        set other_box [$other getBBox]
+        if {[um [$other_box yMax]] <= $y_low || [um [$other_box yMin]] >= $y_high} continue
+        if {$other eq $pixel} {
+            set margin $pixel_halo
+        } elseif {[lsearch -exact $sram_masters [[$other getMaster] getName]] >= 0} {
+            set margin $sram_back_halo
+        } else {
+            set margin 0.0
+        }
+        set near [expr {$east ? [um [$other_box xMin]] - $margin : [um [$other_box xMax]] + $margin}]
+        if {($east && $near >= $edge && $near < $limit) || (!$east && $near <= $edge && $near > $limit)} {
+            set limit $near
+            set facing [$other getName]
+        }
+    }
+    set width [expr {abs($limit - $edge)}]
+    lassign [channel_width $units] needed wires
+    check channel_[join $units _] [expr {$width >= $needed - 0.5}] \
+        [format "%.1f um to %s, %.1f um needed for %d wires" $width $facing $needed $wires]
+}
+
+# Readout channel: clear across the core between the partition and the
+# pixel array
+set partition_box [$partition getBBox]
+set channel_height [um [expr {[$pixel_box yMin] - [$partition_box yMax]}]]
+set crossing {}
+foreach other $blocks {
+    if {$other eq $pixel || $other eq $partition} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] > [$partition_box yMax] && [$other_box yMin] < [$pixel_box yMin]} { lappend crossing [$other getName] }
+}
+check readout_channel [expr {![llength $crossing] && $channel_height >= $readout_channel - $row_height}] \
+    [format "%.1f um high, %d macros across it %s" $channel_height [llength $crossing] [lrange $crossing 0 2]]
+
+# Accumulators: every register of the moment accumulators under the
+# partition, but for the record write registers at the results ring's pins
+set astray {}
+set accumulator_registers 0
+foreach inst [$block getInsts] {
+    if {![string match u_moment_acc.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match u_moment_acc.result_write_* [$inst getName]]} continue
+    incr accumulator_registers
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMax] > [$partition_box yMin] || [$inst_box xMin] < [$partition_box xMin] || [$inst_box xMax] > [$partition_box xMax]} {
+        lappend astray [$inst getName]
+    }
+}
+check accumulator_strip [expr {$accumulator_registers > 0 && ![llength $astray]}] \
+    "[expr {$accumulator_registers - [llength $astray]}] of $accumulator_registers accumulator registers under the partition [lrange $astray 0 1]"
+
 # Pads on the edges of the pad order, in order
 set die [$block getDieArea]
 set pads_taken {}
@@ -217,7 +287,6 @@ set utilization [expr {100.0 * $cell_area / $free}]
 check utilization [expr {$utilization <= $utilization_max}] [format "%.1f%% of %.0f um2, at most %.0f%%" $utilization $free $utilization_max]
 
 # Scan chains: SCAN_IN, chip flops, lockup latches, the partition, SCAN_OUT
-set partition [$block findInst $partition_instance]
 set test_mode [[[pad_for_port TEST_MODE] findITerm p2c] getNet]
 set stitched {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

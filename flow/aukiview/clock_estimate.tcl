@@ -20,8 +20,8 @@ set forward_register [get_cells *dout_clk_q*]
 set dout_latency [expr {[arc_delay [pin_of $forward_register CLK] [pin_of $forward_register Q]] \
     + [arc_delay [get_pins u_pad_dout_clk/c2p] [get_pins u_pad_dout_clk/pad]]}]
 
-# Add up the divided clock's mux, buffer, the repair buffers ahead of it and
-# the divider register
+# Add up the divided clock's mux, buffer, the repair buffers and inverters
+# ahead of it and the divider register
 set divider_buffer [get_cells *u_clock_reset*u_div2_buffer*]
 set divider_mux [get_cells *u_clock_reset*u_div2_mux*]
 set div2_latency [expr {[arc_delay [pin_of $divider_buffer A] [pin_of $divider_buffer X]] \
@@ -30,7 +30,7 @@ set input [pin_of $divider_buffer A]
 while {1} {
     set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
-    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} break
+    if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} break
     set input [pin_of $cell A]
     set div2_latency [expr {$div2_latency + [arc_delay $input $driver]}]
 }

@@ -53,3 +53,33 @@ proc clock_root {clock_pin} {
     }
     return [list [$net getName] $inverted]
 }
+
+# Count the signal pins of an instance that carry logic, leaving out those
+# held by tie cells
+proc used_pins {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [driver_of $net]
+        if {$driver ne "" && $driver ne $iterm && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        incr count
+    }
+    return $count
+}
+
+# Give the width of the channel in front of a set of SRAMs: their used pins
+# and the wires that pass, over the tracks that global routing may take,
+# with the supply straps, and at least the pin-side halo with the register
+# band
+proc channel_width {units} {
+    global sram_plan vertical_tracks_per_um routing_share channel_straps sram_halo register_band
+    set wires 0
+    foreach unit $units {
+        incr wires [used_pins [block_instance $unit]]
+        incr wires [dict get $sram_plan $unit passing]
+    }
+    set needed [expr {$wires / ($vertical_tracks_per_um * $routing_share) + $channel_straps}]
+    return [list [expr {max($needed, $sram_halo + $register_band)}] $wires]
+}

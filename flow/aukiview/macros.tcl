@@ -50,6 +50,23 @@ foreach layer {TopMetal1 TopMetal2} {
     }
 }
 
+# Close Metal5 over the readout strip
+# The macro leaves Metal5 open over its readout strip, whose ends the halo
+# closes, and global routing took wires from the readout channel over the
+# strip and out through the halo. No signal should cross the sensor's
+# readout in any case.
+odb::dbObstruction_create $block [$tech findLayer Metal5] [um $pixel_x] [um $pixel_y] \
+    [um $pixel_x1] [um [expr {$pixel_y + $readout_strip}]]
+
+# Keep cells a routing tile clear of the halo's sides
+# A cell against the halo has pins in global routing tiles that the halo
+# closes, and its wires were routed through the halo.
+set tile_margin 10.0
+odb::dbBlockage_create $block [um [expr {$pixel_x - $pixel_halo - $tile_margin}]] [um $pixel_y] \
+    [um [expr {$pixel_x - $pixel_halo}]] [um $halo_top]
+odb::dbBlockage_create $block [um [expr {$pixel_x1 + $pixel_halo}]] [um $pixel_y] \
+    [um [expr {$pixel_x1 + $pixel_halo + $tile_margin}]] [um $halo_top]
+
 # Partition, centred under the readout channel
 set partition [block_instance $partition_instance]
 set partition_w [ord::dbu_to_microns [[$partition getMaster] getWidth]]
@@ -67,14 +84,6 @@ set turn {east R90 west R270}
 set sram_w [ord::dbu_to_microns [[[block_instance u_trb0] getMaster] getHeight]]
 set partition_x1 [expr {$partition_x + $partition_w}]
 
-# Beside the partition the two SRAMs of each side share the free width
-# equally between the channel in front of the outer one's pins and the gap
-# in front of the inner one's pins
-set gap [expr {($partition_x - $core_x0 - 2 * $sram_w) / 2}]
-if {$gap - $sram_halo - $sram_back_halo < $sram_halo} { error "no room for the read registers beside the partition" }
-set inner_west [expr {$partition_x - $gap - $sram_w}]
-set inner_east [expr {$partition_x1 + $gap}]
-
 # Beside the macro: stacked upwards from its bottom edge
 foreach {column x units} [list \
         macro_west $core_x0 {u_ucode0 u_ucode1} \
@@ -88,18 +97,39 @@ foreach {column x units} [list \
     }
 }
 
-# Beside the partition: the tile-row buffers hang from the readout channel,
-# the results ring stands on the accumulator strip near the result pads
-set hang [expr {$pixel_y - $sram_back_halo}]
+# Beside the partition: each side's spare width goes to its two channels
+# alike. The outer SRAMs stand at the core's edges. On the right the results
+# ring is the inner one, so that its channel opens straight into the
+# accumulator strip that writes it and the port that reads it, while TRB2's
+# channel opens into the readout channel.
+set left_spare [expr {($partition_x - $core_x0 - $left_pair) / 2}]
+set right_spare [expr {($core_x1 - $partition_x1 - $right_pair) / 2}]
+if {min($left_spare, $right_spare) < 0} { error "the SRAM channels beside the partition do not fit" }
+set trb1_x [expr {$core_x0 + $sram_w + [dict get $channels u_trb0] + $sram_back_halo + $left_spare}]
+set results_x [expr {$partition_x1 + [dict get $channels u_results] + $right_spare}]
+set trb1_x [expr {$core_x0 + [snap [expr {$trb1_x - $core_x0}] $site_width]}]
+set results_x [expr {$core_x0 + [snap [expr {$results_x - $core_x0}] $site_width]}]
+set trb2_x [expr {$core_x1 - $sram_w}]
+
+# The tile-row buffers hang from the partition's top edge, so that the
+# readout channel runs across the whole core above them; the results ring
+# stands on the accumulator strip near the result pads
 foreach {unit x align} [list \
         u_trb0 $core_x0 top \
-        u_trb1 $inner_west top \
-        u_trb2 $inner_east top \
-        u_results [expr {$core_x1 - $sram_w}] bottom] {
+        u_trb1 $trb1_x top \
+        u_results $results_x bottom \
+        u_trb2 $trb2_x top] {
     set inst [block_instance $unit]
     set length [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-    set y [expr {$align eq "top" ? $hang - $length : $core_y0}]
+    set y [expr {$align eq "top" ? $partition_top - $length : $core_y0}]
     place_at $inst $x $y [dict get $turn [dict get $sram_plan $unit faces]]
+}
+foreach {unit from to} [list \
+        u_trb0 [expr {$core_x0 + $sram_w}] [expr {$trb1_x - $sram_back_halo}] \
+        u_trb1 [expr {$trb1_x + $sram_w}] $partition_x \
+        u_results $partition_x1 $results_x \
+        u_trb2 [expr {$results_x + $sram_w + $sram_back_halo}] $trb2_x] {
+    puts [format "macros: channel of %-10s %6.1f um, %6.1f um needed" $unit [expr {$to - $from}] [dict get $channels $unit]]
 }
 
 # SRAM halos, wide on the pin side
@@ -112,6 +142,26 @@ foreach unit [dict keys $sram_plan] {
     set x1 [expr {min($core_x1, [ord::dbu_to_microns [$box xMax]] + $east)}]
     set y1 [expr {min($core_y1, [ord::dbu_to_microns [$box yMax]] + $sram_back_halo)}]
     keep_out $x0 $y0 $x1 $y1 {}
+}
+
+# Keep the placer out of the channels beside the partition past the
+# register bands, so that their width is left to the wires
+foreach {unit neighbour} {u_trb0 u_trb1 u_trb1 u_pe_array u_results u_pe_array u_trb2 u_results} {
+    set box [[block_instance $unit] getBBox]
+    set other [[block_instance $neighbour] getBBox]
+    set reach [expr {$sram_halo + $register_band}]
+    set back [expr {$neighbour eq "u_pe_array" ? 0.0 : $sram_back_halo}]
+    if {[dict get $sram_plan $unit faces] eq "east"} {
+        set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $reach}]
+        set x1 [expr {[ord::dbu_to_microns [$other xMin]] - $back}]
+    } else {
+        set x0 [expr {[ord::dbu_to_microns [$other xMax]] + $back}]
+        set x1 [expr {[ord::dbu_to_microns [$box xMin]] - $reach}]
+    }
+    if {$x1 - $x0 < $site_width} continue
+    set blockage [odb::dbBlockage_create $block [um $x0] [$box yMin] [um $x1] [$box yMax]]
+    $blockage setSoft
+    puts [format "macros: %5.1f um of the channel of %s kept for wires" [expr {$x1 - $x0}] $unit]
 }
 
 # Rows under the macros

@@ -2,8 +2,13 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-# Keep the registers of the SRAMs, the readout strip, the load bus and the
-# result port at their pins
+# Apply the layout tool's own placement settings, where a hook gives them
+if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} {
+    source $::env(PLACE_HOOK)
+}
+
+# Keep the registers of the SRAMs, the readout strip and the load bus at
+# their pins, and the accumulators and the result port in their strips
 source $::env(FLOW_DIR)/regions.tcl
 
 # Take out the buffers of synthesis, which were chosen before the cells had
@@ -11,7 +16,12 @@ source $::env(FLOW_DIR)/regions.tcl
 set_dont_touch [get_cells *u_cell]
 remove_buffers
 
-# Spread the cells, timed with ideal clocks
+# Estimate the forwarded clocks before timing drives the placer
+# With ideal clocks the result port misses by the forwarded clock's pad
+# delay, and the timing-driven placer would buffer every path into it.
+source $::env(FLOW_DIR)/clock_estimate.tcl
+
+# Spread the cells
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # Stitch the scan chains by location
@@ -23,9 +33,7 @@ repair_design
 detailed_placement
 
 # Repair setup, then legalize again
-# The result port is timed with its clocks' own cells estimated, since with
-# ideal clocks it would miss by the forwarded clock's pad delay and hold the
-# repair on an end that it can't reach.
+# The forwarded clocks' estimate is taken again from the placed cells.
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_estimate.tcl
 repair_timing -setup

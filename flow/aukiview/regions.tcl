@@ -50,13 +50,13 @@ proc launched_into {iterms {depth 0}} {
     return [dict values $found]
 }
 
-# Keep a set of registers inside one box
+# Keep a set of cells inside one box
 proc hold_in {name insts x0 y0 x1 y1} {
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
     foreach inst $insts { $region addInst $inst }
-    puts [format "regions: %-16s %4d registers in %7.1f %7.1f %7.1f %7.1f" $name [llength $insts] $x0 $y0 $x1 $y1]
+    puts [format "regions: %-16s %4d cells in %7.1f %7.1f %7.1f %7.1f" $name [llength $insts] $x0 $y0 $x1 $y1]
     return $region
 }
 
@@ -71,7 +71,7 @@ proc box_um {inst} {
 # as long as the SRAMs that feed them. The registers that drive the address,
 # enable and write data through the muxes in front of the pins join them,
 # unless they serve SRAMs of another group too.
-set band 40.0
+set band $register_band
 set sram_groups {{u_ucode0 u_ucode1} {u_model0 u_model1} {u_trb0} {u_trb1} {u_trb2} {u_results}}
 set launchers {}
 foreach units $sram_groups {
@@ -133,7 +133,47 @@ lassign [box_um $partition] x_min y_min x_max y_max
 set load_pins [lmap iterm [$partition getITerms] { expr {[string match load_* [[$iterm getMTerm] getName]] ? $iterm : [continue]} }]
 hold_in load_bus [launched_into $load_pins] $x_min $y_max $x_max [expr {$y_max + $band}]
 
-# Result port registers along the bottom edge, over their pads
+# Find a unit's registers that no region holds yet, with the logic in front
+# of every register of the unit, up to other registers, blocks, pads and
+# cells that a region holds
+proc unit_cells {unit} {
+    set members {}
+    set pending {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $unit.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        if {[$inst getRegion] eq "NULL"} { dict set members [$inst getName] $inst }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { lappend pending [$iterm getNet] }
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[dict exists $members [$inst getName]] || [$master isBlock] || [$master isPad] || [$master isSequential]} continue
+        if {[$inst getRegion] ne "NULL" || [string match sg13g2_tie* [$master getName]]} continue
+        dict set members [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend pending [$iterm getNet] }
+        }
+    }
+    return [dict values $members]
+}
+
+# Moment accumulators in the strip under the partition
+# The registers go there with the logic in front of them, the record
+# selection before the write registers at the results ring included, since a
+# region keeps other cells out: one that held the registers alone pushed
+# their adders out, and the record selection, left out, went to the mouth of
+# the ring's channel and took eight wires a bit up the channel. Left free,
+# the placer drew the accumulators up the right column.
+set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+hold_in accumulators [unit_cells u_moment_acc] $x_min [expr {$core_y0 + $band}] $x_max $y_min
+
+# Result port along the bottom edge, over its pads, with its logic
 set port_pins {}
 foreach port [$block getBTerms] {
     if {![string match DOUT* [$port getName]]} continue
@@ -143,7 +183,6 @@ foreach port [$block getBTerms] {
 set results_box [box_um [block_instance u_results]]
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
-set core_y0 [ord::dbu_to_microns [$core yMin]]
 # The forwarded clock's register takes the divider's state half a period
 # after it changes, so the registers that feed it stand beside it
 set port_registers [launched_into $port_pins]
@@ -151,5 +190,5 @@ foreach register $port_registers {
     if {[[[$register findITerm Q] getNet] getName] ne [[[[pad_for_port DOUT_CLK] findITerm c2p] getNet] getName]} continue
     set port_registers [concat $port_registers [launched_into [list [$register findITerm D]] 2]]
 }
-hold_in result_port [lsort -unique $port_registers] \
+hold_in result_port [lsort -unique [concat $port_registers [unit_cells u_dout_port]]] \
     $core_x0 $core_y0 [expr {[lindex $results_box 0] - $sram_halo}] [expr {$core_y0 + $band}]

@@ -26,16 +26,22 @@ set pad_depth 180.0
 set core_gap 30.0
 set ring_depth [expr {$seal_offset + $bondpad_depth + $pad_depth + $core_gap}]
 
-# The core width is the macro (1,440 um), its two 30 um halos and a 250 um
-# column on each side for a turned program or model SRAM with its logic.
-# The height is the 30 um top margin, the macro (1,600 um), the 120 um
-# readout channel, the partition and the 150 um accumulator strip; the
-# floorplan takes the partition's height from its abstract. The die adds the
+# The core width is the macro (1,440 um), its two 30 um halos and a side
+# column on each side, and at least the partition with the two SRAMs and
+# their channels on each side of it; the floorplan takes both from the SRAM
+# channels below. The height is the 30 um top margin, the macro (1,600 um),
+# the readout channel, the partition and the accumulator strip; the
+# floorplan takes the partition's size from its abstract. The die adds the
 # ring on every side, and the core then takes the whole sites and rows that
 # fit inside it.
-set side_column 250.0
-set readout_channel 120.0
-set accumulator_strip 150.0
+#
+# The strip under the partition holds the moment accumulators, about
+# 90,000 um2 of cells once placed and repaired, and the result port, about
+# 25,000 um2 (run 010). At half density over the partition's 1,237 um that
+# is 186 um. A strip of 150 um was full at the placer's density, which
+# pushed the accumulators up the right column into the model SRAMs'
+# channel.
+set accumulator_strip 190.0
 set site_width 0.48
 set row_height 3.78
 
@@ -44,6 +50,7 @@ set pixel_instance u_pixel_array
 set pixel_halo 30.0
 set pixel_top_margin 30.0
 set pixel_size {1440.0 1600.0}
+set readout_strip 120.0
 
 # Pad order, clockwise: left to right on the top and bottom edges, top to
 # bottom on the sides
@@ -61,21 +68,66 @@ set supply_pad_masters {
 }
 set sensor_supplies {AVDD AVSS VRST}
 
-# SRAM placement: the side that each SRAM's pins face. The halo is wide on
-# the pin side, where the read registers and the pin wiring need room, and
-# narrow on the other sides.
-set sram_plan {
-    u_ucode0 {faces east}
-    u_ucode1 {faces east}
-    u_model0 {faces west}
-    u_model1 {faces west}
-    u_trb0 {faces east}
-    u_trb1 {faces east}
-    u_trb2 {faces west}
-    u_results {faces west}
-}
+# SRAM channels
+# A turned SRAM's pins run along its whole long edge, and their wires leave
+# along a channel in front of it that runs north to south. Only Metal2 and
+# Metal4 run that way, each on a 0.48 um pitch: 4.17 tracks per um. Global
+# routing is given 70% of them (the adjustment of 0.3 at which overflow is
+# judged), 2.92 tracks per um, and the channel is sized to fill 90% of
+# them, since the wires crowd at its mouths: 2.63 tracks per um. Every
+# channel between macros also carries a TopMetal1 strap of each supply,
+# whose 4 um via stacks down to the rails close both layers. A channel is
+# then its wires over 2.63 tracks per um and 8 um wide, and never narrower
+# than the pin-side halo with the band of the SRAM's registers, over which
+# the wires run too. Filled to the full 2.92, the channels beside the
+# partition overflowed at their mouths by 80 to 390 tracks (run 010).
+set vertical_tracks_per_um [expr {2 / 0.48}]
+set routing_share [expr {0.7 * 0.9}]
+set channel_straps 8.0
 set sram_halo 20.0
 set sram_back_halo 5.0
+set register_band 40.0
+
+# The wires of a channel are the SRAM's used pins, which the floorplan
+# counts (140 on a 256 x 64 SRAM, 108 on a 256 x 48 one; the tied mask and
+# BIST pins take short ties in the halo), and the wires that pass along it:
+#   u_ucode0/1: the instruction bus to the partition's west edge (42), the
+#     load and summing controls (40) and the program writes (57);
+#   u_model0/1: the SPI target's and the registers' wires that come down the
+#     column to the readout channel (60);
+#   u_trb0, u_trb2: clock, reset, scan and test (10);
+#   u_trb1: those, the instruction bus to the partition's west edge (42) and
+#     the summing controls to the accumulator strip (25);
+#   u_results: those, and the frame control's and pads' wires between the
+#     model column and the result port (20).
+# The model memories share their write data and address, which run the
+# length of both, so each of the pair counts its own pins. Side by side, the
+# SRAMs face east on the left and west on the right: the outer SRAM beside
+# the partition faces the inner one's back, with its narrow halo.
+set sram_plan {
+    u_ucode0 {faces east passing 139}
+    u_ucode1 {faces east passing 0}
+    u_model0 {faces west passing 60}
+    u_model1 {faces west passing 0}
+    u_trb0 {faces east passing 10}
+    u_trb1 {faces east passing 77}
+    u_trb2 {faces west passing 10}
+    u_results {faces west passing 30}
+}
+
+# Readout channel
+# The channel between the macro's readout strip and the partition runs the
+# whole width of the core, since the tile-row buffers hang below it. Its
+# busiest cut, at the partition's east edge, carries the model read data
+# (128), TRB2's read data (64), its write data, address and strobes (75) and
+# the SPI target's and registers' wires to the west (100): 367 wires. Metal3
+# and Metal5 run east to west on a 0.42 um pitch. The loader's selection
+# logic, about 50,000 um2, stands in the same cut and takes about half of
+# Metal3 for its own wires (run 010), which leaves Metal5's 2.38 and half of
+# Metal3's tracks per um, 2.5 at the 70% share, so the channel needs 147 um
+# and the 4 um stacks of the TopMetal1 straps, one every 80 um, 5% more:
+# 160 um. At 120 um the channel overflowed at its east end.
+set readout_channel 160.0
 
 # Partition
 set partition_instance u_pe_array
