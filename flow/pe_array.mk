@@ -40,7 +40,9 @@ pe_array_floorplan_settings := CORE_ROWS=192 CORE_SITES=2560 CORE_MARGIN_SITES=9
 pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=76.80 STRAP_OFFSET=19.20
 
 # Placement
-pe_array_place_settings := PLACE_DENSITY=0.65 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2
+# The strip over the middle one and a half columns, where the clock gates
+# gather, is held to the placement density while the cells are spread.
+pe_array_place_settings := PLACE_DENSITY=0.65 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2 CENTRE_STRIP_COLUMNS=1.5 CENTRE_STRIP_DENSITY=65
 
 # Settings that every layout stage reads
 pe_array_session = FLOW_DIR=$(PE_ARRAY_FLOW) LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \

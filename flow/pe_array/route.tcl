@@ -6,6 +6,24 @@ file mkdir $report_dir
 estimate_parasitics -placement
 report_corners "route: placed"
 
+# Stop where the global routes run over the capacity of any gcell edge
+# The router writes its congestion report only when some edge runs over, so
+# a missing report counts as none.
+proc stop_on_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+            incr overflow $tracks
+        }
+        close $channel
+    }
+    puts "route: global routes over capacity by $overflow tracks"
+    if {$overflow} {
+        error "route: global routes run over capacity by $overflow tracks, see $report"
+    }
+}
+
 # Route globally, with a smaller reserve on the horizontal layers
 # The row broadcasts, the gated clock rows and the PE read muxes make the
 # horizontal demand about three times the vertical one. With 0.3 on every
@@ -14,7 +32,9 @@ report_corners "route: placed"
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $report_dir/congestion_route.rpt $report_dir/congestion_repair.rpt
 global_route -congestion_report_file $report_dir/congestion_route.rpt -verbose
+stop_on_overflow $report_dir/congestion_route.rpt
 
 # Repair on the global routes
 global_route -start_incremental
@@ -25,6 +45,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+stop_on_overflow $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners "route: repaired"
 
