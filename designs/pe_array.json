@@ -15,7 +15,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "aukiview_tb",
