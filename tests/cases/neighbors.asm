@@ -1,0 +1,56 @@
+; Moments of each tile, and counts through the neighbour, mask and zero operands
+;
+; Slots 0 to 3 count the binarized pixels seen through the north, east, south
+; and west operands, slot 4 the pixels whose east neighbour is also set, written
+; under the mask, slot 5 the mask and slot 6 the inverted zero operand.
+
+.param DEPTH=12
+.assert DEPTH >= 12 and DEPTH <= 20
+
+start:
+    wait_tile
+    load tile base=0
+    clear
+
+    ; binarize, bit 8 = pixel >= threshold 0
+    pe a=0 bsel=threshold b=0 invert lut=A|B dest=carry
+    .repeat i 1 6
+    pe a={i} bsel=threshold b={i} invert carry
+    .endrepeat
+    pe a=7 bsel=threshold b=7 invert lut=maj(A,B,C) d=8
+
+    ; count moments
+    sum kind=all a=8 lut=A
+    .repeat y 0 15
+    sum kind=row row={y} a=8 lut=A
+    .endrepeat
+
+    ; count through each neighbour operand into bit 9
+    pe a=8 bsel=north lut=B d=9
+    sum kind=sad a=9 lut=A
+    store slot=0
+    pe a=8 bsel=east lut=B d=9
+    sum kind=sad a=9 lut=A
+    store slot=1
+    pe a=8 bsel=south lut=B d=9
+    sum kind=sad a=9 lut=A
+    store slot=2
+    pe a=8 bsel=west lut=B d=9
+    sum kind=sad a=9 lut=A
+    store slot=3
+
+    ; clear bit 10, then write the east neighbour under the mask of bit 8
+    pe lut=0 d=10
+    pe a=8 lut=A dest=mask
+    pe a=8 bsel=east lut=B d=10 masked
+    sum kind=sad a=10 lut=A
+    store slot=4
+
+    ; count the mask and the inverted zero operand
+    sum kind=sad bsel=mask lut=B
+    store slot=5
+    sum kind=sad bsel=zero invert lut=B
+    store slot=6
+
+    record
+    jump start
