@@ -2,7 +2,8 @@
 ;
 ; Slots 0 to 3 count the binarized pixels seen through the north, east, south
 ; and west operands, slot 4 the pixels whose east neighbour is also set, written
-; under the mask, slot 5 the mask and slot 6 the inverted zero operand.
+; under the mask, slot 5 a carry written under the mask, slot 6 the mask, slot 7
+; the inverted zero operand and slot 8 a SAD saturated at 0xFFFF.
 
 .param DEPTH=12
 .assert DEPTH >= 12 and DEPTH <= 20
@@ -46,11 +47,21 @@ start:
     sum kind=sad a=10 lut=A
     store slot=4
 
-    ; count the mask and the inverted zero operand
-    sum kind=sad bsel=mask lut=B
+    ; write carry under the mask and count it, then count the mask and the
+    ; inverted zero operand
+    pe lut=0 dest=carry
+    pe lut=1 dest=carry masked
+    sum kind=sad bsel=zero lut=C
     store slot=5
-    sum kind=sad bsel=zero invert lut=B
+    sum kind=sad bsel=mask lut=B
     store slot=6
+    sum kind=sad bsel=zero invert lut=B
+    store slot=7
+
+    ; take the SAD past 0xFFFF, where it saturates
+    sum kind=sad shift=7 bsel=zero invert lut=B
+    sum kind=sad shift=7 bsel=zero invert lut=B
+    store slot=8
 
     record
     jump start
