@@ -107,7 +107,8 @@ pe_array_corner_inputs := $(PE_ARRAY_FLOW)/load_corners.tcl $(PE_ARRAY_SHIFT_SDC
 # most. Hold is repaired to 0.1 ns, which covers the spread between the
 # placement's wire estimate and extraction at the fast corner.
 pe_array_cts_settings = $(pe_array_corner_settings) CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
-	CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 SETUP_MARGIN=0.1 HOLD_MARGIN=0.1
+	CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 \
+	CLOCK_GATE_CELL=sg13g2_slgcp_1
 
 $(eval $(call pe_array_stage,tree,$(PE_ARRAY_DIR)/place.odb,cts.tcl,$$(pe_array_cts_settings),$(pe_array_corner_inputs)))
 

@@ -12,6 +12,22 @@ report_corners "tree: placed"
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -no_inverters \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 
+# Check that every gated branch got a tree of its own
+# A gate's 16 registers lie across the whole row, so a gate that drove them
+# straight would break the fanout limit and the clock slew of the row.
+set untreed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$loads > $::env(CTS_CLUSTER_SIZE)} {
+        lappend untreed "[$inst getName] ($loads)"
+    }
+}
+puts "tree: [llength $untreed] clock gates drive more than $::env(CTS_CLUSTER_SIZE) pins [lrange $untreed 0 2]"
+if {[llength $untreed]} {
+    error "tree: [llength $untreed] gated branches have no tree"
+}
+
 # Time the ports from the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
