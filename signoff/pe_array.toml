@@ -48,3 +48,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after the first placement, so the RTL ties scan_out low"
+
+# test_mode stays in the partition's interface beside scan_en, which opens
+# the clock gates and steers the scan flops
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode logic of its own: scan_en alone opens its clock gates and selects the scan inputs, and test_mode is kept in the port list to match the top's interface"
+
+# SRAMs of the chip bench, which tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The chip bench instantiates the pads, whose cells the kit's pad Liberty of
+# each corner gives
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
