@@ -49,6 +49,26 @@ of each run stands beside this table.
      - not run
      - 556,070
      - `003 <003-partition-placement-12-bits.rst>`_
+   * - 004
+     - pe_array, 12 bits
+     - Sign-off, extracted; hold at the fast corner
+     - +0.442
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 603,130
+     - `004 <004-partition-routed.rst>`_
+   * - 005
+     - pe_array, 12 bits
+     - Sign-off, extracted; hold at the fast corner
+     - +0.643
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 604,885
+     - `005 <005-partition-port-buffers-middle-strip.rst>`_
    * - 010
      - aukiview
      - Placement
