@@ -1,0 +1,89 @@
+# Clock insertion and skew from the CLK pad, flat
+
+source [file join [file dirname [info script]] read_flat.tcl]
+set estimate $::env(ESTIMATE)
+
+# Give the arrival of a rising clk or clk_div2 source edge at a pin, midway
+# between early and late, with the clock's name; nothing where no such edge
+# arrives
+proc source_rise_arrival {pin} {
+    sta::redirect_string_begin
+    report_arrival -digits 4 $pin
+    set text [sta::redirect_string_end]
+    foreach transition {r f} {
+        if {[regexp "\\((clk|clk_div2) \\^\\) $transition (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> clock early late]} {
+            return [list $clock [expr {($early + $late) / 2}]]
+        }
+    }
+    return {}
+}
+
+# Gather the edge-triggered registers of both levels
+set arrivals {}
+set counts [dict create clk 0 clk_div2 0 other 0]
+set partition_registers 0
+set worst_pin ""
+set earliest_pin ""
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match RM_IHPSG13_* $master] || $master eq "pixel_array" || [string match *gcp* $master]} continue
+    set found [source_rise_arrival $pin]
+    if {![llength $found]} {
+        dict incr counts other
+        continue
+    }
+    lassign $found clock arrival
+    dict incr counts $clock
+    set name [get_full_name $pin]
+    if {[string match "$::env(PARTITION_INSTANCE)/*" $name]} { incr partition_registers }
+    lappend arrivals $arrival
+    if {$worst_pin eq "" || $arrival > $worst} { set worst $arrival; set worst_pin $name }
+    if {$earliest_pin eq "" || $arrival < $earliest} { set earliest $arrival; set earliest_pin $name }
+}
+if {![llength $arrivals]} {
+    puts "FAIL check_clock: no register clocked from CLK"
+    exit 1
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "clock: %d registers on clk and %d on clk_div2, %d of them in %s; %d on other clocks left out" \
+    [dict get $counts clk] [dict get $counts clk_div2] $partition_registers $::env(PARTITION_INSTANCE) [dict get $counts other]]
+puts [format "clock: registers from %.3f ns (%s) to %.3f ns (%s), mean %.3f ns%s" \
+    $earliest $earliest_pin $worst $worst_pin $mean $estimate]
+
+# Add the pixel array's internal clock
+set macro_pin [get_pins $::env(PIXEL_CLOCK_PIN)]
+set found [source_rise_arrival $macro_pin]
+if {![llength $found]} {
+    puts "FAIL check_clock: no clk arrival at $::env(PIXEL_CLOCK_PIN)"
+    exit 1
+}
+set macro_arrival [lindex $found 1]
+set internal [expr {$macro_arrival + $::env(PIXEL_INSERTION)}]
+puts [format "clock: %s at %.3f ns, its internal clock at %.3f ns, %.3f ns ahead of the mean register arrival (0.9 ns planned)%s" \
+    $::env(PIXEL_CLOCK_PIN) $macro_arrival $internal [expr {$mean - $macro_arrival}] $estimate]
+
+# Show the SRAMs' clock pins, which the tree clocks early on purpose
+set sram_arrivals {}
+foreach pin [get_pins -hierarchical */A_CLK] {
+    set found [source_rise_arrival $pin]
+    if {[llength $found]} { lappend sram_arrivals [lindex $found 1] }
+}
+if {[llength $sram_arrivals]} {
+    puts [format "clock: %d SRAM clock pins from %.3f to %.3f ns, not counted in the skew" [llength $sram_arrivals] \
+        [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+}
+
+# Judge insertion and skew over the registers and the macro's internal clock
+set latest [expr {max($worst, $internal)}]
+set skew [expr {$latest - min($earliest, $internal)}]
+puts [format "clock: worst insertion %.3f ns, limit %.3f ns%s" $latest $::env(INSERTION_LIMIT) $estimate]
+puts [format "clock: skew %.3f ns, limit %.3f ns%s" $skew $::env(SKEW_LIMIT) $estimate]
+set misses {}
+if {$latest > $::env(INSERTION_LIMIT)} { lappend misses "insertion" }
+if {$skew > $::env(SKEW_LIMIT)} { lappend misses "skew" }
+if {[llength $misses]} {
+    puts "FAIL check_clock: [join $misses { and }] over the limit$estimate"
+    exit 1
+}
+puts "PASS check_clock: insertion [format %.3f $latest] ns and skew [format %.3f $skew] ns within the limits$estimate"

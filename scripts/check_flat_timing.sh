@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Flat setup and hold across the chip and its partition
+set -uo pipefail
+check=check_flat_timing
+source "$(dirname "$0")/check_common.sh"
+
+[ $# -ge 8 ] || fail "usage: $0 TOP.v TOP_SLOW.spef TOP_FAST.spef PARTITION.v PARTITION_SLOW.spef PARTITION_FAST.spef FUNC.sdc SHIFT.sdc [estimate]"
+export TOP_NETLIST=$1 TOP_SPEF_SLOW=$2 TOP_SPEF_FAST=$3
+export PARTITION_NETLIST=$4 PARTITION_SPEF_SLOW=$5 PARTITION_SPEF_FAST=$6
+sdc_func=$7
+sdc_shift=$8
+export ESTIMATE=""
+[ "${9:-}" = estimate ] && ESTIMATE=" (estimate)"
+export PLATFORM=$platform IO_LIB_DIR=$io_lib_dir CORNERS="slow fast" PARTITION_INSTANCE=${PARTITION_INSTANCE:-u_pe_array}
+need "$@"
+need_tool sta
+log_dir=${CHECK_LOG_DIR:-build/checks/logs}
+mkdir -p "$log_dir"
+
+echo "$check: setup and hold of $TOP_NETLIST with $PARTITION_NETLIST as $PARTITION_INSTANCE"
+echo "$check: modes func ($sdc_func) and shift ($sdc_shift), corners slow and fast${ESTIMATE}"
+echo "$check: the partition's own constraints stay unread, since its ports are inner pins here"
+
+# Time both modes side by side, one timer each
+start=$SECONDS
+for mode in func shift; do
+    sdc=$sdc_func
+    [ $mode = shift ] && sdc=$sdc_shift
+    MODE=$mode SDC=$sdc timeout "$check_timeout" sta -no_init -exit "$(dirname "$0")/check_flat_timing.tcl" \
+        > "$log_dir/flat_timing_$mode.log" 2>&1 &
+    eval "pid_$mode=$!"
+done
+failed=0
+for mode in func shift; do
+    eval "wait \$pid_$mode"
+    status=$?
+    log=$log_dir/flat_timing_$mode.log
+    grep -v "^Warning" "$log" | sed -n '/^flat:/,$p'
+    if [ $status -eq 124 ]; then
+        echo "$check: $mode timed out after $check_timeout s"
+        failed=1
+    elif [ $status -ne 0 ] || ! grep -q "^flat: $mode mode passes" "$log"; then
+        grep -q "^flat: $mode mode fails" "$log" || echo "$check: $mode ended with exit $status and no verdict, log $log"
+        failed=1
+    fi
+done
+echo "$check: both modes timed in $((SECONDS - start)) s"
+
+[ $failed -eq 0 ] || fail "negative slack or an unfinished mode, logs in $log_dir"
+echo "PASS $check: no negative slack in func or shift at slow or fast${ESTIMATE}"
