@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Pixel array halo and pixel area
+set -uo pipefail
+check=check_halo
+source "$(dirname "$0")/check_common.sh"
+
+[ $# -ge 2 ] || fail "usage: $0 CHIP.def PARTITION.lef [CHIP.gds]"
+export LAYOUT_DEF=$1 PARTITION_LEF=$2
+gds=${3:-}
+export PLATFORM=$platform PIXEL_LEF=${PIXEL_LEF:-macro/pixel_array/pixel_array.lef} LIBERTY=""
+export PIXEL_INSTANCE=${PIXEL_INSTANCE:-u_pixel_array} PIXEL_HALO=${PIXEL_HALO:-30} READOUT_STRIP=${READOUT_STRIP:-120}
+export SENSOR_SUPPLIES="AVDD AVSS VRST"
+need "$LAYOUT_DEF" "$PARTITION_LEF" "$PIXEL_LEF"
+need_tool openroad
+log_dir=${CHECK_LOG_DIR:-build/checks/logs}
+
+echo "$check: cells, wires, straps and fill in $PIXEL_INSTANCE's $PIXEL_HALO um halo (left, top, right) and over its pixels"
+echo "$check: only $SENSOR_SUPPLIES may cross the top halo, straight down from their pads"
+run_logged "$log_dir/halo.log" openroad -no_init -no_splash -exit "$(dirname "$0")/check_halo.tcl"
