@@ -16,6 +16,7 @@ LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # Simulation and equivalence
 SIMULATION := poppy sim
+FOUR_STATE_SIMULATION := tools/checks_four_state.sh
 EQUIVALENCE := eqcheck
 EQUIVALENCE_JOB := tools/eqcheck_job.sh
 
