@@ -3,7 +3,8 @@
 ; Slots 0 to 3 count the binarized pixels seen through the north, east, south
 ; and west operands, slot 4 the pixels whose east neighbour is also set, written
 ; under the mask, slot 5 a carry written under the mask, slot 6 the mask, slot 7
-; the inverted zero operand and slot 8 a SAD saturated at 0xFFFF.
+; the inverted zero operand, slot 8 a SAD saturated at 0xFFFF and slot 9 the
+; pixels at or above both threshold 0 and 128, kept through a masked write.
 
 .param DEPTH=12
 .assert DEPTH >= 12 and DEPTH <= 20
@@ -62,6 +63,13 @@ start:
     sum kind=sad shift=7 bsel=zero invert lut=B
     sum kind=sad shift=7 bsel=zero invert lut=B
     store slot=8
+
+    ; write 0 to bit 7 under the mask of pixels below threshold 0, so that the
+    ; others write their old bit 7 back, and count bit 7
+    pe a=8 lut=~A dest=mask
+    pe lut=0 d=7 masked
+    sum kind=sad a=7 lut=A
+    store slot=9
 
     record
     jump start
