@@ -118,11 +118,16 @@ pe_array_shift_settings = $(pe_array_corner_settings) CLOCK_TREE_BUILT=1 HOLD_MA
 $(eval $(call pe_array_stage,cts,$(PE_ARRAY_DIR)/tree.odb,cts_shift.tcl,$$(pe_array_shift_settings),$(pe_array_corner_inputs)))
 
 # Routing
+# The horizontal layers keep a smaller reserve than the vertical ones, since
+# the rows carry about three times the vertical demand; the placement report
+# routes with the same reserves.
+pe_array_routing_adjustments := Metal2 0.3 Metal3 0.15 Metal4 0.3 Metal5 0.15
+
 # Signals stay on Metal2 to Metal5, with pin access on Metal1; TopMetal1
 # holds the supply straps alone. The fillers hold no decoupling cells, whose
 # Metal1 breaks the kit's rule M1.b.
 pe_array_route_settings = $(pe_array_corner_settings) CLOCK_TREE_BUILT=1 REPORT_DIR=$(PE_ARRAY_DIR)/reports \
-	ROUTING_ADJUSTMENTS="Metal2 0.3 Metal3 0.15 Metal4 0.3 Metal5 0.15" SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 \
+	ROUTING_ADJUSTMENTS="$(pe_array_routing_adjustments)" SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 \
 	DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	BOTTOM_LAYER=Metal2 TOP_LAYER=Metal5
 
@@ -136,11 +141,12 @@ pe_array_final_settings = $(pe_array_route_settings) RCX_RULES=$(PLATFORM)/IHP_r
 	SPEF_DIR=$(PE_ARRAY_DIR)/spef SETUP_MARGIN=0.0 HOLD_MARGIN=0.02 \
 	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp"
 
-$(eval $(call pe_array_stage,final,$(PE_ARRAY_DIR)/route.odb,eco.tcl,$$(pe_array_final_settings),$(pe_array_corner_inputs) $(PE_ARRAY_FLOW)/extract.tcl))
+$(eval $(call pe_array_stage,final,$(PE_ARRAY_DIR)/route.odb,eco.tcl,$$(pe_array_final_settings),$(pe_array_corner_inputs) \
+	$(PE_ARRAY_FLOW)/extract.tcl $(PE_ARRAY_FLOW)/port_buffers.tcl))
 
 # Report timing, cells, utilization and overflow at placement
 pe_array_reports := $(PE_ARRAY_DIR)/reports
-pe_array_report_settings := ROUTING_ADJUSTMENT=0.3 REPORT_HOOK=$(REPORT_HOOK)
+pe_array_report_settings := ROUTING_ADJUSTMENTS="$(pe_array_routing_adjustments)" REPORT_HOOK=$(REPORT_HOOK)
 
 $(PE_ARRAY_DIR)/reports.key: $(PE_ARRAY_DIR)/place.odb $(PE_ARRAY_FLOW)/reports.tcl $(PE_ARRAY_FLOW)/load.tcl $(REPORT_HOOK) $(PE_ARRAY_SDC) FORCE
 	$(call refresh_key,$^,$(pe_array_report_settings) $(pe_array_session))

@@ -53,7 +53,9 @@ puts $figures [format "core_area_um2 %.0f" $core_area]
 puts $figures [format "utilization_pct %.1f" [expr {100.0 * $area / $core_area}]]
 
 # Route globally for the overflow figure alone; the routes are not kept
-set_global_routing_layer_adjustment Metal2-Metal5 $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # Run the layout tool's own reports where a hook is given
