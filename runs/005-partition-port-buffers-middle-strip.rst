@@ -94,10 +94,19 @@ Sign-off
 --------
 
 The flow from placement to the routed views took about 80 s with 6
-threads, and the whole sign-off run 1,441 s. It passed 22 checks, among
-them DRC, LVS, routing, antenna, slack, clocks, electrical, power and IR
-drop. What is still open is listed in the pending file: the design
-description gives the reset as synchronous, and the chip bench, which is
-being finished, reaches 82.1% of the partition's branches (at least 90)
-and catches 83.3% of its mutants (at least 85). The run recorded its
-figures in the run figures table.
+threads. Three whole sign-off runs read this layout, in 1,441, 1,407 and
+1,464 s, while the design description and the chip bench were being
+changed beside it. The first recorded the run figures, with 22 checks
+passed, among them DRC, LVS, routing, antenna, slack, clocks, electrical,
+power and IR drop. The last ended OPEN, with 26 checks passed and its
+figures within 2% of the record::
+
+    SIGNOFF OPEN pe_array (not signed off): 26 passed; open: mutants, gatesim
+
+Both open checks stop in the chip bench's threshold run, which reads tile 0
+frame 0 word 5 as 000000000080ffff instead of 000000000000ffff: on the
+final netlist from every start, on the synthesized one from one seed, and
+on the RTL as the mutation tool reads it, without delays. The final netlist
+is proved equal to the synthesized one and to the RTL, so the mismatch
+comes from the order of events in the bench's zero-delay runs, not from the
+partition's logic. Both checks are on the pending list.
