@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 # Each of the 224 clock gates clocks one register in every PE of its row, so
 # the placer puts them all at the middle of the row. That strip filled to
 # 81-94% against about 67% elsewhere, and the gated trees' nets ran over the
-# routing capacity there.
+# routing capacity there (run 005).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set column_pitch [expr {double([$core dx]) / 16}]
@@ -26,8 +26,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 
 # Put a buffer on each port that switches
-# Without them, 27 inputs and outputs met a register pin straight, and the
-# top's wires would then load the partition's cells.
+# Without them, 27 inputs and outputs met a register pin straight (run 004),
+# and the top's wires would then load the partition's cells.
 buffer_ports
 
 # Repair slew, load and fanout

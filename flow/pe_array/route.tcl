@@ -28,7 +28,7 @@ proc stop_on_overflow {report} {
 # The row broadcasts, the gated clock rows and the PE read muxes make the
 # horizontal demand about three times the vertical one. With 0.3 on every
 # layer, Metal3 and Metal5 ran over on 2,670 gcell edges behind the tree,
-# while Metal2 and Metal4 stayed under 40% full.
+# while Metal2 and Metal4 stayed under 40% full (run 004).
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
