@@ -24,18 +24,9 @@ else
     mkdir -p "$output"
 fi
 
-# Assemble each image
-failed=0
-for image in $images; do
-    depth=${image%:*}
-    models=${image#*:}
-    name=program_d${depth}_m${models}.hex
-    if ! python3 model/assemble.py "$source" -D DEPTH="$depth" -D MODELS="$models" \
-            -o "$output/$name" >/dev/null; then
-        echo "$name: assembly failed"
-        failed=1
-        continue
-    fi
+# Compare or keep one assembled image
+settle() {
+    local name=$1
     if [ $check = 0 ]; then
         echo "$name: written"
     elif [ ! -f "tests/cases/$name" ]; then
@@ -47,6 +38,32 @@ for image in $images; do
         echo "$name: differs from a fresh assembly"
         failed=1
     fi
+}
+
+# Assemble each image of the tile program
+failed=0
+for image in $images; do
+    depth=${image%:*}
+    models=${image#*:}
+    name=program_d${depth}_m${models}.hex
+    if ! python3 model/assemble.py "$source" -D DEPTH="$depth" -D MODELS="$models" \
+            -o "$output/$name" >/dev/null; then
+        echo "$name: assembly failed"
+        failed=1
+        continue
+    fi
+    settle "$name"
+done
+
+# Assemble the benches' own programs at the design's depth
+for program in tests/cases/*.asm; do
+    name=program_$(basename "$program" .asm).hex
+    if ! python3 model/assemble.py "$program" -D DEPTH=12 -o "$output/$name" >/dev/null; then
+        echo "$name: assembly failed"
+        failed=1
+        continue
+    fi
+    settle "$name"
 done
 
 if [ $failed = 1 ]; then
