@@ -50,7 +50,7 @@ pe_array_session = FLOW_DIR=$(PE_ARRAY_FLOW) LEF_FILES="$(TECH_LEF) $(CELL_LEF)"
 
 .PHONY: pe_array-synth pe_array-floorplan pe_array-scan pe_array-pdn pe_array-place pe_array-reports \
 	pe_array-eqcheck pe_array-eqcheck-place pe_array-checks pe_array-picture pe_array-views ci-pe_array \
-	pe_array-cts pe_array-route pe_array-gds pe_array-final-views pe_array-signoff
+	pe_array-cts pe_array-route pe_array-gds pe_array-final-views pe_array-signoff pe_array-checks-final
 
 pe_array-synth: $(pe_array_netlist)
 pe_array-cts: $(PE_ARRAY_DIR)/cts.odb
@@ -227,6 +227,17 @@ pe_array-checks: $(PE_ARRAY_DIR)/place.odb
 	@$(pe_array_session) SDC_FILE=$(PE_ARRAY_SHIFT_SDC) STAGE_INPUT=$< CHECK_DIR=$(pe_array_checks)/shift \
 		$(call lay_out,$(PE_ARRAY_FLOW)/checks.tcl,$(pe_array_logs)/checks_shift.log); \
 		status=$$?; grep "^checks:" $(pe_array_logs)/checks_shift.log; exit $$status
+
+# The same checks on the routed layout, where the scan links carry the
+# hold repair's delay cells
+pe_array-checks-final: $(PE_ARRAY_DIR)/final.odb
+	@mkdir -p $(pe_array_checks)/final_func $(pe_array_checks)/final_shift
+	@$(pe_array_session) STAGE_INPUT=$< CHECK_DIR=$(pe_array_checks)/final_func \
+		$(call lay_out,$(PE_ARRAY_FLOW)/checks.tcl,$(pe_array_logs)/checks_final_func.log); \
+		status=$$?; grep "^checks:" $(pe_array_logs)/checks_final_func.log; exit $$status
+	@$(pe_array_session) SDC_FILE=$(PE_ARRAY_SHIFT_SDC) STAGE_INPUT=$< CHECK_DIR=$(pe_array_checks)/final_shift \
+		$(call lay_out,$(PE_ARRAY_FLOW)/checks.tcl,$(pe_array_logs)/checks_final_shift.log); \
+		status=$$?; grep "^checks:" $(pe_array_logs)/checks_final_shift.log; exit $$status
 
 # Write the partition's abstract and timing views from the routed layout
 # Each corner gets a session of its own, with that corner's cells and

@@ -87,9 +87,9 @@ foreach net {VDD VSS} {
 
 # Trace each scan chain from scan_in through the flops to scan_out, once the
 # chains are stitched, and check that every scan flop lies on exactly one
-# The repair may put buffers or inverter pairs between a flop and the next
-# one's scan input, so the trace passes through both and counts the
-# inverted links.
+# The repairs may put buffers, hold delay cells or inverter pairs between a
+# flop and the next one's scan input, so the trace passes through them and
+# counts the inverted links.
 proc scan_successors {net} {
     set flops {}
     set ports {}
@@ -105,7 +105,7 @@ proc scan_successors {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend flops [list $inst $inverted]
-            } elseif {[string match sg13g2_buf_* $master]} {
+            } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
                 lappend nets [[$inst findITerm X] getNet] $inverted
             } elseif {[string match sg13g2_inv_* $master]} {
                 lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
@@ -162,7 +162,7 @@ if {$stitched && $traced != $scan_flops} {
     lappend failures "the scan chains hold $traced of $scan_flops scan flops"
 }
 if {!$stitched} {
-    puts "checks: scan chains not stitched yet, $scan_flops scan flops"
+    lappend failures "no scan flop follows scan_in\[0\], of $scan_flops scan flops"
 }
 
 # Report and stop on any failure
