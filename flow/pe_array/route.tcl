@@ -6,6 +6,29 @@ file mkdir $report_dir
 estimate_parasitics -placement
 report_corners "route: placed"
 
+# Put a diode on each data input, beside its buffer
+# The top reaches these pins over its own wires, and the partition's
+# abstract carries no antenna values, so the top's own check cannot see
+# them. The clock input is left to the tree's root buffer.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set diode [odb::dbInst_create $block $diode_master input_diode_$diodes]
+    $diode setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "route: $diodes diodes on the data inputs"
+
 # Stop where the global routes run over the capacity of any gcell edge
 # The router writes its congestion report only when some edge runs over, so
 # a missing report counts as none.
