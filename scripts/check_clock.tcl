@@ -20,6 +20,7 @@ proc source_rise_arrival {pin} {
 
 # Gather the edge-triggered registers of both levels
 set arrivals {}
+set ranges [dict create]
 set counts [dict create clk 0 clk_div2 0 other 0]
 set partition_registers 0
 set worst_pin ""
@@ -36,7 +37,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lassign $found clock arrival
     dict incr counts $clock
     set name [get_full_name $pin]
-    if {[string match "$::env(PARTITION_INSTANCE)/*" $name]} { incr partition_registers }
+    set level [expr {[string match "$::env(PARTITION_INSTANCE)/*" $name] ? "partition" : "chip"}]
+    if {$level eq "partition"} { incr partition_registers }
+    foreach group [list $clock $level] {
+        if {![dict exists $ranges $group]} {
+            dict set ranges $group [list $arrival $name $arrival $name]
+        }
+        lassign [dict get $ranges $group] early early_pin late late_pin
+        if {$arrival < $early} { set early $arrival; set early_pin $name }
+        if {$arrival > $late} { set late $arrival; set late_pin $name }
+        dict set ranges $group [list $early $early_pin $late $late_pin]
+    }
     lappend arrivals $arrival
     if {$worst_pin eq "" || $arrival > $worst} { set worst $arrival; set worst_pin $name }
     if {$earliest_pin eq "" || $arrival < $earliest} { set earliest $arrival; set earliest_pin $name }
@@ -50,6 +61,11 @@ puts [format "clock: %d registers on clk and %d on clk_div2, %d of them in %s; %
     [dict get $counts clk] [dict get $counts clk_div2] $partition_registers $::env(PARTITION_INSTANCE) [dict get $counts other]]
 puts [format "clock: registers from %.3f ns (%s) to %.3f ns (%s), mean %.3f ns%s" \
     $earliest $earliest_pin $worst $worst_pin $mean $estimate]
+dict for {group range} $ranges {
+    lassign $range early early_pin late late_pin
+    puts [format "clock: %-9s from %.3f ns (%s) to %.3f ns (%s), %.3f ns apart%s" \
+        $group $early $early_pin $late $late_pin [expr {$late - $early}] $estimate]
+}
 
 # Add the pixel array's internal clock
 set macro_pin [get_pins $::env(PIXEL_CLOCK_PIN)]

@@ -1,5 +1,6 @@
 # Shared steps of the check scripts
 
+export CHECK_NAME=$check
 platform=${PLATFORM:-$FLOW_HOME/platforms/ihp-sg13g2}
 io_lib_dir=${IO_LIB_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib}
 check_timeout=${CHECK_TIMEOUT:-1800}
@@ -41,4 +42,20 @@ run_logged() {
     fi
     grep -q "^FAIL $check" "$log" && exit 1
     fail "$1 ended with exit $status and no verdict, log $log"
+}
+
+# Merge the chip's and the partition's parasitics of a corner into one file
+# for the timer, kept beside the logs until either input changes; sets
+# FLAT_SPEF_<CORNER>
+merge_parasitics() {
+    local top=$1 partition=$2 corner=$3
+    local key
+    key=$(echo "$(readlink -f "$top") $(readlink -f "$partition")" | sha1sum | cut -c1-12)
+    local merged=${CHECK_LOG_DIR:-build/checks/logs}/flat_${corner}_$key.spef
+    mkdir -p "$(dirname "$merged")"
+    if [ ! -s "$merged" ] || [ "$merged" -ot "$top" ] || [ "$merged" -ot "$partition" ]; then
+        python3 "$(dirname "$0")/merge_spef.py" "$top" "$partition" "${PARTITION_INSTANCE:-u_pe_array}" "$merged" \
+            || fail "the parasitics of $top and $partition do not merge"
+    fi
+    export "FLAT_SPEF_${corner^^}=$merged"
 }

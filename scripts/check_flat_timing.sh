@@ -11,9 +11,11 @@ sdc_func=$7
 sdc_shift=$8
 export ESTIMATE=""
 [ "${9:-}" = estimate ] && ESTIMATE=" (estimate)"
-export PLATFORM=$platform IO_LIB_DIR=$io_lib_dir CORNERS="slow fast" PARTITION_INSTANCE=${PARTITION_INSTANCE:-u_pe_array}
+export TREE_BUILT=${TREE_BUILT:-1} PLATFORM=$platform IO_LIB_DIR=$io_lib_dir CORNERS="slow fast" PARTITION_INSTANCE=${PARTITION_INSTANCE:-u_pe_array}
 need "$@"
-need_tool sta
+need_tool sta python3
+merge_parasitics "$TOP_SPEF_SLOW" "$PARTITION_SPEF_SLOW" slow
+merge_parasitics "$TOP_SPEF_FAST" "$PARTITION_SPEF_FAST" fast
 log_dir=${CHECK_LOG_DIR:-build/checks/logs}
 mkdir -p "$log_dir"
 
@@ -26,7 +28,7 @@ start=$SECONDS
 for mode in func shift; do
     sdc=$sdc_func
     [ $mode = shift ] && sdc=$sdc_shift
-    MODE=$mode SDC=$sdc timeout "$check_timeout" sta -no_init -exit "$(dirname "$0")/check_flat_timing.tcl" \
+    MODE=$mode SDC=$sdc timeout "$check_timeout" sta -no_init -no_splash -exit "$(dirname "$0")/check_flat_timing.tcl" \
         > "$log_dir/flat_timing_$mode.log" 2>&1 &
     eval "pid_$mode=$!"
 done

@@ -28,15 +28,47 @@ link_design aukiview
 set partition $::env(PARTITION_INSTANCE)
 puts "flat: linked [llength [get_cells -hierarchical *]] instances, $partition from [file tail $::env(PARTITION_NETLIST)]"
 
-# Read the parasitics of both levels at each corner
+# Read the merged parasitics of both levels at each corner
+# Each reading replaces the corner's parasitics in this timer, so the
+# partition's come merged into the chip's file rather than by read_spef -path.
+# Only the ports' and pads' bond connections may go without parasitics, and
+# a net into the partition only past its boundary.
 foreach corner $corners {
-    read_spef -corner $corner $::env(TOP_SPEF_[string toupper $corner])
-    read_spef -corner $corner -path $partition $::env(PARTITION_SPEF_[string toupper $corner])
+    read_spef -corner $corner $::env(FLAT_SPEF_[string toupper $corner])
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set missing {}
+    set section ""
+    set driver ""
+    foreach line [split $report "\n"] {
+        if {[regexp {^ (\S+)$} $line -> driver]} {
+            set pin [get_pins -quiet $driver]
+            set port [get_ports -quiet $driver]
+            if {$port ne "" || ($pin ne "" && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]])} continue
+            if {[string match "*partially*" $section]} continue
+            lappend missing $driver
+        } elseif {[regexp {^  (\S+)$} $line -> load]} {
+            set inner_driver [string match "$::env(PARTITION_INSTANCE)/*" $driver]
+            set inner_load [string match "$::env(PARTITION_INSTANCE)/*" $load]
+            if {$inner_driver == $inner_load} { lappend missing "$driver to $load" }
+        } elseif {[regexp {^Found} $line]} {
+            set section $line
+        }
+    }
+    if {[llength $missing]} {
+        puts "flat: [llength $missing] nets without parasitics at $corner, such as [lrange $missing 0 4]"
+        puts "FAIL $::env(CHECK_NAME): the parasitics do not cover the netlists"
+        exit 1
+    }
 }
 puts "flat: parasitics of both levels read at $corners in [expr {[clock seconds] - $start}] s"
 
-# Read the chip's constraints on the built tree
-set ::clock_tree_built 1
+# Read the chip's constraints, on the built trees where both levels have one
+set ::clock_tree_built $::env(TREE_BUILT)
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-puts "flat: constraints [file tail $::env(SDC)] read after [expr {[clock seconds] - $start}] s"
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+puts "flat: constraints [file tail $::env(SDC)] read after [expr {[clock seconds] - $start}] s,\
+    [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks, no tree yet"}]"
