@@ -62,9 +62,13 @@ foreach name $sensor_nets {
             dict lappend columns $name [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
         }
     }
-    if {![dict exists $columns $name] || ![dict exists $pin_bottom $name]} {
-        puts "FAIL check_halo: $name joins no pad or no pin of $::env(PIXEL_INSTANCE)"
-        exit 1
+    if {![dict exists $columns $name]} {
+        puts "halo: $name joins no pad, so none of its wires may cross the top halo"
+        dict set columns $name {}
+    }
+    if {![dict exists $pin_bottom $name]} {
+        puts "halo: $name joins no pin of $::env(PIXEL_INSTANCE), so none of its wires may cross the pixels"
+        dict set pin_bottom $name $y1
     }
 }
 

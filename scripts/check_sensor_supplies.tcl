@@ -83,6 +83,15 @@ foreach name $sensor_nets {
     puts "supplies: $name joins [llength $pad_names] pads ([join $pad_names {, }]) and $pins pins of $::env(PIXEL_INSTANCE)"
 }
 
+# Check that each analog pad serves the sensor supply of its name
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_IOPadAnalog"} continue
+    set net [[$inst findITerm pad] getNet]
+    set on [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    set serves [lmap name $sensor_nets { expr {[string match -nocase "*_${name}_*" [$inst getName]] ? $name : [continue]} }]
+    if {[llength $serves] != 1 || $on ne [lindex $serves 0]} { fault "[$inst getName]/pad is on $on" }
+}
+
 # Check that each macro supply pin is on the net of its name
 foreach iterm [$pixel getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -110,17 +119,19 @@ foreach name [dict keys $pads] {
         }
     }
     puts "supplies: $name has $wires wire shapes"
+    set stranded 0
     foreach group [connected_owners $shapes] {
         set group_pads [lmap owner $group { expr {[string match pin* $owner] ? [continue] : $owner} }]
         set group_pins [lmap owner $group { expr {[string match pin* $owner] ? $owner : [continue]} }]
         if {![llength $group_pads]} {
-            fault "$name: [llength $group_pins] macro pin shapes reached by no pad"
+            incr stranded [llength $group_pins]
         } elseif {![llength $group_pins]} {
             fault "$name: no metal from [join $group_pads {, }] to $::env(PIXEL_INSTANCE)"
         } else {
             puts "supplies: $name: [join $group_pads {, }] joined to [llength $group_pins] macro pin shapes"
         }
     }
+    if {$stranded} { fault "$name: $stranded macro pin shapes reached by no pad" }
 
     # Look for other nets' wires and pins on the sensor supply's metal
     set sensor_shapes [lmap item $shapes { lindex $item 1 }]
