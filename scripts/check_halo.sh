@@ -16,4 +16,18 @@ log_dir=${CHECK_LOG_DIR:-build/checks/logs}
 
 echo "$check: cells, wires, straps and fill in $PIXEL_INSTANCE's $PIXEL_HALO um halo (left, top, right) and over its pixels"
 echo "$check: only $SENSOR_SUPPLIES may cross the top halo, straight down from their pads"
-run_logged "$log_dir/halo.log" openroad -no_init -no_splash -exit "$(dirname "$0")/check_halo.tcl"
+export GEOMETRY=""
+[ -n "$gds" ] && GEOMETRY=$log_dir/halo_geometry.txt
+[ -z "$gds" ] && { run_logged "$log_dir/halo.log" openroad -no_init -no_splash -exit "$(dirname "$0")/check_halo.tcl"; exit 0; }
+
+# Check the DEF, then the same places in the GDS
+need "$gds"
+rm -f "$GEOMETRY"
+( run_logged "$log_dir/halo.log" openroad -no_init -no_splash -exit "$(dirname "$0")/check_halo.tcl" )
+def_status=$?
+[ -s "$GEOMETRY" ] || fail "the DEF check wrote no places for the GDS"
+echo "$check: the same in $gds"
+timeout "$check_timeout" python3 "$(dirname "$0")/check_gds.py" halo "$GEOMETRY" "$gds" 2>&1 | tee "$log_dir/halo_gds.log"
+gds_status=${PIPESTATUS[0]}
+[ $def_status -eq 0 ] && [ $gds_status -eq 0 ] || fail "the DEF check ended with $def_status and the GDS check with $gds_status"
+echo "PASS $check: DEF and GDS"

@@ -30,6 +30,16 @@ proc intruder {region what} {
     lappend found $what
 }
 
+# Note the regions, columns and pins for the layout's GDS
+if {[info exists ::env(GEOMETRY)] && $::env(GEOMETRY) ne ""} {
+    set geometry [open $::env(GEOMETRY) w]
+    dict for {name box} $regions {
+        puts $geometry "region $name [join [lmap value $box { um $value }]]"
+    }
+    puts $geometry "macro [[$pixel getMaster] getName]"
+    close $geometry
+}
+
 # Look for cells
 foreach inst [$block getInsts] {
     if {$inst eq $pixel} continue
@@ -70,6 +80,15 @@ foreach name $sensor_nets {
         puts "halo: $name joins no pin of $::env(PIXEL_INSTANCE), so none of its wires may cross the pixels"
         dict set pin_bottom $name $y1
     }
+}
+
+if {[info exists geometry]} {
+    set geometry [open $::env(GEOMETRY) a]
+    dict for {name spans} $columns {
+        foreach span $spans { puts $geometry "column $name [um [lindex $span 0]] [um [lindex $span 1]]" }
+        puts $geometry "pin_bottom $name [um [dict get $pin_bottom $name]]"
+    }
+    close $geometry
 }
 
 # Look at every wire; a sensor supply may come straight down its pad's

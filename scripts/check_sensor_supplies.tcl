@@ -101,6 +101,29 @@ foreach iterm [$pixel getITerms] {
     if {$on ne $pin} { fault "$::env(PIXEL_INSTANCE)/$pin is on $on" }
 }
 
+# Note a point on the pins of each supply's pads and of the macro's sensor
+# pins, where the layout's GDS is probed
+if {[info exists ::env(GEOMETRY)] && $::env(GEOMETRY) ne ""} {
+    set geometry [open $::env(GEOMETRY) w]
+    foreach name [concat $sensor_nets VDD VSS IOVDD IOVSS] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {!($inst eq $pixel && $name in $sensor_nets) && ![string match sg13g2_IOPad* $master]} continue
+            set index 0
+            foreach shape [pin_shapes $iterm] {
+                lassign $shape layer x0 y0 x1 y1
+                puts $geometry "probe $name [$inst getName]:[incr index] $layer [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]"
+            }
+        }
+    }
+    set box [$block getDieArea]
+    puts $geometry "window [um [$box xMin]] [um [expr {[[$pixel getBBox] yMax] - [ord::microns_to_dbu 20]}]] [um [$box xMax]] [um [$box yMax]]"
+    close $geometry
+}
+
 # Follow each sensor supply's metal from its pads to the macro's pins
 foreach name [dict keys $pads] {
     set net [$block findNet $name]
