@@ -2,7 +2,7 @@
 
 CHECKS_DIR ?= build/checks
 checks_logs := $(CHECKS_DIR)/logs
-SIGNOFF_PARTITION_LEF ?= build/pe_array/views/pe_array.lef
+SIGNOFF_PARTITION_LEF ?= $(or $(PARTITION_LEF),build/pe_array/views/pe_array.lef)
 
 # Limits of the specification
 # The utilization limit binds from RTL freeze on; before it the figure is

@@ -24,8 +24,8 @@ proc shapes_touch {a b} {
     return 0
 }
 
-# Group shapes that touch, each shape tagged by its owner; give the owners of
-# each group
+# Group shapes that touch, each tagged by its owner, a pin's shapes always
+# together; give the pins of each group
 proc connected_owners {shapes} {
     set count [llength $shapes]
     for {set i 0} {$i < $count} {incr i} { set group($i) $i }
@@ -33,7 +33,8 @@ proc connected_owners {shapes} {
         for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
             lassign [lindex $shapes $i] owner_i shape_i
             lassign [lindex $shapes $j] owner_j shape_j
-            if {$owner_i ne $owner_j && ![shapes_touch $shape_i $shape_j]} continue
+            set same_pin [expr {$owner_i eq $owner_j && $owner_i ne "wire"}]
+            if {!$same_pin && ![shapes_touch $shape_i $shape_j]} continue
             set root_i $i
             while {$group($root_i) != $root_i} { set root_i $group($root_i) }
             set root_j $j
@@ -46,7 +47,8 @@ proc connected_owners {shapes} {
         set root $i
         while {$group($root) != $root} { set root $group($root) }
         set owner [lindex $shapes $i 0]
-        if {$owner ne "wire" && $owner ni [dict get [dict merge [dict create $root {}] $owners] $root]} {
+        if {$owner eq "wire"} continue
+        if {![dict exists $owners $root] || $owner ni [dict get $owners $root]} {
             dict lappend owners $root $owner
         }
     }
