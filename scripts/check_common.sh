@@ -45,7 +45,7 @@ run_logged() {
 }
 
 # Merge the chip's and the partition's parasitics of a corner into one file
-# for the timer, kept beside the logs until either input changes; sets
+# for the timer, kept beside the logs until an input or the merge changes; sets
 # FLAT_SPEF_<CORNER>
 merge_parasitics() {
     local top=$1 partition=$2 corner=$3
@@ -53,7 +53,8 @@ merge_parasitics() {
     key=$(echo "$(readlink -f "$top") $(readlink -f "$partition")" | sha1sum | cut -c1-12)
     local merged=${CHECK_LOG_DIR:-build/checks/logs}/flat_${corner}_$key.spef
     mkdir -p "$(dirname "$merged")"
-    if [ ! -s "$merged" ] || [ "$merged" -ot "$top" ] || [ "$merged" -ot "$partition" ]; then
+    if [ ! -s "$merged" ] || [ "$merged" -ot "$top" ] || [ "$merged" -ot "$partition" ] \
+            || [ "$merged" -ot "$(dirname "$0")/merge_spef.py" ]; then
         python3 "$(dirname "$0")/merge_spef.py" "$top" "$partition" "${PARTITION_INSTANCE:-u_pe_array}" "$merged" \
             || fail "the parasitics of $top and $partition do not merge"
     fi

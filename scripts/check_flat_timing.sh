@@ -12,7 +12,7 @@ sdc_shift=$8
 export ESTIMATE=""
 [ "${9:-}" = estimate ] && ESTIMATE=" (estimate)"
 export TREE_BUILT=${TREE_BUILT:-1} PLATFORM=$platform IO_LIB_DIR=$io_lib_dir CORNERS="slow fast" PARTITION_INSTANCE=${PARTITION_INSTANCE:-u_pe_array}
-need "$@"
+need "$1" "$2" "$3" "$4" "$5" "$6" "$7" "$8"
 need_tool sta python3
 merge_parasitics "$TOP_SPEF_SLOW" "$PARTITION_SPEF_SLOW" slow
 merge_parasitics "$TOP_SPEF_FAST" "$PARTITION_SPEF_FAST" fast

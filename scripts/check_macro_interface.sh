@@ -10,7 +10,7 @@ export UNCERTAINTY=$6 INPUT_LEAD=$7
 export ESTIMATE=""
 [ "${8:-}" = estimate ] && ESTIMATE=" (estimate)"
 export TREE_BUILT=${TREE_BUILT:-1} PLATFORM=$platform IO_LIB_DIR=$io_lib_dir CORNERS=slow PARTITION_INSTANCE=${PARTITION_INSTANCE:-u_pe_array}
-export PIXEL_INSTANCE=${PIXEL_INSTANCE:-u_pixel_array}
+export PIXEL_INSTANCE=${PIXEL_INSTANCE:-u_pixel_array} PIXEL_INSERTION=${PIXEL_INSERTION:-0.9}
 need "$1" "$2" "$3" "$4" "$5"
 need_tool sta python3
 

@@ -11,8 +11,14 @@ set misses 0
 # route and the capture register's setup fit the period less the uncertainty
 puts [format "interface: outputs, %.3f ns from the macro's CLK pin edge less %.3f ns uncertainty, setup and derate" \
     $period $uncertainty]
-set clock_pin [get_property [get_pins $macro/CLK] arrival_max_rise]
-puts [format "interface: %s/CLK rises at %.3f ns, late%s" $macro $clock_pin $estimate]
+if {$::clock_tree_built} {
+    set clock_pin [get_property [get_pins $macro/CLK] arrival_max_rise]
+    puts [format "interface: %s/CLK rises at %.3f ns, late%s" $macro $clock_pin $estimate]
+} else {
+    set clock_pin [expr {-$::env(PIXEL_INSERTION)}]
+    puts [format "interface: no clock tree, so %s/CLK is taken %.3f ns ahead of the ideal edge, as the timer takes it%s" \
+        $macro $::env(PIXEL_INSERTION) $estimate]
+}
 set worst_output ""
 foreach pin [get_pins $macro/DATA*] {
     set path_end [lindex [find_timing_paths -through $pin -path_delay max] 0]

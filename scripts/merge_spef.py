@@ -31,6 +31,24 @@ def scale_values(lines, capacitance, resistance):
             lines[index] = " ".join(fields[:-1] + [f"{float(fields[-1]) * factor:g}"])
 
 
+def name_outright(lines, instance, ports):
+    """Put the instance ahead of the names of a body that has no name map; a
+    port's own node becomes the instance's pin."""
+    def moved(token):
+        return f"{instance}:{token}" if token in ports else f"{instance}/{token}"
+
+    for line in lines:
+        fields = line.split()
+        if fields[:1] in (["*D_NET"], ["*I"]):
+            fields[1] = f"{instance}/{fields[1]}"
+        elif fields and fields[0][0].isdigit():
+            fields[1:-1] = [moved(field) for field in fields[1:-1]]
+        else:
+            yield line
+            continue
+        yield " ".join(fields)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("top")
@@ -73,9 +91,12 @@ def main():
             renumbered[number] = f"*{int(number) + offset}"
         return renumbered[number]
 
-    text = re.sub(r"\*(\d+)", renumber, "\n".join(body))
+    if names:
+        text = re.sub(r"\*(\d+)", renumber, "\n".join(body))
+    else:
+        text = "\n".join(name_outright(body, instance, set(port_names)))
     text = re.sub(r"^\*P (\S+)", rf"*I {instance}:\1", text, flags=re.M)
-    if port_names:
+    if port_names and names:
         port_node = re.compile(r"(?<= )(?:" + "|".join(re.escape(name) for name in sorted(port_names, key=len, reverse=True))
                                + r")(?=[\s:])")
         lines = text.split("\n")
@@ -92,7 +113,7 @@ def main():
         head = top[:map_end]
     else:
         map_end = top_start
-        head = top[:top_start] + ["*NAME_MAP"]
+        head = top[:top_start] + (["*NAME_MAP"] if names else [])
     with open(arguments.output, "w") as output:
         output.write("\n".join(head).rstrip("\n") + "\n")
         output.write("\n".join(names) + "\n\n")

@@ -31,8 +31,8 @@ puts "flat: linked [llength [get_cells -hierarchical *]] instances, $partition f
 # Read the merged parasitics of both levels at each corner
 # Each reading replaces the corner's parasitics in this timer, so the
 # partition's come merged into the chip's file rather than by read_spef -path.
-# Only the ports' and pads' bond connections may go without parasitics, and
-# a net into the partition only past its boundary.
+# Only the ports and the pads' outer pins may go without parasitics, and a
+# net into the partition only past its boundary.
 foreach corner $corners {
     read_spef -corner $corner $::env(FLAT_SPEF_[string toupper $corner])
     sta::redirect_string_begin
@@ -43,9 +43,10 @@ foreach corner $corners {
     set driver ""
     foreach line [split $report "\n"] {
         if {[regexp {^ (\S+)$} $line -> driver]} {
+            if {[get_ports -quiet $driver] ne ""} continue
             set pin [get_pins -quiet $driver]
-            set port [get_ports -quiet $driver]
-            if {$port ne "" || ($pin ne "" && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]])} continue
+            if {$pin ne "" && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
+                && ![string match */p2c $driver]} continue
             if {[string match "*partially*" $section]} continue
             lappend missing $driver
         } elseif {[regexp {^  (\S+)$} $line -> load]} {
