@@ -76,8 +76,8 @@ if {![llength $found]} {
 }
 set macro_arrival [lindex $found 1]
 set internal [expr {$macro_arrival + $::env(PIXEL_INSERTION)}]
-puts [format "clock: %s at %.3f ns, its internal clock at %.3f ns, %.3f ns ahead of the mean register arrival (0.9 ns planned)%s" \
-    $::env(PIXEL_CLOCK_PIN) $macro_arrival $internal [expr {$mean - $macro_arrival}] $estimate]
+puts [format "clock: %s at %.3f ns, its internal clock at %.3f ns, %.3f ns ahead of the mean register arrival (%.3f ns planned)%s" \
+    $::env(PIXEL_CLOCK_PIN) $macro_arrival $internal [expr {$mean - $macro_arrival}] $::env(PIXEL_INSERTION) $estimate]
 
 # Show the SRAMs' clock pins, which the tree clocks early on purpose
 set sram_arrivals {}
