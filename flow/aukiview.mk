@@ -15,16 +15,22 @@ PIXEL_LEF := macro/pixel_array/pixel_array.lef
 PIXEL_LIB := macro/pixel_array/pixel_array_slow.lib
 PARTITION_LEF ?= build/pe_array/views/pe_array.lef
 PARTITION_LIB ?= build/pe_array/views/pe_array_slow.lib
+PARTITION_LIB_FAST ?= build/pe_array/views/pe_array_fast.lib
 # The chip takes the partition's views as its flow left them: they enter the
 # stage keys by content, never as prerequisites, so that a chip build never
 # runs the partition's stages.
-aukiview_partition_views := $(PARTITION_LEF) $(PARTITION_LIB)
+aukiview_partition_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_LIB_FAST)
 # The platform's pad Liberty leaves out the analog pad, so the pads' timing
 # view comes from the kit itself.
 aukiview_io_lib := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 aukiview_sram_libs := $(foreach size,256x64 256x48,$(PLATFORM)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 aukiview_block_libs := $(aukiview_sram_libs) $(PIXEL_LIB) $(PARTITION_LIB)
 aukiview_own_libs := $(aukiview_sram_libs) $(PIXEL_LIB)
+
+# The fast corner's views, for hold from the clock tree on
+aukiview_fast_libs := $(LIBERTY_FAST) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach size,256x64 256x48,$(PLATFORM)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib) \
+	macro/pixel_array/pixel_array_fast.lib $(PARTITION_LIB_FAST)
 
 # Synthesis reads the pads' Liberty from a copy without the analog pad's
 # self arc, which it refuses
@@ -43,12 +49,35 @@ aukiview_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW) $(aukiview_synth_io_li
 	SYNTH_DONT_USE="sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_IOPad*" \
 	SYNTH_RESET=RST_N SYNTH_BLACKBOX=pe_array SYNTH_EFFORT=$(SYNTH_EFFORT)
 
+# Global routing reserves
+# Routing keeps 0.3 of the tracks on the layers that reach the cells' pins,
+# the reserve at which the SRAM channels were sized, and 0.15 on Metal4 and
+# Metal5; the placer judges crowding at the same reserves.
+aukiview_routing_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+
 # Placement
 # The logic outside the partition is small against the free core, so the
 # placer packs it near its pins at a density well under the row capacity.
-# The layout tool's own settings come from a hook of its own.
+# The channels that hold logic carry the long wires too: at a density of
+# 0.6 the loader's logic left global routing a track short in the readout
+# channel. The layout tool's own settings come from a hook of its own.
 AUKIVIEW_PLACE_HOOK ?= tools/aukiview_place.tcl
-aukiview_place_settings := PLACE_DENSITY=0.60 PLACE_SEED=1 PLACE_HOOK=$(AUKIVIEW_PLACE_HOOK)
+aukiview_place_settings := PLACE_DENSITY=0.55 PLACE_SEED=1 PLACE_HOOK=$(AUKIVIEW_PLACE_HOOK) \
+	ROUTING_ADJUSTMENTS="$(aukiview_routing_adjustments)"
+
+# Clock tree
+# Setup and hold are repaired at both corners behind the tree, with a
+# little slack kept for the routes.
+AUKIVIEW_CTS_HOOK ?= tools/aukiview_cts.tcl
+aukiview_cts_settings := LIBERTY_FAST="$(aukiview_fast_libs)" SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 CTS_HOOK=$(AUKIVIEW_CTS_HOOK)
+
+# Routing
+# Detailed routing starts only from global routes without overflow, unless
+# ROUTE_CONGESTED=1 asks for a trial.
+aukiview_route_settings := LIBERTY_FAST="$(aukiview_fast_libs)" CLOCK_TREE_BUILT=1 \
+	ROUTING_ADJUSTMENTS="$(aukiview_routing_adjustments)" \
+	SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 REPORT_DIR=$(AUKIVIEW_DIR)/reports DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 \
+	FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 # Reports
 aukiview_report_settings := ROUTING_ADJUSTMENT=0.3 REPORT_HOOK=$(REPORT_HOOK)
@@ -57,12 +86,15 @@ aukiview_report_settings := ROUTING_ADJUSTMENT=0.3 REPORT_HOOK=$(REPORT_HOOK)
 aukiview_session := FLOW_DIR=$(AUKIVIEW_FLOW) LIBERTY_SLOW="$(LIBERTY_SLOW) $(aukiview_io_lib) $(aukiview_block_libs)" SDC_FILE=$(AUKIVIEW_SDC) \
 	RC_FILE=$(RC_FILE) PIXEL_LEF=$(PIXEL_LEF) PARTITION_LEF=$(PARTITION_LEF)
 
-.PHONY: aukiview-synth aukiview-floorplan aukiview-place aukiview-reports aukiview-picture \
+.PHONY: aukiview-synth aukiview-floorplan aukiview-place aukiview-cts aukiview-groute aukiview-route aukiview-reports aukiview-picture \
 	aukiview-check aukiview-early
 
 aukiview-synth: $(aukiview_netlist)
 aukiview-floorplan: $(AUKIVIEW_DIR)/floorplan.odb
 aukiview-place: $(AUKIVIEW_DIR)/place.odb
+aukiview-cts: $(AUKIVIEW_DIR)/cts.odb
+aukiview-groute: $(AUKIVIEW_DIR)/groute.odb
+aukiview-route: $(AUKIVIEW_DIR)/route.odb
 aukiview-reports: $(AUKIVIEW_DIR)/reports/place.txt
 aukiview-picture: $(AUKIVIEW_DIR)/place.png
 
@@ -92,12 +124,15 @@ $(AUKIVIEW_DIR)/$(1).odb: $(AUKIVIEW_DIR)/$(1).key
 	@$(4) $(aukiview_session) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
 		$$(call lay_out,$(AUKIVIEW_FLOW)/$(3),$(aukiview_logs)/$(1).log) \
 		|| { tail -30 $(aukiview_logs)/$(1).log; exit 1; }
-	@grep -E "^(floorplan|macros|pads|power|scan|regions|clock|saved)" $(aukiview_logs)/$(1).log || true
+	@grep -E "^(floorplan|macros|pads|power|scan|regions|clock|cts|route|saved)" $(aukiview_logs)/$(1).log || true
 endef
 
 aukiview_floorplan_scripts := $(addprefix $(AUKIVIEW_FLOW)/,macros.tcl pads.tcl scan_swap.tcl power.tcl)
 $(eval $(call aukiview_stage,floorplan,$(aukiview_netlist),floorplan.tcl,,$(aukiview_floorplan_scripts)))
 $(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl clock_estimate.tcl) $(AUKIVIEW_PLACE_HOOK)))
+$(eval $(call aukiview_stage,cts,$(AUKIVIEW_DIR)/place.odb,cts.tcl,$(aukiview_cts_settings),$(addprefix $(AUKIVIEW_FLOW)/,clock_trunk.tcl clock_balance.tcl) $(AUKIVIEW_CTS_HOOK)))
+$(eval $(call aukiview_stage,groute,$(AUKIVIEW_DIR)/cts.odb,groute.tcl,$(aukiview_route_settings),))
+$(eval $(call aukiview_stage,route,$(AUKIVIEW_DIR)/groute.odb,route.tcl,$(aukiview_route_settings) ROUTE_CONGESTED=$(ROUTE_CONGESTED),))
 
 # Report timing, utilization, overflow and cells at placement
 aukiview_reports := $(AUKIVIEW_DIR)/reports

@@ -79,3 +79,13 @@ of each run stands beside this table.
      - not run
      - 275,393
      - `010 <010-chip-placement-channels.rst>`_
+   * - 011
+     - aukiview
+     - Detailed route, trial over 3 tracks of global-route overflow; global-route parasitics
+     - +0.235
+     - 0
+     - +0.080 (fast)
+     - 3
+     - 17
+     - 300,610
+     - `011 <011-chip-clock-tree-route.rst>`_

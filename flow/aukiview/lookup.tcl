@@ -83,3 +83,22 @@ proc channel_width {units} {
     set needed [expr {$wires / ($vertical_tracks_per_um * $routing_share) + $channel_straps}]
     return [list [expr {max($needed, $sram_halo + $register_band)}] $wires]
 }
+
+# Print setup and hold slack at each corner
+proc report_corners {stage} {
+    foreach corner {slow fast} {
+        puts [format "%s: %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+}
+
+# Give a clock pin's rising arrival at a corner, midway between early and
+# late
+proc clock_pin_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_pins $pin] }
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no clk arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}

@@ -97,13 +97,15 @@ foreach {column x units} [list \
     }
 }
 
-# Beside the partition: each side's spare width goes to its two channels
-# alike. The outer SRAMs stand at the core's edges. On the right the results
-# ring is the inner one, so that its channel opens straight into the
-# accumulator strip that writes it and the port that reads it, while TRB2's
-# channel opens into the readout channel.
+# Beside the partition: the outer SRAMs stand at the core's edges. On the
+# right the results ring is the inner one, so that its channel opens
+# straight into the accumulator strip that writes it and the port that
+# reads it, while TRB2's channel opens into the readout channel. The left
+# side's spare width goes to its two channels alike; the right side's goes
+# to the ring's channel, whose mouth at the partition's corner takes every
+# wire of the ring and its band at once, and overflowed in global routing.
 set left_spare [expr {($partition_x - $core_x0 - $left_pair) / 2}]
-set right_spare [expr {($core_x1 - $partition_x1 - $right_pair) / 2}]
+set right_spare [expr {$core_x1 - $partition_x1 - $right_pair}]
 if {min($left_spare, $right_spare) < 0} { error "the SRAM channels beside the partition do not fit" }
 set trb1_x [expr {$core_x0 + $sram_w + [dict get $channels u_trb0] + $sram_back_halo + $left_spare}]
 set results_x [expr {$partition_x1 + [dict get $channels u_results] + $right_spare}]

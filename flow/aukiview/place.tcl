@@ -21,8 +21,14 @@ remove_buffers
 # delay, and the timing-driven placer would buffer every path into it.
 source $::env(FLOW_DIR)/clock_estimate.tcl
 
-# Spread the cells
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# Spread the cells, with room for the routes where they crowd
+# The placer judges crowding by global routes at the reserves of the
+# routing stage. Placed for timing alone, the loader's logic in the middle
+# of the readout channel left global routing a track or two short there.
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl

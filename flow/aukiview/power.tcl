@@ -20,6 +20,27 @@ foreach name $sensor_supplies {
 }
 global_connect
 
+# Put each analog pad and its bond pad on the supply that the pad order
+# gives it, so that the pad and bond pad pins, which overlap, share a net
+set analog_pads 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_IOPadAnalog"} continue
+    set supply ""
+    foreach name $sensor_supplies {
+        if {[string match -nocase "*$name*" [$inst getName]]} { set supply $name }
+    }
+    if {$supply eq ""} { error "power: analog pad [$inst getName] serves no sensor supply" }
+    set bond [$block findInst IO_BOND_[$inst getName]]
+    if {$bond eq "NULL"} { error "power: analog pad [$inst getName] has no bond pad" }
+    set net [$block findNet $supply]
+    foreach iterm [list [$inst findITerm pad] [$bond findITerm pad]] {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+    }
+    incr analog_pads
+}
+puts "power: $analog_pads analog pads and their bond pads on the sensor supplies"
+
 # Core grid
 # Metal1 rails, TopMetal1 straps north to south and TopMetal2 straps east to
 # west, VDD and VSS alternating every 80 um. The TopMetal1 straps sit on the

@@ -124,13 +124,49 @@ set sram_plan {
 # and Metal5 run east to west on a 0.42 um pitch. The loader's selection
 # logic, about 50,000 um2, stands in the same cut and takes about half of
 # Metal3 for its own wires (run 010), which leaves Metal5's 2.38 and half of
-# Metal3's tracks per um, 2.5 at the 70% share, so the channel needs 147 um
-# and the 4 um stacks of the TopMetal1 straps, one every 80 um, 5% more:
-# 160 um. At 120 um the channel overflowed at its east end.
-set readout_channel 160.0
+# Metal3's tracks per um, 2.5 at the 70% share, so the channel needs 147 um,
+# the 4 um stacks of the TopMetal1 straps, one every 80 um, 5% more, and
+# filled to 90% of the tracks as the SRAM channels are, 171 um: 170 um. At
+# 120 um the channel overflowed at its east end, and at 160 um by a track in
+# a few tiles of its middle.
+set readout_channel 170.0
 
 # Partition
 set partition_instance u_pe_array
+
+# Clock trunk
+# A root buffer beside the CLK pad drives a trunk of double width and
+# spacing on Metal1 to Metal5. One branch runs down the left column to the
+# tree root under the readout strip, over the partition's clk pin; the
+# other runs along the top margin above the macro's halo to a tap at the
+# top of the right column, which clocks that column. Beside each of the two
+# ends a second buffer drives the SRAMs' clock pins on a tree of their own,
+# ahead of the registers' trees: the SRAMs hold their inputs 0.85 ns after
+# the edge at the slow corner and take them up to 0.7 ns after it, and read
+# out 5.2 ns after it, so an early clock mends their hold and gives the read
+# paths time.
+set clock_root_master sg13g2_buf_16
+set clock_tap_master sg13g2_buf_16
+set clock_trunk_ndr {Metal1:Metal5 *2}
+
+# Clock balance
+# The trees below the taps are built apart, so buffers ahead of the earlier
+# taps bring each tree's registers to the latest one's mean arrival, and
+# the SRAMs' trees 0.9 ns ahead of it, the lead that their hold asks for at
+# the slow corner with a margin. The macro's clock pin is then delayed to
+# its own insertion, 0.9 ns, ahead of the mean register arrival.
+set clock_register_taps {clock_west clock_south clock_left clock_east}
+set clock_sram_taps {clock_west_sram clock_east_sram}
+set clock_sram_lead 0.9
+set clock_delay_master sg13g2_buf_4
+set pixel_clock_pin u_pixel_array/CLK
+set pixel_clock_lead 0.9
+
+# Clock trees
+# The fanout limit of 8 holds on clock nets too, so no leaf drives more than
+# 8 sinks.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
 
 # Scan
 set scan_chains 2
