@@ -69,6 +69,16 @@ of each run stands beside this table.
      - 0
      - 604,885
      - `005 <005-partition-port-buffers-middle-strip.rst>`_
+   * - 006
+     - pe_array, 12 bits
+     - Sign-off, extracted; hold at the fast corner
+     - +0.600
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 604,495
+     - `006 <006-partition-input-diodes.rst>`_
    * - 010
      - aukiview
      - Placement
