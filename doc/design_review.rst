@@ -51,8 +51,9 @@ exist yet, the row says so.
      - Load instructions give a base address and a byte or bit-plane mode.
        Below 16 bits the model arrives plane by plane and the absolute
        difference is counted without being stored.
-     - Reference model test at depths 12, 16 and 20, and the unit bench of
-       ``pe_array`` at depths 12 and 20, against the models-per-tile table.
+     - Reference model test at depths 12, 16 and 20 against the
+       models-per-tile table, and the unit bench of ``pe_array`` at depths
+       12 and 20; both pass.
    * - R5
      - A four-word record holds six moments and one 32-bit SAD, although
        about ten models fit in a tile.
@@ -66,37 +67,44 @@ exist yet, the row says so.
      - Serious
      - MISO is launched on the rising edge just after the host samples, and
        its first bit is driven when SPI_CS_N falls, leaving 30 ns.
-     - Sign-off timing in mode ``func`` on SPI_MISO (not run yet; the
-       chip is placed but not routed). The bench reads at 20 MHz.
+     - Sign-off timing in mode ``func`` on SPI_MISO (not run yet: the
+       chip is routed only as a trial, run 011). The bench reads every
+       register at 20 MHz.
    * - R7
      - On a 2,460 um die the bottom pad row is 1,820 um long for 24 pads of
        80 um, because the seal ring and bond pads take 140 um a side.
      - Serious
      - The die is the core plus about 350 um a side, about 2,700 x 3,360 um.
-     - Floorplan stage places all 60 pads and bond pads inside the seal
-       ring. DRC at sign-off is not run yet.
+     - The floorplan stage places all 60 pads and bond pads inside the
+       seal ring offset on a 2,700 x 3,340 um die (runs 010 and 011). DRC at
+       sign-off is not run yet.
    * - R8
      - The partition and the accumulator strip were planned at 62 to 80%
        and 75% utilization.
      - Serious
      - The partition is sized at about 60% from its synthesized area and
        the strip is about 150 um.
-     - First placement of each level, with utilization and global-route
-       overflow in the run records.
+     - Partition: 62.4% at placement and no overflow once the clock gates'
+       strip was capped (runs 003 and 005). Chip: 20.3% without the
+       partition, overflow 51 at placement and 3 after the tree (runs 010
+       and 011).
    * - R9
      - A minimum-width buffered clock from the top-left pad to the right
        column is about 5 mm long and gives about 4.0 ns of insertion.
      - Serious
      - A root buffer drives two wide-wire branches placed by script, one
        down the left column and one along the top margin.
-     - Insertion and skew script on the first clock tree (not built yet).
+     - The trunk is built by script and the macro's pin lands 0.894 ns
+       ahead of the mean register arrival (run 011). The flat insertion and
+       skew script has run on placements only.
    * - R10
      - A turned SRAM's Metal4 supply stripes run parallel to Metal5 straps,
        which never cross them.
      - Moderate
      - Each SRAM gets a macro grid with TopMetal1 straps crossing its
        stripes.
-     - Sign-off grid, macro and IR-drop checks (not run yet).
+     - Partition: IR drop 0.095% against its 1.0% (run 006). Chip: not
+       run yet.
    * - R11
      - A threshold written over SPI cannot reach a PE operand.
      - Moderate
@@ -118,15 +126,16 @@ exist yet, the row says so.
      - Minor
      - The views take the worse reading of each datasheet figure, and the
        inputs are budgeted 3.5 ns before the register edge.
-     - Macro interface budget script on the routed chip (not written yet),
-       and sign-off timing.
+     - Macro interface budget script, written and run on placements only;
+       sign-off timing of the chip not run yet.
    * - R14
      - Nothing may enter the halo, yet the sensor supplies must reach the
        macro from the top pads.
      - Noted
      - Only AVDD, AVSS and VRST cross the top halo, straight from their
        pads.
-     - Halo script on the routed chip (not written yet).
+     - Halo and sensor supply scripts, written and run on placements
+       only.
    * - R15
      - A threshold written between the instructions that compare bits 3 and
        4 makes the PEs compare against a mix of old and new bits (0x7F to
