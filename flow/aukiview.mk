@@ -50,10 +50,11 @@ aukiview_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW) $(aukiview_synth_io_li
 	SYNTH_RESET=RST_N SYNTH_BLACKBOX=pe_array SYNTH_EFFORT=$(SYNTH_EFFORT)
 
 # Global routing reserves
-# Routing keeps 0.3 of the tracks on the layers that reach the cells' pins,
-# the reserve at which the SRAM channels were sized, and 0.15 on Metal4 and
-# Metal5; the placer judges crowding at the same reserves.
-aukiview_routing_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+# Routing keeps 0.3 of the tracks on Metal1 and Metal2, which reach the
+# cells' pins, the reserve at which the SRAM channels were sized, 0.2 on
+# Metal3 and 0.15 on Metal4 and Metal5; the placer judges crowding at the
+# same reserves.
+aukiview_routing_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15
 
 # Placement
 # The logic outside the partition is small against the free core, so the

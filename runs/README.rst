@@ -99,3 +99,13 @@ of each run stands beside this table.
      - 17
      - 300,610
      - `011 <011-chip-clock-tree-route.rst>`_
+   * - 012
+     - aukiview
+     - Detailed route, trial over 3 tracks of global-route overflow; global-route parasitics
+     - -0.173
+     - -0.413
+     - +0.088 (fast)
+     - 3
+     - 5
+     - 293,470
+     - `012 <012-chip-sram-clock-taps.rst>`_

@@ -50,6 +50,10 @@ set south_y [expr {($core_y0 + $partition_y0) / 2}]
 set pixel_x0 [ord::dbu_to_microns [$pixel_box xMin]]
 set left_x [expr {($core_x0 + $pixel_x0 - $pixel_halo) / 2}]
 set left_y [expr {($pixel_y0 + $core_y1) / 2}]
+set partition_x1 [ord::dbu_to_microns [[$partition getBBox] xMax]]
+set sram_depth [ord::dbu_to_microns [[[block_instance u_trb0] getMaster] getHeight]]
+set sram_west_x [expr {$core_x0 + $sram_depth + $sram_halo}]
+set sram_south_x [expr {$partition_x1 - $sram_halo}]
 
 # Place the root beside the pad and the ends
 # The tree root stands at the west end of the readout channel, where the
@@ -58,11 +62,15 @@ set left_y [expr {($pixel_y0 + $core_y1) / 2}]
 # overflowed global routing there. The root cannot reach the strip under
 # the partition but around it, so a tap of its own stands in that strip
 # under the partition's clk pin, on the trunk too. The left column takes a
-# tap at its middle, as the right column does at its top.
+# tap at its middle, as the right column does at its top. The SRAMs' trees
+# start beside them: those of the left side where the trunk leaves the left
+# column, those right of the partition at the east end of its strip, and the
+# model SRAMs' at the right column's tap.
 set trunk [clock_buffer clock_root $clock_root_master $root_x $root_y $clock_net]
 set tree_west [clock_buffer clock_west $clock_tap_master $west_x $west_y $trunk]
-set sram_west [clock_buffer clock_west_sram $clock_tap_master [expr {$west_x + 10.0}] $west_y $trunk]
+set sram_west [clock_buffer clock_west_sram $clock_tap_master $sram_west_x $west_y $trunk]
 set tree_south [clock_buffer clock_south $clock_tap_master $south_x $south_y $trunk]
+set sram_south [clock_buffer clock_south_sram $clock_tap_master $sram_south_x $south_y $trunk]
 set tree_left [clock_buffer clock_left $clock_tap_master $left_x $left_y $trunk]
 set tree_east [clock_buffer clock_east $clock_tap_master $east_x $east_y $trunk]
 set sram_east [clock_buffer clock_east_sram $clock_tap_master [expr {$east_x + 10.0}] $east_y $trunk]
@@ -80,7 +88,8 @@ foreach iterm $sinks {
     set left [expr {[ord::dbu_to_microns [$box xMax]] <= $pixel_x0 - $pixel_halo && [ord::dbu_to_microns [$box yMin]] >= $pixel_y0}]
     set sram [expr {[lsearch -exact $sram_masters [[$inst getMaster] getName]] >= 0}]
     if {$sram} {
-        set net [expr {$east ? $sram_east : $sram_west}]
+        set right [expr {[ord::dbu_to_microns [$box xMin]] >= $partition_x1}]
+        set net [expr {$east ? $sram_east : ($right ? $sram_south : $sram_west)}]
     } else {
         set net [expr {$east ? $tree_east : ($left ? $tree_left : ($south ? $tree_south : $tree_west))}]
     }

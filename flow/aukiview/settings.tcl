@@ -139,12 +139,12 @@ set partition_instance u_pe_array
 # spacing on Metal1 to Metal5. One branch runs down the left column to the
 # tree root under the readout strip, over the partition's clk pin; the
 # other runs along the top margin above the macro's halo to a tap at the
-# top of the right column, which clocks that column. Beside each of the two
-# ends a second buffer drives the SRAMs' clock pins on a tree of their own,
-# ahead of the registers' trees: the SRAMs hold their inputs 0.85 ns after
-# the edge at the slow corner and take them up to 0.7 ns after it, and read
-# out 5.2 ns after it, so an early clock mends their hold and gives the read
-# paths time.
+# top of the right column, which clocks that column. Taps of their own
+# drive the SRAMs' clock pins on trees ahead of the registers' trees, one
+# for each group of SRAMs, beside them: the SRAMs hold their inputs 0.85 ns
+# after the edge at the slow corner and take them up to 0.7 ns after it,
+# and read out 5.2 ns after it, so an early clock mends their hold and gives
+# the read paths time.
 set clock_root_master sg13g2_buf_16
 set clock_tap_master sg13g2_buf_16
 set clock_trunk_ndr {Metal1:Metal5 *2}
@@ -156,7 +156,7 @@ set clock_trunk_ndr {Metal1:Metal5 *2}
 # the slow corner with a margin. The macro's clock pin is then delayed to
 # its own insertion, 0.9 ns, ahead of the mean register arrival.
 set clock_register_taps {clock_west clock_south clock_left clock_east}
-set clock_sram_taps {clock_west_sram clock_east_sram}
+set clock_sram_taps {clock_west_sram clock_south_sram clock_east_sram}
 set clock_sram_lead 0.9
 set clock_delay_master sg13g2_buf_4
 set pixel_clock_pin u_pixel_array/CLK
