@@ -34,3 +34,6 @@ include flow/pe_array.mk
 
 # The chip level
 -include flow/aukiview.mk
+
+# The project's own sign-off checks
+-include flow/signoff.mk
