@@ -6,6 +6,9 @@
 start:
     wait_tile
     load tile base=0
+
+    ; leave a SAD for the clear to drop
+    sum kind=sad bsel=zero invert lut=B
     clear
 
     ; binarize, bit 8 = pixel >= threshold 0
