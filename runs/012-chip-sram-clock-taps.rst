@@ -76,5 +76,10 @@ against metal that the partition's abstract shows beside them, and one is
 Metal2 spacing between the access jogs of two neighbouring pins of
 ``u_trb2`` (x 2270.78, y 888.42).
 
-Not done: extraction and sign-off timing (the sensor supplies are still
-open), a repair after the detailed route, and the strict antenna deck.
+A sign-off run of slack and electrical on the routed DEF stopped at once:
+its configuration gives no view of the bond pads (``bondpad_70x70``), so
+the layout could not be read. Not done: extraction and sign-off timing (the
+sensor supplies are still open), a repair after the detailed route, and the
+strict antenna deck. Keeping 0.2 ns of setup slack in the repair on global
+routes was tried and changed nothing: the repair cannot take the pad-to-pad
+path from RST_N to SPI_MISO past +0.044 ns.
