@@ -94,9 +94,10 @@ exist yet, the row says so.
      - Serious
      - A root buffer drives two wide-wire branches placed by script, one
        down the left column and one along the top margin.
-     - The trunk is built by script and the macro's pin lands 0.894 ns
-       ahead of the mean register arrival (run 011). The flat insertion and
-       skew script has run on placements only.
+     - The trunk is built by script and the macro's pin lands 0.925 ns
+       ahead of the mean register arrival (run 012). The flat insertion and
+       skew script, on the routed trial of run 011, fails: 4.595 ns and
+       1.891 ns, set by the ``clk_div2`` registers (listed as pending).
    * - R10
      - A turned SRAM's Metal4 supply stripes run parallel to Metal5 straps,
        which never cross them.
@@ -126,16 +127,18 @@ exist yet, the row says so.
      - Minor
      - The views take the worse reading of each datasheet figure, and the
        inputs are budgeted 3.5 ns before the register edge.
-     - Macro interface budget script, written and run on placements only;
-       sign-off timing of the chip not run yet.
+     - Macro interface budget script on the routed trial of run 011:
+       ROW_ADDR[0] is 0.019 ns short of the 3.5 ns budget (listed as
+       pending); sign-off timing of the chip not run yet.
    * - R14
      - Nothing may enter the halo, yet the sensor supplies must reach the
        macro from the top pads.
      - Noted
      - Only AVDD, AVSS and VRST cross the top halo, straight from their
        pads.
-     - Halo and sensor supply scripts, written and run on placements
-       only.
+     - Halo script on the routed trial of run 011: nothing in the halo.
+       The sensor supply wires from the pads are not drawn yet (listed as
+       pending).
    * - R15
      - A threshold written between the instructions that compare bits 3 and
        4 makes the PEs compare against a mix of old and new bits (0x7F to
