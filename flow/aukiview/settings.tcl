@@ -38,9 +38,9 @@ set ring_depth [expr {$seal_offset + $bondpad_depth + $pad_depth + $core_gap}]
 # The strip under the partition holds the moment accumulators, about
 # 90,000 um2 of cells once placed and repaired, and the result port, about
 # 25,000 um2 (run 010). At half density over the partition's 1,237 um that
-# is 186 um. A strip of 150 um was full at the placer's density, which
-# pushed the accumulators up the right column into the model SRAMs'
-# channel.
+# is 186 um. On a strip of 150 um, with nothing holding them there, the
+# placer drew the accumulators up the right column into the model SRAMs'
+# channel; the placement now holds them in the strip with their logic.
 set accumulator_strip 190.0
 set site_width 0.48
 set row_height 3.78
