@@ -289,8 +289,8 @@ that the budget allows.
 LOOP with ``value`` v runs its body v + 1 times (the counters have 9 bits).
 Sequencer operations 6 and 7 and control codes 3 to 7 do nothing. SEQ_RUN
 is registered on entry, so a start or stop acts one cycle after the register
-write. After a HALT the sequencer starts again only once SEQ_RUN has been
-written 0 and then 1. A stop keeps the tile order, the pending bands and the
+write. HALT clears SEQ_RUN, so writing it 1 again starts the program at
+PROGRAM_START. A stop keeps the tile order, the pending bands and the
 frame number, so the next WAIT_TILE takes the next tile in order.
 
 The record is read from the live accumulators during the 8 cycles after its
