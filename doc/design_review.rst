@@ -43,7 +43,9 @@ exist yet, the row says so.
        last beat, and beats are accepted only for a row that the chip
        strobed.
      - Bench run ``reset_soft``: a soft reset at each beat position and
-       between rows, each followed by a checked frame.
+       between rows, each followed by a checked band 0 and the last by a
+       whole checked frame (whole frames after every position do not fit
+       the bench's time budget).
    * - R4
      - With the loader fixed to memory bits 7 to 0, no model can be matched
        at depth 12, and the model count does not follow the depth.
