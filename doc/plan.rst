@@ -469,6 +469,11 @@ The pixel array is centred left to right with its top edge 30 um below the
 core edge. The core starts at about 2,000 x 2,660 um, and each side of the
 die adds about 350 um (seal ring and offset 70 um, bond pads 70 um, I/O cells
 180 um and a 30 um gap), giving a die of about 2,700 x 3,360 um. The
+channels in front of the turned SRAMs' pins, a readout channel of 170 um and
+an accumulator strip of 190 um, each sized from the wires and cells it
+carries, make the trial layout's core 2,039.52 x 2,725.38 um and its die
+2,740 x 3,430 um (run 011); there the tile-row buffers hang from the
+partition's top edge and the results ring stands next to the partition. The
 outline is derived again at RTL freeze from 50% utilization of the core less
 the macro, the SRAMs and their halos.
 
