@@ -1,7 +1,8 @@
 # Shapes of nets and pins
 
 # Give a wire box as {layer x0 y0 x1 y1} in database units; a via gives one
-# such shape on each of its metal layers
+# shape whose layer is the list of its two metal layers, so that it joins
+# the wires on both
 proc box_shapes {box} {
     set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {![$box isVia]} {
@@ -11,7 +12,7 @@ proc box_shapes {box} {
     if {$via eq "NULL"} {
         set via [expr {[catch {$box getBlockVia} block_via] ? [$box getVia] : $block_via}]
     }
-    list [list [[$via getBottomLayer] getName] {*}$corners] [list [[$via getTopLayer] getName] {*}$corners]
+    list [list [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {*}$corners]
 }
 
 # Give the shapes of a net's special and routed wires

@@ -12,8 +12,6 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 
 # Sensor supplies, on nets of their own
 # They join the macro's pins only and never the core grid or the pad ring.
-# Their routes from the seven analog pads straight down to the pins on the
-# macro's top edge are not drawn yet.
 foreach name $sensor_supplies {
     set use [expr {$name eq "AVSS" ? "-ground" : "-power"}]
     add_global_connection -net $name -inst_pattern "^$pixel_instance\$" -pin_pattern "^$name\$" $use
@@ -126,6 +124,9 @@ foreach iterm [$pixel getITerms] {
     }
 }
 puts "power: $joined readout strip supply pins joined to the core straps"
+
+# Run the sensor supplies from their pads to the macro
+source $::env(FLOW_DIR)/sensor_straps.tcl
 
 # Check that every supply shape and pin reaches the grid
 foreach net {VDD VSS} {
