@@ -28,14 +28,16 @@ set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Functional mode
-# TEST_MODE is tied low in the application: the clock muxes pass SPI_SCLK
-# and the divided clock, and the reset synchronizers are in use. SCAN_EN stays
-# free and is timed as an input.
+# TEST_MODE and SCAN_EN are tied low in the application: the clock muxes pass
+# SPI_SCLK and the divided clock, the reset synchronizers are in use and every
+# scan flop takes its functional input. The partition is hardened on the same
+# two values, and SCAN_EN is timed in the shift mode.
 set_case_analysis 0 [get_ports TEST_MODE]
+set_case_analysis 0 [get_ports SCAN_EN]
 
 # Board drivers and loads
 set clock_ports [get_ports {CLK SPI_SCLK}]
-set data_inputs [get_ports {RST_N TRIGGER SPI_CS_N SPI_MOSI SCAN_EN SCAN_IN[*]}]
+set data_inputs [get_ports {RST_N TRIGGER SPI_CS_N SPI_MOSI SCAN_IN[*]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 10.0 [all_outputs]
@@ -83,13 +85,6 @@ set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports SCAN_IN[*]]
 set_input_delay {*}$outside -min 0.0 [get_ports SCAN_IN[*]]
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports SCAN_OUT[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports SCAN_OUT[*]]
-
-# Shift enable
-# The tester changes SCAN_EN only between shift and capture, and it fans out
-# to every scan flop and clock gate of the chip, so its tree gets the whole
-# period from the pin.
-set_input_delay {*}$outside -max 0.0 [get_ports SCAN_EN]
-set_input_delay {*}$outside -min 0.0 [get_ports SCAN_EN]
 
 # Strobe and interrupt
 # Both are levels that the board takes without a clock of the chip's, so

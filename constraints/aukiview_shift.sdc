@@ -12,14 +12,14 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Shift mode
 # TEST_MODE selects CLK in every clock mux and bypasses the reset
-# synchronizers. SCAN_EN holds every scan flop on its scan input and opens
-# every clock gate, so only the shift paths are timed.
+# synchronizers. SCAN_EN stays free, as in the partition's shift mode, so the
+# shift and capture cycles and the SCAN_EN tree are all timed at the shift
+# clock.
 set_case_analysis 1 [get_ports TEST_MODE]
-set_case_analysis 1 [get_ports SCAN_EN]
 
 # Board drivers and loads
 set clock_ports [get_ports {CLK SPI_SCLK}]
-set data_inputs [get_ports {RST_N TRIGGER SPI_CS_N SPI_MOSI SCAN_IN[*]}]
+set data_inputs [get_ports {RST_N TRIGGER SPI_CS_N SPI_MOSI SCAN_EN SCAN_IN[*]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 10.0 [all_outputs]
@@ -42,12 +42,18 @@ set_timing_derate -late -cell_delay 1.10 $analog_pads
 
 # Scan ports and the other pins, 40% of the shift period each way
 set outside [at_mean_arrival clk]
-set shift_inputs [get_ports {SCAN_IN[*] SPI_CS_N SPI_MOSI}]
-set shift_outputs [all_outputs]
+set shift_inputs [get_ports {SCAN_EN SCAN_IN[*] SPI_CS_N SPI_MOSI}]
+set shift_outputs [get_ports {SCAN_OUT[*] SPI_MISO STROBE IRQ DOUT[*] DOUT_VALID}]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs
 set_output_delay {*}$outside -max [expr {0.40 * $period}] $shift_outputs
 set_output_delay {*}$outside -min 0.0 $shift_outputs
+
+# DOUT_CLK leaves a falling-edge register, so its budget counts from the
+# falling CLK edge. Against the rising edge it would keep half a shift period
+# less the budget (4 ns), which the output pad alone exceeds.
+set_output_delay {*}$outside -clock_fall -max [expr {0.40 * $period}] [get_ports DOUT_CLK]
+set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports DOUT_CLK]
 
 # Asynchronous inputs
 # With the synchronizers bypassed RST_N clears every register directly. It
