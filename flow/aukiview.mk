@@ -72,6 +72,11 @@ aukiview_place_settings := PLACE_DENSITY=0.55 PLACE_SEED=1 PLACE_HOOK=$(AUKIVIEW
 AUKIVIEW_CTS_HOOK ?= tools/aukiview_cts.tcl
 aukiview_cts_settings := LIBERTY_FAST="$(aukiview_fast_libs)" SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 CTS_HOOK=$(AUKIVIEW_CTS_HOOK)
 
+# Shift mode
+# Hold is repaired again under the shift constraints, with the same margin.
+aukiview_shift_settings := LIBERTY_FAST="$(aukiview_fast_libs)" HOLD_MARGIN=0.05 CLOCK_TREE_BUILT=1 \
+	MODE_SDC=$(AUKIVIEW_SHIFT_SDC)
+
 # Routing
 # Detailed routing starts only from global routes without overflow, unless
 # ROUTE_CONGESTED=1 asks for a trial.
@@ -87,13 +92,14 @@ aukiview_report_settings := ROUTING_ADJUSTMENT=0.3 REPORT_HOOK=$(REPORT_HOOK)
 aukiview_session := FLOW_DIR=$(AUKIVIEW_FLOW) LIBERTY_SLOW="$(LIBERTY_SLOW) $(aukiview_io_lib) $(aukiview_block_libs)" SDC_FILE=$(AUKIVIEW_SDC) \
 	RC_FILE=$(RC_FILE) PIXEL_LEF=$(PIXEL_LEF) PARTITION_LEF=$(PARTITION_LEF)
 
-.PHONY: aukiview-synth aukiview-floorplan aukiview-place aukiview-cts aukiview-groute aukiview-route aukiview-reports aukiview-picture \
+.PHONY: aukiview-synth aukiview-floorplan aukiview-place aukiview-cts aukiview-shift aukiview-groute aukiview-route aukiview-reports aukiview-picture \
 	aukiview-check aukiview-early
 
 aukiview-synth: $(aukiview_netlist)
 aukiview-floorplan: $(AUKIVIEW_DIR)/floorplan.odb
 aukiview-place: $(AUKIVIEW_DIR)/place.odb
 aukiview-cts: $(AUKIVIEW_DIR)/cts.odb
+aukiview-shift: $(AUKIVIEW_DIR)/shift.odb
 aukiview-groute: $(AUKIVIEW_DIR)/groute.odb
 aukiview-route: $(AUKIVIEW_DIR)/route.odb
 aukiview-reports: $(AUKIVIEW_DIR)/reports/place.txt
@@ -132,8 +138,22 @@ aukiview_floorplan_scripts := $(addprefix $(AUKIVIEW_FLOW)/,macros.tcl pads.tcl 
 $(eval $(call aukiview_stage,floorplan,$(aukiview_netlist),floorplan.tcl,,$(aukiview_floorplan_scripts)))
 $(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl clock_estimate.tcl) $(AUKIVIEW_PLACE_HOOK)))
 $(eval $(call aukiview_stage,cts,$(AUKIVIEW_DIR)/place.odb,cts.tcl,$(aukiview_cts_settings),$(addprefix $(AUKIVIEW_FLOW)/,clock_trunk.tcl clock_balance.tcl) $(AUKIVIEW_CTS_HOOK)))
-$(eval $(call aukiview_stage,groute,$(AUKIVIEW_DIR)/cts.odb,groute.tcl,$(aukiview_route_settings),))
+$(eval $(call aukiview_stage,shift,$(AUKIVIEW_DIR)/cts.odb,shift.tcl,$(aukiview_shift_settings),$(AUKIVIEW_SHIFT_SDC)))
+$(eval $(call aukiview_stage,groute,$(AUKIVIEW_DIR)/shift.odb,groute.tcl,$(aukiview_route_settings),))
 $(eval $(call aukiview_stage,route,$(AUKIVIEW_DIR)/groute.odb,route.tcl,$(aukiview_route_settings) ROUTE_CONGESTED=$(ROUTE_CONGESTED),))
+
+# Extraction and the last repair on the routed layout
+# The repair runs only where an end misses, or a net breaks a limit, on the
+# extracted wires at either corner; the nets at the router's markers are
+# routed once more. It leaves the database, its DEF and a netlist without
+# fillers, diodes and bond pads, and the parasitics of both corners.
+aukiview_final_settings := $(aukiview_route_settings) RCX_RULES=$(PLATFORM)/IHP_rcx_patterns.rules \
+	SPEF_DIR=$(AUKIVIEW_DIR)/spef SETUP_MARGIN=0.0 HOLD_MARGIN=0.02 \
+	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp bondpad_70x70 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner"
+
+$(eval $(call aukiview_stage,final,$(AUKIVIEW_DIR)/route.odb,final.tcl,$(aukiview_final_settings),))
+aukiview-final: $(AUKIVIEW_DIR)/final.odb
+.PHONY: aukiview-final
 
 # Report timing, utilization, overflow and cells at placement
 aukiview_reports := $(AUKIVIEW_DIR)/reports

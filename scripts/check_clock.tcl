@@ -18,6 +18,37 @@ proc source_rise_arrival {pin} {
     return {}
 }
 
+# Find the registers that make the generated clocks
+# A divider or a forwarding register is part of the clock's path, as a clock
+# gate is, so its own clock pin is left out and the registers behind it are
+# counted.
+set generators {}
+set registers [dict create]
+foreach cell [all_registers] { dict set registers [get_full_name $cell] 1 }
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    set pending [get_property $clock sources]
+    set steps 0
+    while {[llength $pending] && [incr steps] < 20} {
+        set next {}
+        foreach pin $pending {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set cell [get_cells -of_objects $driver]
+                    set name [get_full_name $cell]
+                    if {[dict exists $registers $name]} {
+                        lappend generators $name
+                        puts "clock: $name makes [get_name $clock], left out as part of its path"
+                    } else {
+                        lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
+                    }
+                }
+            }
+        }
+        set pending $next
+    }
+}
+
 # Gather the edge-triggered registers of both levels
 set arrivals {}
 set ranges [dict create]
@@ -29,6 +60,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {[string match RM_IHPSG13_* $master] || $master eq "pixel_array" || [string match *gcp* $master]} continue
+    if {[get_full_name $cell] in $generators} continue
     set found [source_rise_arrival $pin]
     if {![llength $found]} {
         dict incr counts other

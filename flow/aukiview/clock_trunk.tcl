@@ -105,6 +105,31 @@ dict for {name count} $counts {
     puts "clock trunk: $count sinks on $name"
 }
 
+# Clock the divider from the nearest early tap
+# Its divided clock passes the register, a buffer, the test mux and a tree
+# of its own, about 0.9 ns, before it reaches the DOUT registers; the early
+# tap lets those arrive with the other registers instead of that much after.
+set divider_inst [$block findInst $divider_buffer_cell]
+while {![[$divider_inst getMaster] isSequential]} {
+    set driver [[[$divider_inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "clock trunk: no register drives $divider_buffer_cell" }
+    set divider_inst [$driver getInst]
+}
+set divider_clock [$divider_inst findITerm CLK]
+set divider_box [$divider_inst getBBox]
+set nearest ""
+foreach net [list $sram_west $sram_south $sram_east] {
+    set tap [[$net getFirstOutput] getInst]
+    set distance [expr {abs([[$tap getBBox] xMin] - [$divider_box xMin]) + abs([[$tap getBBox] yMin] - [$divider_box yMin])}]
+    if {$nearest eq "" || $distance < $shortest} {
+        set nearest $net
+        set shortest $distance
+    }
+}
+$divider_clock disconnect
+$divider_clock connect $nearest
+puts "clock trunk: divider [$divider_inst getName] on [$nearest getName]"
+
 # Give the trunk double width and spacing
 create_ndr -name clock_trunk -width $clock_trunk_ndr -spacing $clock_trunk_ndr
 assign_ndr -ndr clock_trunk -net [$trunk getName]

@@ -40,7 +40,7 @@ if {$from_netlist} {
 # The budgets count from the mean register arrival, which the constraints
 # find only once the tree flag is set.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
-read_sdc $::env(SDC_FILE)
+read_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : $::env(SDC_FILE)}]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

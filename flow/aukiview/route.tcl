@@ -21,13 +21,18 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal
 
 # Cure the antenna violations that the wires left, and route the changes
 # The global routes foretell few of them: long Metal3 runs into small gates
-# show up only once the wires are drawn.
+# show up only once the wires are drawn. Bridges left the long address runs
+# into the far SRAM's pins in violation, so later rounds put diodes alone.
 for {set round 1} {$round <= 3} {incr round} {
     set antennas [check_antennas]
     puts "route: round $round, $antennas antenna violations"
     if {!$antennas} break
     remove_fillers
-    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    if {$round == 1} {
+        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    } else {
+        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+    }
     detailed_placement
     filler_placement $::env(FILL_CELLS)
     global_connect
