@@ -34,6 +34,7 @@ include flow/pe_array.mk
 
 # The chip level
 -include flow/aukiview.mk
+-include flow/aukiview_gds.mk
 
 # The project's own sign-off checks
 -include flow/signoff.mk
