@@ -2,10 +2,15 @@
 include = "signoff/aukiview.limits.toml"
 design = "designs/aukiview.json"
 
+# The routed layout and its GDS, which a trial may replace with -D
+[vars]
+final_def = "build/aukiview/final/aukiview.def"
+final_gds = "build/aukiview/final/aukiview.gds"
+
 [files]
 synth = "build/aukiview/synth/aukiview.v"
-def = "build/aukiview/final/aukiview.def"
-gds = "build/aukiview/final/aukiview.gds"
+def = "$final_def"
+gds = "$final_gds"
 
 [[mode]]
 name = "func"
@@ -81,3 +86,17 @@ name = "pe_array"
 lef = "build/pe_array/views/pe_array.lef"
 gds = "build/pe_array/final/pe_array.gds"
 lib = { slow = "build/pe_array/views/pe_array_slow.lib", typical = "build/pe_array/views/pe_array_typ.lib", fast = "build/pe_array/views/pe_array_fast.lib" }
+
+# The kit's pads and bond pad
+# A routed DEF is read with the LEFs of the [[macro]] entries alone. The
+# entry for the input pad brings the platform's whole pad LEF, which also
+# holds the other pads, the pad fillers and the corner cell.
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
