@@ -23,13 +23,21 @@ aukiview_partition_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_LIB_FA
 # The platform's pad Liberty leaves out the analog pad, so the pads' timing
 # view comes from the kit itself.
 aukiview_io_lib := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-aukiview_sram_libs := $(foreach size,256x64 256x48,$(PLATFORM)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+# The layout reads the SRAMs' views from copies with the read data pins'
+# capacitance limit in the library's unit.
+aukiview_sram_views := $(foreach size,256x64 256x48,RM_IHPSG13_1P_$(size)_c2_bm_bist)
+aukiview_sram_libs := $(foreach view,$(aukiview_sram_views),$(AUKIVIEW_DIR)/views/$(view)_slow_1p08V_125C.lib)
+aukiview_sram_fast_libs := $(foreach view,$(aukiview_sram_views),$(AUKIVIEW_DIR)/views/$(view)_fast_1p32V_m55C.lib)
+
+$(AUKIVIEW_DIR)/views/RM_%.lib: $(PLATFORM)/lib/RM_%.lib $(AUKIVIEW_FLOW)/sram_liberty.py
+	@mkdir -p $(@D)
+	@python3 $(AUKIVIEW_FLOW)/sram_liberty.py $< $@
 aukiview_block_libs := $(aukiview_sram_libs) $(PIXEL_LIB) $(PARTITION_LIB)
 aukiview_own_libs := $(aukiview_sram_libs) $(PIXEL_LIB)
 
 # The fast corner's views, for hold from the clock tree on
 aukiview_fast_libs := $(LIBERTY_FAST) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-	$(foreach size,256x64 256x48,$(PLATFORM)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib) \
+	$(aukiview_sram_fast_libs) \
 	macro/pixel_array/pixel_array_fast.lib $(PARTITION_LIB_FAST)
 
 # Synthesis reads the pads' Liberty from a copy without the analog pad's
@@ -73,16 +81,20 @@ AUKIVIEW_CTS_HOOK ?= tools/aukiview_cts.tcl
 aukiview_cts_settings := LIBERTY_FAST="$(aukiview_fast_libs)" SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 CTS_HOOK=$(AUKIVIEW_CTS_HOOK)
 
 # Shift mode
-# Hold is repaired again under the shift constraints, with the same margin.
-aukiview_shift_settings := LIBERTY_FAST="$(aukiview_fast_libs)" HOLD_MARGIN=0.05 CLOCK_TREE_BUILT=1 \
+# Slew, setup and hold are repaired again under the shift constraints, with
+# the same margins.
+aukiview_shift_settings := LIBERTY_FAST="$(aukiview_fast_libs)" SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 CLOCK_TREE_BUILT=1 \
 	MODE_SDC=$(AUKIVIEW_SHIFT_SDC)
 
 # Routing
 # Detailed routing starts only from global routes without overflow, unless
-# ROUTE_CONGESTED=1 asks for a trial.
+# ROUTE_CONGESTED=1 asks for it. The chip's global routes end with about 20
+# tiles one to three tracks over, in TRB1's channel where it opens beside
+# the partition's top corner, and detailed routing clears them (run 015),
+# so the chip routes over them by default.
 aukiview_route_settings := LIBERTY_FAST="$(aukiview_fast_libs)" CLOCK_TREE_BUILT=1 \
 	ROUTING_ADJUSTMENTS="$(aukiview_routing_adjustments)" \
-	SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 REPORT_DIR=$(AUKIVIEW_DIR)/reports DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 \
+	SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 REPORT_DIR=$(AUKIVIEW_DIR)/reports DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 BLOCK_ANTENNA_MARGIN=15 \
 	FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 # Reports
@@ -122,7 +134,7 @@ aukiview_common_scripts := $(addprefix $(AUKIVIEW_FLOW)/,load.tcl save.tcl setti
 # $(call aukiview_stage,STAGE,INPUT,SCRIPT,SETTINGS,EXTRA_INPUTS)
 define aukiview_stage
 $(AUKIVIEW_DIR)/$(1).key: $(2) $(5) $(AUKIVIEW_FLOW)/$(3) $(aukiview_common_scripts) $(AUKIVIEW_SDC) \
-		$(PIXEL_LEF) FORCE
+		$(PIXEL_LEF) $(aukiview_own_libs) $(aukiview_sram_fast_libs) FORCE
 	$$(call refresh_key,$$^ $(aukiview_partition_views),$(4) $(aukiview_session))
 
 $(AUKIVIEW_DIR)/$(1).odb: $(AUKIVIEW_DIR)/$(1).key
@@ -140,16 +152,19 @@ $(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(auk
 $(eval $(call aukiview_stage,cts,$(AUKIVIEW_DIR)/place.odb,cts.tcl,$(aukiview_cts_settings),$(addprefix $(AUKIVIEW_FLOW)/,clock_trunk.tcl clock_balance.tcl) $(AUKIVIEW_CTS_HOOK)))
 $(eval $(call aukiview_stage,shift,$(AUKIVIEW_DIR)/cts.odb,shift.tcl,$(aukiview_shift_settings),$(AUKIVIEW_SHIFT_SDC)))
 $(eval $(call aukiview_stage,groute,$(AUKIVIEW_DIR)/shift.odb,groute.tcl,$(aukiview_route_settings),))
+ROUTE_CONGESTED ?= 1
 $(eval $(call aukiview_stage,route,$(AUKIVIEW_DIR)/groute.odb,route.tcl,$(aukiview_route_settings) ROUTE_CONGESTED=$(ROUTE_CONGESTED),))
 
 # Extraction and the last repair on the routed layout
 # The repair runs only where an end misses, or a net breaks a limit, on the
 # extracted wires at either corner; the nets at the router's markers are
 # routed once more. It leaves the database, its DEF and a netlist without
-# fillers, diodes and bond pads, and the parasitics of both corners.
+# fillers and bond pads, and the parasitics of both corners. The diodes
+# stay in the netlist, since a net's extracted resistors can pass through
+# a diode's pin.
 aukiview_final_settings := $(aukiview_route_settings) RCX_RULES=$(PLATFORM)/IHP_rcx_patterns.rules \
 	SPEF_DIR=$(AUKIVIEW_DIR)/spef SETUP_MARGIN=0.0 HOLD_MARGIN=0.02 \
-	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp bondpad_70x70 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner"
+	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner"
 
 $(eval $(call aukiview_stage,final,$(AUKIVIEW_DIR)/route.odb,final.tcl,$(aukiview_final_settings),))
 aukiview-final: $(AUKIVIEW_DIR)/final.odb

@@ -130,3 +130,29 @@ signoff-checks: $(flat_inputs)
 	@echo "signoff-checks: chip $(chip_stage), partition $(partition_stage)"
 	@cat $(checks_logs)/summary.txt
 	@! grep -q "^FAIL" $(checks_logs)/summary.txt
+
+# Whole sign-off
+# Each level is rebuilt to GDS and judged, the partition first, since the
+# chip's levels check reads its run; then the project's own checks. Every
+# part runs to its end, so that one run lists every miss.
+.PHONY: signoff aukiview-signoff
+SIGNOFF_THREADS ?= 8
+
+aukiview-signoff: aukiview-gds
+	@mkdir -p $(aukiview_logs)
+	@echo "signoff: aukiview, whole run into build/signoff/aukiview"
+	@start=$$SECONDS; signoff run signoff/aukiview.toml --out build/signoff/aukiview -j $(SIGNOFF_THREADS) \
+		> $(aukiview_logs)/signoff.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures)|^ +(fail|error)" $(aukiview_logs)/signoff.log; \
+	echo "signoff: exit $$status after $$((SECONDS - start)) s"; exit $$status
+
+signoff:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/summary.txt
+	@for target in pe_array-signoff aukiview-signoff signoff-checks; do \
+		start=$$SECONDS; $(MAKE) --no-print-directory $$target; status=$$?; \
+		echo "$$([ $$status -eq 0 ] && echo PASS || echo FAIL) $$target $$((SECONDS - start)) s" >> build/signoff/summary.txt; \
+	done
+	@echo "signoff: summary"
+	@cat build/signoff/summary.txt
+	@! grep -q "^FAIL" build/signoff/summary.txt

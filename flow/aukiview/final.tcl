@@ -6,9 +6,26 @@ set report_dir $::env(REPORT_DIR)
 # Extract once with the platform's nominal rules, and read the result at
 # each corner with the kit's spread of 12% more capacitance at the slow
 # corner and 12% less at the fast one, as sign-off takes them
+# The pads' and bond pads' outer pins leave their nets while it runs. The
+# extraction gave each pad pin about 1.5 pF from the pad's abstract, against
+# sign-off's 0.23 pF with the pad's own pin capacitance, and it refuses the
+# sensor supplies as faults, since their analog pads' pins are typed as
+# signals. Those nets carry no wires of their own.
 proc extract_corners {} {
+    set parked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_IOPad* $master] && $master ne "bondpad_70x70"} continue
+        set iterm [$inst findITerm pad]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend parked $iterm [$iterm getNet]
+        $iterm disconnect
+    }
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach {iterm net} $parked {
+        $iterm connect $net
+    }
     set spef_dir $::env(SPEF_DIR)
     file mkdir $spef_dir
     write_spef $spef_dir/nominal.spef
@@ -104,6 +121,22 @@ if {$markers && [llength $nets]} {
     report_corners "final: rerouted"
     lassign [router_markers $report_dir/final_drc.rpt] markers nets
     puts "final: $markers router markers left"
+}
+# Cure the antenna violations left, at the smaller margin that the SRAMs'
+# pins need, and route the changes
+set antennas [check_antennas]
+if {$antennas} {
+    remove_fillers
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(BLOCK_ANTENNA_MARGIN)
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $report_dir/final_route_drc.rpt -bottom_routing_layer Metal1 \
+        -top_routing_layer Metal5 -verbose 1
+    extract_corners
+    report_corners "final: antennas repaired"
+    lassign [router_markers $report_dir/final_drc.rpt] markers nets
+    set found [misses]
 }
 set antennas [check_antennas -report_file $report_dir/antennas_final.rpt]
 puts "final: $antennas antenna violations"

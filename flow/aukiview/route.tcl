@@ -8,7 +8,7 @@ set report_dir $::env(REPORT_DIR)
 set channel [open $report_dir/congestion_repair.rpt]
 set overflow [regexp -all -line {^violation type:} [read $channel]]
 close $channel
-if {$overflow && !([info exists ::env(ROUTE_CONGESTED)] && $::env(ROUTE_CONGESTED))} {
+if {$overflow && !([info exists ::env(ROUTE_CONGESTED)] && [string is true -strict $::env(ROUTE_CONGESTED)])} {
     error "global routing overflows in $overflow tiles; see $report_dir/congestion_repair.rpt"
 }
 
@@ -21,8 +21,10 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal
 
 # Cure the antenna violations that the wires left, and route the changes
 # The global routes foretell few of them: long Metal3 runs into small gates
-# show up only once the wires are drawn. Bridges left the long address runs
-# into the far SRAM's pins in violation, so later rounds put diodes alone.
+# show up only once the wires are drawn. The long address runs into TRB2's
+# pins stayed in violation: the halo keeps diodes away from the pins, and a
+# bridge keeps the SRAM's side under the limit only at a smaller margin, so
+# later rounds take that margin, the last with diodes alone.
 for {set round 1} {$round <= 3} {incr round} {
     set antennas [check_antennas]
     puts "route: round $round, $antennas antenna violations"
@@ -30,8 +32,10 @@ for {set round 1} {$round <= 3} {incr round} {
     remove_fillers
     if {$round == 1} {
         repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    } elseif {$round == 2} {
+        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(BLOCK_ANTENNA_MARGIN)
     } else {
-        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(BLOCK_ANTENNA_MARGIN) -diode_only
     }
     detailed_placement
     filler_placement $::env(FILL_CELLS)

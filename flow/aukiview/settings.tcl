@@ -37,11 +37,11 @@ set ring_depth [expr {$seal_offset + $bondpad_depth + $pad_depth + $core_gap}]
 #
 # The strip under the partition holds the moment accumulators, about
 # 90,000 um2 of cells once placed and repaired, and the result port, about
-# 25,000 um2 (run 010). At half density over the partition's 1,237 um that
-# is 186 um. On a strip of 150 um, with nothing holding them there, the
-# placer drew the accumulators up the right column into the model SRAMs'
-# channel; the placement now holds them in the strip with their logic.
-set accumulator_strip 190.0
+# 25,000 um2 (run 010). At 62% density over the partition's 1,237 um that
+# is 150 um. With nothing holding them there, the placer drew the
+# accumulators up the right column into the model SRAMs' channel; the
+# placement holds them in the strip with their logic.
+set accumulator_strip 150.0
 set site_width 0.48
 set row_height 3.78
 
@@ -71,18 +71,19 @@ set sensor_supplies {AVDD AVSS VRST}
 # SRAM channels
 # A turned SRAM's pins run along its whole long edge, and their wires leave
 # along a channel in front of it that runs north to south. Only Metal2 and
-# Metal4 run that way, each on a 0.48 um pitch: 4.17 tracks per um. Global
-# routing is given 70% of them (the adjustment of 0.3 at which overflow is
-# judged), 2.92 tracks per um, and the channel is sized to fill 90% of
-# them, since the wires crowd at its mouths: 2.63 tracks per um. Every
-# channel between macros also carries a TopMetal1 strap of each supply,
-# whose 4 um via stacks down to the rails close both layers. A channel is
-# then its wires over 2.63 tracks per um and 8 um wide, and never narrower
-# than the pin-side halo with the band of the SRAM's registers, over which
-# the wires run too. Filled to the full 2.92, the channels beside the
-# partition overflowed at their mouths by 80 to 390 tracks (run 010).
+# Metal4 run that way, each on a 0.48 um pitch: 4.17 tracks per um. A
+# channel holds no cells past its register band, so its wires may take 85%
+# of them, and it is sized to fill 95% of that, since the wires crowd at
+# its mouths: 3.36 tracks per um. Every channel between macros also carries
+# a TopMetal1 strap of each supply, whose 4 um via stacks down to the rails
+# close both layers. A channel is then its wires over 3.36 tracks per um
+# and 8 um wide, and never narrower than the pin-side halo with the band of
+# the SRAM's registers, over which the wires run too. Sized for 63% of the
+# tracks, the channels left the core at 39.4% utilization (run 012), and at
+# 81% global routing overflowed only at the same mouths, by one to three
+# tracks a tile, which detailed routing cleared (run 014).
 set vertical_tracks_per_um [expr {2 / 0.48}]
-set routing_share [expr {0.7 * 0.9}]
+set routing_share [expr {0.85 * 0.95}]
 set channel_straps 8.0
 set sram_halo 20.0
 set sram_back_halo 5.0
@@ -124,12 +125,11 @@ set sram_plan {
 # and Metal5 run east to west on a 0.42 um pitch. The loader's selection
 # logic, about 50,000 um2, stands in the same cut and takes about half of
 # Metal3 for its own wires (run 010), which leaves Metal5's 2.38 and half of
-# Metal3's tracks per um, 2.5 at the 70% share, so the channel needs 147 um,
-# the 4 um stacks of the TopMetal1 straps, one every 80 um, 5% more, and
-# filled to 90% of the tracks as the SRAM channels are, 171 um: 170 um. At
-# 120 um the channel overflowed at its east end, and at 160 um by a track in
-# a few tiles of its middle.
-set readout_channel 170.0
+# Metal3's tracks per um, 3.04 at the 85% share, so the channel needs
+# 121 um, the 4 um stacks of the TopMetal1 straps, one every 80 um, 5% more,
+# and filled to 95% of the tracks as the SRAM channels are, 134 um. The
+# channel is 150 um, since at 120 um it overflowed at its east end (run 010).
+set readout_channel 150.0
 
 # Partition
 set partition_instance u_pe_array
