@@ -58,6 +58,12 @@ set analog_pads [get_cells -filter "ref_name == sg13g2_IOPadAnalog" *]
 set_timing_derate -early -cell_delay 0.90 $analog_pads
 set_timing_derate -late -cell_delay 1.10 $analog_pads
 
+# SRAM read data
+# The SRAM views give A_DOUT a capacitance limit of 6.4e-14 in a library
+# that counts in pF, while their delay tables reach 0.064 pF, the limit
+# meant. The pins are held to that here.
+set_max_capacitance 0.064 [get_pins */A_DOUT*]
+
 # Pixel array
 # Its Liberty states every figure at the macro's pins, so its pins take no
 # delays here. The clock tree stage has to reach its CLK pin 0.9 ns before

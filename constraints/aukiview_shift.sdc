@@ -40,6 +40,12 @@ set analog_pads [get_cells -filter "ref_name == sg13g2_IOPadAnalog" *]
 set_timing_derate -early -cell_delay 0.90 $analog_pads
 set_timing_derate -late -cell_delay 1.10 $analog_pads
 
+# SRAM read data
+# The SRAM views give A_DOUT a capacitance limit of 6.4e-14 in a library
+# that counts in pF, while their delay tables reach 0.064 pF, the limit
+# meant. The pins are held to that here.
+set_max_capacitance 0.064 [get_pins */A_DOUT*]
+
 # Scan ports and the other pins, 40% of the shift period each way
 set outside [at_mean_arrival clk]
 set shift_inputs [get_ports {SCAN_EN SCAN_IN[*] SPI_CS_N SPI_MOSI}]

@@ -44,11 +44,6 @@ driver = "sg13g2_buf_4"
 load_ff = 10000.0
 
 [[timing.port]]
-name = ["SCAN_EN"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
 name = ["SCAN_IN*"]
 modes = ["func"]
 input_ns = [0.0, 2.857]
@@ -68,6 +63,20 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Limits that no cell meets
+# The output pads' Liberty limits, 2.1 pF and 1.2 ns at the slow corner,
+# lie below the board's 10 pF, which their delay tables cover. The SRAM
+# views give A_DOUT a capacitance limit of 6.4e-14 in a library that counts
+# in pF, while their delay tables reach 0.064 pF, the limit meant; the
+# constraints hold the pins to that.
+[[timing.macro_pin]]
+name = ["u_pad_*/pad"]
+reason = "a board load of 10 pF on an output pad, within the pad's delay tables but over its Liberty limits"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT*"]
+reason = "the SRAM views' read data limit of 6.4e-14 pF is 64 fF written in farads; the constraints set 0.064 pF"
 
 [[macro]]
 name = "pixel_array"
@@ -89,10 +98,12 @@ lib = { slow = "build/pe_array/views/pe_array_slow.lib", typical = "build/pe_arr
 
 # The kit's pads and bond pad
 # A routed DEF is read with the LEFs of the [[macro]] entries alone. The
-# entry for the input pad brings the platform's whole pad LEF, which also
-# holds the other pads, the pad fillers and the corner cell.
+# entry for the corner cell brings the platform's whole pad LEF, which also
+# holds the pads and the pad fillers. An entry named after a pad would make
+# the pad a macro of the RTL, which then wants a behavioural model of its
+# own, while the corner cell stands in the layout only.
 [[macro]]
-name = "sg13g2_IOPadIn"
+name = "sg13g2_Corner"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 
