@@ -41,15 +41,19 @@ foreach corner $corners {
     set missing {}
     set section ""
     set driver ""
+    set exempt 0
     foreach line [split $report "\n"] {
         if {[regexp {^ (\S+)$} $line -> driver]} {
+            set exempt 1
             if {[get_ports -quiet $driver] ne ""} continue
             set pin [get_pins -quiet $driver]
             if {$pin ne "" && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
                 && ![string match */p2c $driver]} continue
+            set exempt 0
             if {[string match "*partially*" $section]} continue
             lappend missing $driver
         } elseif {[regexp {^  (\S+)$} $line -> load]} {
+            if {$exempt} continue
             set inner_driver [string match "$::env(PARTITION_INSTANCE)/*" $driver]
             set inner_load [string match "$::env(PARTITION_INSTANCE)/*" $load]
             if {$inner_driver == $inner_load} { lappend missing "$driver to $load" }
