@@ -80,14 +80,20 @@ def fill_cell(name, shapes):
 
 
 # Fill region with each (cell, footprint) in turn, each in what the ones before left
-# What a pass leaves is a few polygons with thousands of holes, which took 15
-# times as long to fill as the same area broken into pieces of 64 points.
+# What a pass leaves is a few polygons with thousands of holes, which are
+# slow to fill, so later passes cut it into 50 um tiles along lines one
+# database unit wide. Breaking those polygons by their points instead put
+# squares over the holes.
 def fill(region, passes):
+    cuts = db.Region()
+    for x in range(die.left, die.right, um(50)):
+        cuts.insert(db.Box(x, die.bottom, x + 1, die.top))
+    for y in range(die.bottom, die.top, um(50)):
+        cuts.insert(db.Box(die.left, y, die.right, y + 1))
     remaining = region.dup()
     for at, (cell, footprint) in enumerate(passes):
-        remaining.merge()
         if at > 0:
-            remaining.break_(64, 0)
+            remaining -= cuts
         left = db.Region()
         top.fill_region(remaining, cell.cell_index(), footprint, None, left, db.Vector(), None)
         remaining = left
