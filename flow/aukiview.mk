@@ -44,9 +44,31 @@ aukiview_fast_libs := $(LIBERTY_FAST) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/
 # self arc, which it refuses
 aukiview_synth_io_lib := $(AUKIVIEW_DIR)/views/sg13g2_io_slow.lib
 
-$(aukiview_synth_io_lib): $(aukiview_io_lib) $(AUKIVIEW_FLOW)/io_liberty.py
+aukiview_io_kit_lib_slow := sg13g2_io_slow_1p08V_3p0V_125C.lib
+aukiview_io_kit_lib_typ := sg13g2_io_typ_1p2V_3p3V_25C.lib
+aukiview_io_kit_lib_fast := sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+.SECONDEXPANSION:
+$(AUKIVIEW_DIR)/views/sg13g2_io_%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/$$(aukiview_io_kit_lib_$$*) $(AUKIVIEW_FLOW)/io_liberty.py
 	@mkdir -p $(@D)
 	@python3 $(AUKIVIEW_FLOW)/io_liberty.py $< $@
+
+# Views that sign-off reads from build/: the pads' Liberty of each corner,
+# without the analog pad's arc and function on its own pin, and the pads'
+# and bond pad's joined LEF and GDS
+aukiview_signoff_views := $(foreach corner,slow typ fast,$(AUKIVIEW_DIR)/views/sg13g2_io_$(corner).lib) $(aukiview_pad_views)
+.PHONY: aukiview-views
+aukiview-views: $(aukiview_signoff_views)
+
+# Pad views for sign-off
+# Sign-off reads the pads' and the bond pad's LEF and GDS through one macro
+# entry, so both come joined into one file each.
+aukiview_pad_views := $(AUKIVIEW_DIR)/views/sg13g2_pads.lef $(AUKIVIEW_DIR)/views/sg13g2_pads.gds
+
+$(aukiview_pad_views) &: $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
+		$(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds $(AUKIVIEW_FLOW)/pad_views.py
+	@mkdir -p $(AUKIVIEW_DIR)/views
+	@$(PYTHON_EXE) $(AUKIVIEW_FLOW)/pad_views.py $(wordlist 1,4,$^) $(aukiview_pad_views)
 
 # Synthesis
 # The partition stays a black box timed by its view, and the pixel array's
@@ -109,7 +131,7 @@ aukiview_session := FLOW_DIR=$(AUKIVIEW_FLOW) LIBERTY_SLOW="$(LIBERTY_SLOW) $(au
 
 aukiview-synth: $(aukiview_netlist)
 aukiview-floorplan: $(AUKIVIEW_DIR)/floorplan.odb
-aukiview-place: $(AUKIVIEW_DIR)/place.odb
+aukiview-place: $(AUKIVIEW_DIR)/place.odb $(aukiview_pad_views)
 aukiview-cts: $(AUKIVIEW_DIR)/cts.odb
 aukiview-shift: $(AUKIVIEW_DIR)/shift.odb
 aukiview-groute: $(AUKIVIEW_DIR)/groute.odb
@@ -163,7 +185,7 @@ $(eval $(call aukiview_stage,route,$(AUKIVIEW_DIR)/groute.odb,route.tcl,$(aukivi
 # stay in the netlist, since a net's extracted resistors can pass through
 # a diode's pin.
 aukiview_final_settings := $(aukiview_route_settings) RCX_RULES=$(PLATFORM)/IHP_rcx_patterns.rules \
-	SPEF_DIR=$(AUKIVIEW_DIR)/spef SETUP_MARGIN=0.0 HOLD_MARGIN=0.02 \
+	SPEF_DIR=$(AUKIVIEW_DIR)/spef SETUP_MARGIN=0.0 HOLD_MARGIN=0.02 ANTENNA_BUFFER=sg13g2_buf_2 \
 	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner"
 
 $(eval $(call aukiview_stage,final,$(AUKIVIEW_DIR)/route.odb,final.tcl,$(aukiview_final_settings),))

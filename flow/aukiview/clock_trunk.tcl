@@ -105,31 +105,53 @@ dict for {name count} $counts {
     puts "clock trunk: $count sinks on $name"
 }
 
-# Clock the divider from the nearest early tap
+# Clock the divider from a tap of its own on the trunk
 # Its divided clock passes the register, a buffer, the test mux and a tree
-# of its own, about 0.9 ns, before it reaches the DOUT registers; the early
-# tap lets those arrive with the other registers instead of that much after.
+# of its own across the DOUT pads, about 1.6 ns, before it reaches the DOUT
+# registers. On the nearest SRAM tap they came 0.95 ns after the mean
+# register arrival (run 016), and straight on the trunk, which then ran down
+# to the divider in the corner, they slowed the whole trunk by 0.9 ns (run
+# 017). The tap stands where the trunk leaves the left column and drives
+# the divider alone, on a wire of the trunk's width.
 set divider_inst [$block findInst $divider_buffer_cell]
 while {![[$divider_inst getMaster] isSequential]} {
     set driver [[[$divider_inst findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} { error "clock trunk: no register drives $divider_buffer_cell" }
     set divider_inst [$driver getInst]
 }
+set divider_net [clock_buffer clock_divider $clock_tap_master [expr {$sram_west_x + 10.0}] $west_y $trunk]
 set divider_clock [$divider_inst findITerm CLK]
-set divider_box [$divider_inst getBBox]
-set nearest ""
-foreach net [list $sram_west $sram_south $sram_east] {
-    set tap [[$net getFirstOutput] getInst]
-    set distance [expr {abs([[$tap getBBox] xMin] - [$divider_box xMin]) + abs([[$tap getBBox] yMin] - [$divider_box yMin])}]
-    if {$nearest eq "" || $distance < $shortest} {
-        set nearest $net
-        set shortest $distance
-    }
-}
 $divider_clock disconnect
-$divider_clock connect $nearest
-puts "clock trunk: divider [$divider_inst getName] on [$nearest getName]"
+$divider_clock connect $divider_net
+puts "clock trunk: divider [$divider_inst getName] on [$divider_net getName]"
+
+# Take the test clock of the SPI and DOUT muxes from the nearest SRAM tap
+# In test mode the muxes put CLK on the SPI target and the DOUT registers,
+# which the shift port budgets then time. Behind a register tree's leaf they
+# arrived 1.4 ns after the mean (run 016); the SRAM taps lead it by 0.9 ns,
+# about what the mux and the tree behind it take.
+foreach mux $test_clock_muxes {
+    set inst [$block findInst $mux]
+    set input [$inst findITerm A1]
+    set box [$inst getBBox]
+    set nearest ""
+    foreach net [list $sram_west $sram_south $sram_east] {
+        set tap [[$net getFirstOutput] getInst]
+        set distance [expr {abs([[$tap getBBox] xMin] - [$box xMin]) + abs([[$tap getBBox] yMin] - [$box yMin])}]
+        if {$nearest eq "" || $distance < $shortest} {
+            set nearest $net
+            set shortest $distance
+        }
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $input disconnect
+    $input connect $nearest
+    $inst setDoNotTouch $kept
+    puts "clock trunk: test clock of $mux from [$nearest getName]"
+}
 
 # Give the trunk double width and spacing
 create_ndr -name clock_trunk -width $clock_trunk_ndr -spacing $clock_trunk_ndr
 assign_ndr -ndr clock_trunk -net [$trunk getName]
+assign_ndr -ndr clock_trunk -net [$divider_net getName]

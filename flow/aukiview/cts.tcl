@@ -18,7 +18,7 @@ detailed_placement
 # Find the nets that trees are built on: the trunk's ends, and the clock
 # muxes and the inverter that the registers reach through
 set tree_nets [list $tree_west $tree_south $tree_left $tree_east $sram_west $sram_south $sram_east]
-foreach net [list $tree_west $tree_south $tree_left $tree_east] {
+foreach net [list $tree_west $tree_south $tree_left $tree_east $sram_west $sram_south $sram_east] {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set master [[$iterm getInst] getMaster]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Pad Liberty for synthesis
+# Pad Liberty for synthesis and sign-off
 #
 # Generates a run-time copy of the kit's pad Liberty under build/; nothing
 # it writes is committed.
@@ -27,15 +27,26 @@ def drop_analog_arc(text):
     raise SystemExit("io_liberty: the analog pad's timing group does not close")
 
 
+def drop_analog_function(text):
+    # The same pin's function is the pin itself, which a gate-level
+    # simulation builds as a wire driving itself, so it goes too.
+    cell = text.find("cell (sg13g2_IOPadAnalog)")
+    pin = text.find("pin (pad)", cell)
+    line = text.find('function : "(pad)";', pin)
+    if min(cell, pin, line) < 0 or text.find("pin (", pin + 1, line) != -1:
+        raise SystemExit("io_liberty: no function on the analog pad's pad pin")
+    return text[:line] + text[line + len('function : "(pad)";'):]
+
+
 def main():
     if len(sys.argv) != 3:
         raise SystemExit("usage: io_liberty.py KIT_LIBERTY OUT")
     source, out = sys.argv[1:]
     with open(source) as handle:
-        copy = drop_analog_arc(handle.read())
+        copy = drop_analog_function(drop_analog_arc(handle.read()))
     with open(out, "w") as handle:
         handle.write(copy)
-    print(f"io_liberty: wrote {out} without the analog pad's pad-to-pad arc")
+    print(f"io_liberty: wrote {out} without the analog pad's pad-to-pad arc and function")
 
 
 if __name__ == "__main__":

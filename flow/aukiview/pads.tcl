@@ -120,3 +120,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bondpad_depth}]] $pad_cells
 remove_io_rows
 puts "pads: [llength $pad_cells] pad cells placed"
+
+# Put each port's pin on the bond pad's Metal5
+# The bond pad holds every metal from Metal2 to TopMetal2, and signals keep
+# to Metal5 and below, so the port's pin takes Metal5 over the same square.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set status [$bpin getPlacementStatus]
+        if {![llength $boxes] || [lsearch -index 0 -not $boxes TopMetal2] >= 0} continue
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            odb::dbBox_create $pin $metal5 $x0 $y0 $x1 $y1
+        }
+        $pin setPlacementStatus $status
+        incr moved
+    }
+}
+puts "pads: $moved port pins on Metal5"

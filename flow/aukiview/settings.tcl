@@ -160,6 +160,7 @@ set clock_sram_taps {clock_west_sram clock_south_sram clock_east_sram}
 set clock_sram_lead 0.9
 set clock_delay_master sg13g2_buf_4
 set divider_buffer_cell u_clock_reset.u_div2_buffer.u_cell
+set test_clock_muxes {u_clock_reset.u_sclk_mux.u_cell u_clock_reset.u_div2_mux.u_cell}
 set pixel_clock_pin u_pixel_array/CLK
 set pixel_clock_lead 0.9
 
