@@ -9,6 +9,7 @@ import klayout.db as db
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 CUTS = {"Metal2": 19, "Metal3": 29, "Metal4": 49, "Metal5": 66, "TopMetal1": 125, "TopMetal2": 133}
 BOUNDARY = 189
+SEAL_OUTLINE = (39, 4)
 
 
 def read_geometry(path):
@@ -24,10 +25,11 @@ def check_halo(layout, top, geometry):
     macro = next(words[1] for words in geometry if words[0] == "macro")
     columns = [(words[1], float(words[2]), float(words[3])) for words in geometry if words[0] == "column"]
     pin_bottom = {words[1]: float(words[2]) for words in geometry if words[0] == "pin_bottom"}
+    kinds = {}
     found = 0
     for layer_index in layout.layer_indexes():
         info = layout.get_info(layer_index)
-        if info.layer == BOUNDARY:
+        if info.layer == BOUNDARY or (info.layer, info.datatype) == SEAL_OUTLINE:
             continue
         for name, region in regions.items():
             shapes = db.RecursiveShapeIterator(layout, top, layer_index, region.to_itype(layout.dbu), False)
@@ -39,13 +41,22 @@ def check_halo(layout, top, geometry):
                 box = shape.shape().dbbox().transformed(shape.dtrans())
                 if not box.overlaps(region):
                     continue
-                if info.layer == METALS["TopMetal2"] and name in ("top_halo", "pixel_area") and any(
-                        box.left >= left and box.right <= right and (name == "top_halo" or box.bottom >= pin_bottom[net])
+                # The sensor supplies run in their columns on any metal and
+                # cut through the top halo, and on TopMetal2 alone onto the pins
+                sensor_layer = info.layer in METALS.values() or info.layer in CUTS.values()
+                if name == "top_halo" and sensor_layer and any(
+                        box.left >= left and box.right <= right for net, left, right in columns):
+                    continue
+                if info.layer == METALS["TopMetal2"] and name == "pixel_area" and any(
+                        box.left >= left and box.right <= right and box.bottom >= pin_bottom[net]
                         for net, left, right in columns):
                     continue
                 if found < 20:
                     print(f"gds: {name} holds a shape on {info.layer}/{info.datatype} at {box.left:.2f} {box.bottom:.2f}")
+                kinds[(name, f"{info.layer}/{info.datatype}")] = kinds.get((name, f"{info.layer}/{info.datatype}"), 0) + 1
                 found += 1
+    for (name, layer), count in sorted(kinds.items()):
+        print(f"gds: {count} shapes on {layer} in {name}")
     return found
 
 

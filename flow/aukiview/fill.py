@@ -99,6 +99,27 @@ def fill(region, passes):
         remaining = left
 
 
+# Take off the fill squares that come within the clearance of drawn shapes
+# The later passes fill what the first one left, a few polygons with
+# thousands of holes, and a few squares still landed on wires there, which
+# joined nets. The squares of a layer come flat into one cell of their own,
+# since most were placed as arrays.
+def drop_fill_near(name, number, cells, keep_out):
+    indexes = {cell.cell_index() for cell in cells}
+    layer = layout.layer(number, FILL_DATATYPE)
+    squares = db.Region(top.begin_shapes_rec(layer))
+    squares.merged_semantics = False
+    keep = squares.not_interacting(keep_out)
+    for instance in [instance for instance in top.each_inst() if instance.cell_index in indexes]:
+        instance.delete()
+    for index in indexes:
+        layout.delete_cell(index)
+    holder = layout.create_cell(f"aukiview_fill_{name}")
+    holder.shapes(layer).insert(keep)
+    top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
+    return squares.count() - keep.count()
+
+
 def filled(number):
     return db.Region(top.begin_shapes_rec(layout.layer(number, FILL_DATATYPE))).area() * dbu * dbu
 
@@ -117,8 +138,11 @@ for name, number, passes, clearance in METAL_FILL:
         inset = um(space / 2)
         cell = fill_cell(f"aukiview_fill_{name}_{at}", [(number, db.Box(inset, inset, inset + um(size), inset + um(size)))])
         cells.append((cell, db.Box(0, 0, um(size + space), um(size + space))))
-    fill(allowed - blocks.sized(um(clearance)) - drawn.sized(um(clearance)), cells)
-    print(f"fill: {name} fill over {filled(number) / die_area:.1%} of the die, in {time.time() - layer_start:.0f} s")
+    keep_out = drawn.sized(um(clearance))
+    fill(allowed - blocks.sized(um(clearance)) - keep_out, cells)
+    removed = drop_fill_near(name, number, [cell for cell, footprint in cells], keep_out)
+    print(f"fill: {name} fill over {filled(number) / die_area:.1%} of the die, in {time.time() - layer_start:.0f} s"
+          f"{f', {removed} squares taken off the drawn shapes' if removed else ''}")
 
 # Fill Activ and GatPoly outside every cell
 # One shape of each sits in a 6 x 5 um footprint, apart by more than any fill

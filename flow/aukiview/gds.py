@@ -10,6 +10,7 @@ import klayout.db as db
 start = time.time()
 LABEL_DATATYPE = 25
 PIN_DATATYPE = 2
+BOUNDARY_LAYER, BOUNDARY_DATATYPE = 189, 0
 
 
 # Read the routed DEF, with the layouts of the cells, pads, memories and partition
@@ -67,7 +68,14 @@ for pin, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1$", macro[1], re.M |
                 pin_labels += 1
     if not labelled:
         sys.exit(f"gds: the LEF pin {pin} of {black_box} has no shape")
-print(f"gds: {black_box} drawn as {pin_shapes} pin shapes and {pin_labels} labels, no devices")
+
+# Draw the black box's outline, so that its cell spans the macro as placed
+# and the fill keeps its halo from the whole outline
+size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", macro[1], re.M)
+if not size:
+    sys.exit(f"gds: the LEF gives {black_box} no size")
+target.shapes(layout.layer(BOUNDARY_LAYER, BOUNDARY_DATATYPE)).insert(db.DBox(0, 0, float(size[1]), float(size[2])))
+print(f"gds: {black_box} drawn as {pin_shapes} pin shapes, {pin_labels} labels and its outline, no devices")
 
 # Stop on a placed cell without a layout
 empty = sorted({layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()})
