@@ -76,21 +76,18 @@ set result_port [get_ports {DOUT[*] DOUT_VALID}]
 set_output_delay -clock dout_clk -max 6.4 $result_port
 set_output_delay -clock dout_clk -min -2.0 $result_port
 
-# SPI target, 40% of the SCLK period each way
+# SPI target, 40% of the SCLK period each way at the pins
 set spi_period 50.0
-set spi_outside [at_mean_arrival sclk]
 set spi_inputs [get_ports {SPI_MOSI SPI_CS_N}]
-set_input_delay {*}$spi_outside -max [expr {0.40 * $spi_period}] $spi_inputs
-set_input_delay {*}$spi_outside -min 0.0 $spi_inputs
-set_output_delay {*}$spi_outside -max [expr {0.40 * $spi_period}] [get_ports SPI_MISO]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports SPI_MISO]
+set_input_delay -clock sclk -max [expr {0.40 * $spi_period}] $spi_inputs
+set_input_delay -clock sclk -min 0.0 $spi_inputs
+set_output_delay -clock sclk -max [expr {0.40 * $spi_period}] [get_ports SPI_MISO]
+set_output_delay -clock sclk -min 0.0 [get_ports SPI_MISO]
 
-# Scan pins on clk, 40% of the period each way
+# Scan pins
+# With TEST_MODE and SCAN_EN low, SCAN_IN feeds no register and SCAN_OUT is
+# held low, so they take no budget here.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports SCAN_IN[*]]
-set_input_delay {*}$outside -min 0.0 [get_ports SCAN_IN[*]]
-set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports SCAN_OUT[*]]
-set_output_delay {*}$outside -min 0.0 [get_ports SCAN_OUT[*]]
 
 # Strobe and interrupt
 # Both are levels that the board takes without a clock of the chip's, so

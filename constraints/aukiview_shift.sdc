@@ -46,20 +46,20 @@ set_timing_derate -late -cell_delay 1.10 $analog_pads
 # meant. The pins are held to that here.
 set_max_capacitance 0.064 [get_pins */A_DOUT*]
 
-# Scan ports and the other pins, 40% of the shift period each way
-set outside [at_mean_arrival clk]
+# Scan ports and the other pins, 40% of the shift period each way, counted
+# from the CLK pin as the tester drives and samples them
 set shift_inputs [get_ports {SCAN_EN SCAN_IN[*] SPI_CS_N SPI_MOSI}]
 set shift_outputs [get_ports {SCAN_OUT[*] SPI_MISO STROBE IRQ DOUT[*] DOUT_VALID}]
-set_input_delay {*}$outside -max [expr {0.40 * $period}] $shift_inputs
-set_input_delay {*}$outside -min 0.0 $shift_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $period}] $shift_outputs
-set_output_delay {*}$outside -min 0.0 $shift_outputs
+set_input_delay -clock clk -max [expr {0.40 * $period}] $shift_inputs
+set_input_delay -clock clk -min 0.0 $shift_inputs
+set_output_delay -clock clk -max [expr {0.40 * $period}] $shift_outputs
+set_output_delay -clock clk -min 0.0 $shift_outputs
 
 # DOUT_CLK leaves a falling-edge register, so its budget counts from the
 # falling CLK edge. Against the rising edge it would keep half a shift period
 # less the budget (4 ns), which the output pad alone exceeds.
-set_output_delay {*}$outside -clock_fall -max [expr {0.40 * $period}] [get_ports DOUT_CLK]
-set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports DOUT_CLK]
+set_output_delay -clock clk -clock_fall -max [expr {0.40 * $period}] [get_ports DOUT_CLK]
+set_output_delay -clock clk -clock_fall -min 0.0 [get_ports DOUT_CLK]
 
 # Asynchronous inputs
 # With the synchronizers bypassed RST_N clears every register directly. It

@@ -22,41 +22,36 @@ sdc = ["constraints/aukiview_shift.sdc"]
 
 # Pad views by corner
 # The platform's pad Liberty lacks the analog pad, so the kit's own pad
-# Liberty of each corner is added.
+# Liberty of each corner is added, from a copy that the flow writes (make
+# aukiview-views): there the analog pad's pad pin has no arc to itself and
+# no function of itself, which the gate-level simulation built as a wire
+# driving itself.
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["build/aukiview/views/sg13g2_io_slow.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["build/aukiview/views/sg13g2_io_typ.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["build/aukiview/views/sg13g2_io_fast.lib"]
 
 # Port budgets beyond the specification's limits
-# The tester alone switches the scan ports in the functional mode, and
-# STROBE and IRQ must settle within one period at the pin.
+# STROBE and IRQ are levels that the board takes without a clock of the
+# chip's, so they must settle within the clk period that drives them,
+# counted from the registers' mean clock arrival rather than the CLK pin.
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
 
 [[timing.port]]
-name = ["SCAN_IN*"]
-modes = ["func"]
-input_ns = [0.0, 2.857]
-
-[[timing.port]]
-name = ["SCAN_OUT*"]
-modes = ["func"]
-output_ns = [0.0, 2.857]
-
-[[timing.port]]
 name = ["STROBE", "IRQ"]
 modes = ["func"]
 output_ns = [0.0, 0.0]
+against = "mean"
 
 [[timing.port]]
 name = ["*"]
@@ -99,15 +94,88 @@ lib = { slow = "build/pe_array/views/pe_array_slow.lib", typical = "build/pe_arr
 # The kit's pads and bond pad
 # A routed DEF is read with the LEFs of the [[macro]] entries alone. The
 # entry for the corner cell brings the platform's whole pad LEF, which also
-# holds the pads and the pad fillers. An entry named after a pad would make
-# the pad a macro of the RTL, which then wants a behavioural model of its
-# own, while the corner cell stands in the layout only.
+# holds the pads and the pad fillers; the flow joins the bond pad's views to
+# the pads' (make aukiview-place).
+# An entry named after a pad or the bond pad would make it a macro that
+# wants a behavioural model and Liberty of its own, while the corner cell
+# stands in the layout only.
 [[macro]]
 name = "sg13g2_Corner"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+lef = "build/aukiview/views/sg13g2_pads.lef"
+gds = "build/aukiview/views/sg13g2_pads.gds"
 
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+# Scan
+# The scan flops are swapped in after the floorplan and stitched by location
+# after placement, so the RTL ties SCAN_OUT low and the partition's scan
+# inputs open.
+[[inserted]]
+hold = { SCAN_EN = 0 }
+ports = ["SCAN_OUT*", "u_pe_array/scan_in*"]
+stage = "layout"
+reason = "scan is added after synthesis: flops swapped after the floorplan, chains stitched by location after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses a clock domain, a clock edge or the partition's boundary"
+
+# Crossings
+# TRIGGER and the SPI target's request toggle enter clk through two-register
+# synchronizers; the SPI words are held in sclk until the synchronized
+# toggle loads them into clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["TRIGGER"]
+to = ["u_frame_ctrl.u_trigger_sync.stage1"]
+reason = "TRIGGER is asynchronous to every clock of the chip"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi_target.request_toggle"]
+modes = ["func"]
+reason = "the request toggle of each SPI word, taken into clk by two registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_target.hold_space", "u_spi_target.hold_read", "u_spi_target.hold_data", "u_spi_target.hold_address"]
+modes = ["func"]
+reason = "held in sclk from the toggle's change until the next word, and loaded into clk by the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi_target.read_hold"]
+to = ["u_spi_target.miso_shift"]
+modes = ["func"]
+reason = "the read word is held in clk within four clk cycles of its request, and the host sends eight dummy SCLK cycles, at least 400 ns, before MISO shifts it out"
+
+[[crossing]]
+scheme = "reset"
+from = ["RST_N"]
+to = ["u_clock_reset.u_reset_sync.*"]
+modes = ["func"]
+reason = "RST_N leaves reset in clk through a two-register synchronizer, which it clears at once"
+
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+to = ["u_spi_target.*"]
+modes = ["func"]
+reason = "RST_N and SPI_CS_N clear the SPI target; both change only while SCLK is idle, as the SPI protocol and the reset rule ask"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.dout_clk_q"]
+to = ["scan_lockup_*"]
+reason = "a scan link from the falling-edge register through a lockup latch, live only while shifting"
+
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+modes = ["shift"]
+reason = "in test mode RST_N bypasses the synchronizers and clears every register directly; the tester changes it only between patterns, with CLK stopped"
+
+# Sensor supplies, fed at their analog pads' straps
+[power]
+sources.AVDD = [["Metal3", 1103.49, 3045.0], ["Metal3", 1263.49, 3045.0], ["Metal3", 1503.49, 3045.0]]
+sources.AVSS = [["Metal3", 1183.49, 3045.0], ["Metal3", 1423.49, 3045.0], ["Metal3", 1583.49, 3045.0]]
+sources.VRST = [["Metal3", 1343.49, 3045.0]]
