@@ -94,7 +94,7 @@ set outside [at_mean_arrival clk]
 # they only have to settle at the pin within the clk period that drives
 # them; the 16 mA pads take most of it into 10 pF.
 set levels [get_ports {STROBE IRQ}]
-set_output_delay {*}$outside -max 0.0 $levels
+set_output_delay {*}$outside -max 0.1 $levels
 set_output_delay {*}$outside -min 0.0 $levels
 
 # Asynchronous inputs

@@ -40,8 +40,9 @@ extra_lib = ["build/aukiview/views/sg13g2_io_fast.lib"]
 
 # Port budgets beyond the specification's limits
 # STROBE and IRQ are levels that the board takes without a clock of the
-# chip's, so they must settle within the clk period that drives them,
-# counted from the registers' mean clock arrival rather than the CLK pin.
+# chip's, so they must settle 0.1 ns before the end of the clk period that
+# drives them, counted from the registers' mean clock arrival rather than
+# the CLK pin.
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
@@ -50,7 +51,7 @@ load_ff = 10000.0
 [[timing.port]]
 name = ["STROBE", "IRQ"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 against = "mean"
 
 [[timing.port]]
@@ -106,11 +107,11 @@ gds = "build/aukiview/views/sg13g2_pads.gds"
 
 # Scan
 # The scan flops are swapped in after the floorplan and stitched by location
-# after placement, so the RTL ties SCAN_OUT low and the partition's scan
-# inputs open.
+# after placement: the RTL ties SCAN_OUT low and runs SCAN_IN straight into
+# the partition's chains, which the layout puts behind the chip's own.
 [[inserted]]
 hold = { SCAN_EN = 0 }
-ports = ["SCAN_OUT*", "u_pe_array/scan_in*"]
+ports = ["SCAN_IN*", "SCAN_OUT*"]
 stage = "layout"
 reason = "scan is added after synthesis: flops swapped after the floorplan, chains stitched by location after placement"
 
