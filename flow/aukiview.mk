@@ -188,8 +188,13 @@ aukiview_final_settings := $(aukiview_route_settings) RCX_RULES=$(PLATFORM)/IHP_
 	SPEF_DIR=$(AUKIVIEW_DIR)/spef SETUP_MARGIN=0.0 HOLD_MARGIN=0.02 ANTENNA_BUFFER=sg13g2_buf_2 \
 	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner"
 
-$(eval $(call aukiview_stage,final,$(AUKIVIEW_DIR)/route.odb,final.tcl,$(aukiview_final_settings),))
-aukiview-final: $(AUKIVIEW_DIR)/final.odb
+$(eval $(call aukiview_stage,final,$(AUKIVIEW_DIR)/route.odb,final.tcl,$(aukiview_final_settings),$(AUKIVIEW_FLOW)/extract.tcl))
+
+# Hold under the shift constraints on the routed layout, and the files that
+# sign-off and the checks read
+aukiview_shift_eco_settings := $(aukiview_final_settings) MODE_SDC=$(AUKIVIEW_SHIFT_SDC)
+$(eval $(call aukiview_stage,shift_eco,$(AUKIVIEW_DIR)/final.odb,shift_eco.tcl,$(aukiview_shift_eco_settings),$(AUKIVIEW_FLOW)/extract.tcl $(AUKIVIEW_SHIFT_SDC)))
+aukiview-final: $(AUKIVIEW_DIR)/shift_eco.odb
 .PHONY: aukiview-final
 
 # Report timing, utilization, overflow and cells at placement

@@ -5,10 +5,9 @@ checks_logs := $(CHECKS_DIR)/logs
 SIGNOFF_PARTITION_LEF ?= $(or $(PARTITION_LEF),build/pe_array/views/pe_array.lef)
 
 # Limits of the specification
-# The utilization limit binds from RTL freeze on; before it the figure is
-# only printed (CHECKS_RTL_FROZEN=1 binds it).
+# The utilization limit binds from RTL freeze on, which is declared.
 CHECKS_UTILIZATION_PCT := 50
-CHECKS_RTL_FROZEN ?= 0
+CHECKS_RTL_FROZEN ?= 1
 CHECKS_INSERTION_NS := 3.5
 CHECKS_SKEW_NS := 0.6
 CHECKS_UNCERTAINTY_NS := 0.2

@@ -1,0 +1,69 @@
+# Extraction and counts of the routed layout
+
+# Extract once with the platform's nominal rules, and read the result at
+# each corner with the kit's spread of 12% more capacitance at the slow
+# corner and 12% less at the fast one, as sign-off takes them
+# The pads' and bond pads' outer pins leave their nets while it runs. The
+# extraction gave each pad pin about 1.5 pF from the pad's abstract, against
+# sign-off's 0.23 pF with the pad's own pin capacitance, and it refuses the
+# sensor supplies as faults, since their analog pads' pins are typed as
+# signals. Those nets carry no wires of their own.
+proc extract_corners {} {
+    set parked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_IOPad* $master] && $master ne "bondpad_70x70"} continue
+        set iterm [$inst findITerm pad]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend parked $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach {iterm net} $parked {
+        $iterm connect $net
+    }
+    set spef_dir $::env(SPEF_DIR)
+    file mkdir $spef_dir
+    write_spef $spef_dir/nominal.spef
+    set channel [open $spef_dir/nominal.spef]
+    set nominal [read $channel]
+    close $channel
+    foreach corner {slow fast} scale {1.12 0.88} {
+        set channel [open $spef_dir/$corner.spef w]
+        puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+        close $channel
+        read_spef -corner $corner $spef_dir/$corner.spef
+    }
+    puts "final: parasitics of both corners in $spef_dir"
+}
+
+# Count the ends and nets that miss at either corner
+proc misses {} {
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    foreach corner {slow fast} {
+        if {[sta::worst_slack -max -scene $corner] < $::env(SETUP_MARGIN)} { incr count }
+        if {[sta::worst_slack -min -scene $corner] < $::env(HOLD_MARGIN)} { incr count }
+    }
+    return $count
+}
+
+# Count the router's markers, and give the nets of the top that they name
+proc router_markers {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} { error "final: no report of the router's checker in $report" }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach name [regexp -all -inline {net:(\S+)} $names] {
+            if {[string match net:* $name]} continue
+            if {$name ni $nets} { lappend nets $name }
+        }
+    }
+    list [regexp -all -line {^\s*violation type:} $text] $nets
+}
+

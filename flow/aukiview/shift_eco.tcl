@@ -1,0 +1,42 @@
+# Shift mode hold on the routed layout
+
+# The final stage repairs under the functional constraints, and its routes
+# and repairs move the scan links' hold, which only the shift constraints
+# time (run 018: SCAN_IN to a capture register 0.011 ns short at the fast
+# corner). Hold is repaired here on the final parasitics, and the changed
+# nets are routed again.
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/extract.tcl
+set report_dir $::env(REPORT_DIR)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+}
+report_corners "shift eco: routed"
+
+set inserted [llength [[ord::get_db_block] getInsts]]
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -allow_congestion
+filler_placement $::env(FILL_CELLS)
+global_connect
+set inserted [expr {[llength [[ord::get_db_block] getInsts]] - $inserted}]
+puts "shift eco: [expr {max($inserted, 0)}] cells more"
+detailed_route -output_drc $report_dir/shift_eco_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 -verbose 1
+extract_corners
+report_corners "shift eco: repaired"
+
+# Count what is left
+lassign [router_markers $report_dir/final_drc.rpt] markers nets
+set antennas [check_antennas -report_file $report_dir/antennas_final.rpt]
+puts "shift eco: $markers router markers, $antennas antenna violations"
+
+# Save the database and the files that sign-off and the checks read
+source $::env(FLOW_DIR)/save.tcl
+set final_dir [file dirname $::env(STAGE_OUTPUT)]/final
+file mkdir $final_dir
+write_def $final_dir/aukiview.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final_dir/aukiview.v
+puts "shift eco: wrote $final_dir/aukiview.def and its netlist"
