@@ -48,10 +48,16 @@ set_max_capacitance 0.064 [get_pins */A_DOUT*]
 
 # Scan ports and the other pins, 40% of the shift period each way, counted
 # from the CLK pin as the tester drives and samples them
-set shift_inputs [get_ports {SCAN_EN SCAN_IN[*] SPI_CS_N SPI_MOSI}]
+set shift_inputs [get_ports {SCAN_IN[*] SPI_CS_N SPI_MOSI}]
 set shift_outputs [get_ports {SCAN_OUT[*] SPI_MISO STROBE IRQ DOUT[*] DOUT_VALID}]
 set_input_delay -clock clk -max [expr {0.40 * $period}] $shift_inputs
 set_input_delay -clock clk -min 0.0 $shift_inputs
+
+# SCAN_EN, 20% of the shift period
+# The register that forms DOUT_CLK takes SCAN_EN at the falling CLK edge,
+# so the tester sets it sooner than the other inputs.
+set_input_delay -clock clk -max [expr {0.20 * $period}] [get_ports SCAN_EN]
+set_input_delay -clock clk -min 0.0 [get_ports SCAN_EN]
 set_output_delay -clock clk -max [expr {0.40 * $period}] $shift_outputs
 set_output_delay -clock clk -min 0.0 $shift_outputs
 

@@ -466,16 +466,28 @@ Floorplan
 ---------
 
 The pixel array is centred left to right with its top edge 30 um below the
-core edge. The core starts at about 2,000 x 2,660 um, and each side of the
-die adds about 350 um (seal ring and offset 70 um, bond pads 70 um, I/O cells
-180 um and a 30 um gap), giving a die of about 2,700 x 3,360 um. The
-channels in front of the turned SRAMs' pins, a readout channel of 170 um and
-an accumulator strip of 190 um, each sized from the wires and cells it
-carries, make the trial layout's core 2,039.52 x 2,725.38 um and its die
-2,740 x 3,430 um (run 011); there the tile-row buffers hang from the
-partition's top edge and the results ring stands next to the partition. The
-outline is derived again at RTL freeze from 50% utilization of the core less
-the macro, the SRAMs and their halos.
+core edge. Each side of the die adds 350 um to the core (seal ring and
+offset 70 um, bond pads 70 um, I/O cells 180 um and a 30 um gap). The core's
+width is the larger of the macro with its halos and two SRAM columns, and
+the partition with two turned SRAMs and their channels on each side; its
+height is the top margin, the macro, a readout channel of 150 um, the
+partition and an accumulator strip of 150 um. The channels in front of the
+turned SRAMs' pins are sized from the wires they carry. The tile-row
+buffers hang from the partition's top edge and the results ring stands next
+to the partition.
+
+The frozen outline is a core of 1,989.60 x 2,664.90 um in a die of
+2,690 x 3,370 um (run 016). Utilization, counted as the requirements count
+it, is the cell area of the chip and the partition over the core less the
+macro with its halo and the SRAMs with theirs, the partition's outline
+taken as free area. The 50% that the requirements ask for needs a core of
+about 5.05 mm2 with these cells, where the frozen core is 5.30 mm2: the
+pixel array with its halo (2.445 mm2), the SRAMs with theirs (0.837 mm2)
+and the partition's outline (0.907 mm2) leave 1.11 mm2 for the channels and
+the chip's own 0.28 mm2 of cells, and the channels alone, sized from their
+wires, take about 0.9 mm2. A smaller outline needs another arrangement of
+the SRAMs or a denser partition; the first trial layout's outline,
+2,039.52 x 2,725.38 um, came to 39.4% (run 012).
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +612,12 @@ domain, a clock edge or the partition boundary, and no chain ends on a
 synchronizer's first stage. The memory bits of the PEs are clock-gated per PE
 row and memory address, from the registered write address, and the mask is
 applied in the data path.
+
+The tester drives and samples every port within 40% of the shift period of
+the CLK pin's edge, and SCAN_EN within 20%, since the register that forms
+DOUT_CLK takes it at the falling edge. In the functional mode TEST_MODE and
+SCAN_EN are tied low, SCAN_IN feeds no register and SCAN_OUT stays low.
+
 Unit interfaces
 ---------------
 

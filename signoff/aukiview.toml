@@ -54,6 +54,14 @@ modes = ["func"]
 output_ns = [0.0, 0.1]
 against = "mean"
 
+# The tester sets SCAN_EN within 20% of the shift period after a CLK edge,
+# since the register that forms DOUT_CLK takes it at the falling edge; the
+# other ports have 40% of the period each way.
+[[timing.port]]
+name = ["SCAN_EN"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
