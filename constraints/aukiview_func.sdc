@@ -86,7 +86,9 @@ set_output_delay -clock sclk -min 0.0 [get_ports SPI_MISO]
 
 # Scan pins
 # With TEST_MODE and SCAN_EN low, SCAN_IN feeds no register and SCAN_OUT is
-# held low, so they take no budget here.
+# held low; the inputs take the shift mode's budget all the same.
+set_input_delay -clock clk -max [expr {0.40 * $period}] [get_ports SCAN_IN[*]]
+set_input_delay -clock clk -min 0.0 [get_ports SCAN_IN[*]]
 set outside [at_mean_arrival clk]
 
 # Strobe and interrupt

@@ -73,4 +73,5 @@ set_output_delay -clock clk -clock_fall -min 0.0 [get_ports DOUT_CLK]
 # not related to CLK.
 set asynchronous [get_ports {RST_N TRIGGER}]
 set_max_delay -ignore_clock_latency -from $asynchronous $period
+# Their edges bear no relation to CLK, so they take no hold check
 set_false_path -hold -from $asynchronous

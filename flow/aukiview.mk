@@ -179,13 +179,15 @@ $(eval $(call aukiview_stage,route,$(AUKIVIEW_DIR)/groute.odb,route.tcl,$(aukivi
 
 # Extraction and the last repair on the routed layout
 # The repair runs only where an end misses, or a net breaks a limit, on the
-# extracted wires at either corner; the nets at the router's markers are
+# extracted wires at either corner, with 0.05 ns kept for the gap to
+# sign-off's extraction, which missed by up to 0.041 ns at the SRAMs' pins
+# after a repair to 0 and 0.02 ns (run 018); the nets at the router's markers are
 # routed once more. It leaves the database, its DEF and a netlist without
 # fillers and bond pads, and the parasitics of both corners. The diodes
 # stay in the netlist, since a net's extracted resistors can pass through
 # a diode's pin.
 aukiview_final_settings := $(aukiview_route_settings) RCX_RULES=$(PLATFORM)/IHP_rcx_patterns.rules \
-	SPEF_DIR=$(AUKIVIEW_DIR)/spef SETUP_MARGIN=0.0 HOLD_MARGIN=0.02 ANTENNA_BUFFER=sg13g2_buf_2 \
+	SPEF_DIR=$(AUKIVIEW_DIR)/spef SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 ANTENNA_BUFFER=sg13g2_buf_2 \
 	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner"
 
 $(eval $(call aukiview_stage,final,$(AUKIVIEW_DIR)/route.odb,final.tcl,$(aukiview_final_settings),$(AUKIVIEW_FLOW)/extract.tcl))

@@ -39,20 +39,10 @@ name = "fast_1p32V_m40C"
 extra_lib = ["build/aukiview/views/sg13g2_io_fast.lib"]
 
 # Port budgets beyond the specification's limits
-# STROBE and IRQ are levels that the board takes without a clock of the
-# chip's, so they must settle 0.1 ns before the end of the clk period that
-# drives them, counted from the registers' mean clock arrival rather than
-# the CLK pin.
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
-
-[[timing.port]]
-name = ["STROBE", "IRQ"]
-modes = ["func"]
-output_ns = [0.0, 0.1]
-against = "mean"
 
 # The tester sets SCAN_EN within 20% of the shift period after a CLK edge,
 # since the register that forms DOUT_CLK takes it at the falling edge; the
@@ -67,6 +57,14 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Registers clocked apart
+# The clk_div2 divider hangs on a tap of its own ahead of the trunk's ends,
+# so that the DOUT registers behind it arrive with the rest; in shift it is
+# a scan register like any other.
+[[timing.offset]]
+name = ["u_clock_reset.div2*"]
+reason = "the divider is clocked about 1.5 ns early on purpose, so that the registers on the divided clock arrive with the others"
 
 # Limits that no cell meets
 # The output pads' Liberty limits, 2.1 pF and 1.2 ns at the slow corner,
