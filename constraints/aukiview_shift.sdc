@@ -53,11 +53,13 @@ set shift_outputs [get_ports {SCAN_OUT[*] SPI_MISO STROBE IRQ DOUT[*] DOUT_VALID
 set_input_delay -clock clk -max [expr {0.40 * $period}] $shift_inputs
 set_input_delay -clock clk -min 0.0 $shift_inputs
 
-# SCAN_EN, 20% of the shift period
-# The register that forms DOUT_CLK takes SCAN_EN at the falling CLK edge,
-# so the tester sets it sooner than the other inputs.
+# SCAN_EN at 20% of the shift period
+# The register that forms DOUT_CLK takes SCAN_EN at the falling CLK edge, so
+# the tester changes it sooner than the other inputs, and at a fixed time:
+# at the edge itself the enable would race the clock into every scan
+# register, and hold buffers at its root took 9 ns (run 019).
 set_input_delay -clock clk -max [expr {0.20 * $period}] [get_ports SCAN_EN]
-set_input_delay -clock clk -min 0.0 [get_ports SCAN_EN]
+set_input_delay -clock clk -min [expr {0.20 * $period}] [get_ports SCAN_EN]
 set_output_delay -clock clk -max [expr {0.40 * $period}] $shift_outputs
 set_output_delay -clock clk -min 0.0 $shift_outputs
 

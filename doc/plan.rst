@@ -614,8 +614,9 @@ row and memory address, from the registered write address, and the mask is
 applied in the data path.
 
 The tester drives and samples every port within 40% of the shift period of
-the CLK pin's edge, and SCAN_EN within 20%, since the register that forms
-DOUT_CLK takes it at the falling edge. In the functional mode TEST_MODE and
+the CLK pin's edge, and changes SCAN_EN at 20% of it, since the register
+that forms DOUT_CLK takes it at the falling edge and an enable that changes
+with the clock would race it into every scan register. In the functional mode TEST_MODE and
 SCAN_EN are tied low, SCAN_IN feeds no register and SCAN_OUT stays low.
 
 Unit interfaces

@@ -44,13 +44,14 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
 
-# The tester sets SCAN_EN within 20% of the shift period after a CLK edge,
-# since the register that forms DOUT_CLK takes it at the falling edge; the
-# other ports have 40% of the period each way.
+# The tester changes SCAN_EN at 20% of the shift period after a CLK edge,
+# neither sooner, when the enable would race the clock into every scan
+# register, nor later, since the register that forms DOUT_CLK takes it at
+# the falling edge; the other ports have 40% of the period each way.
 [[timing.port]]
 name = ["SCAN_EN"]
 modes = ["shift"]
-input_pct = [0.0, 20.0]
+input_pct = [20.0, 20.0]
 
 [[timing.port]]
 name = ["*"]
