@@ -222,6 +222,17 @@ $(AUKIVIEW_DIR)/place.png: $(AUKIVIEW_DIR)/place.odb $(AUKIVIEW_FLOW)/picture.tc
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(AUKIVIEW_FLOW)/picture.tcl \
 		> $(aukiview_logs)/picture.log 2>&1 || { tail -20 $(aukiview_logs)/picture.log; exit 1; }
 
+# Draw the final layout for the README
+# make aukiview-final-picture PICTURE_WIDTH=480 writes doc/images/aukiview_route.png.
+PICTURE_WIDTH ?= 1600
+.PHONY: aukiview-final-picture
+aukiview-final-picture:
+	@PICTURE_DEF=$(AUKIVIEW_DIR)/final/aukiview.def PICTURE=doc/images/aukiview_route.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		PIXEL_LEF=$(PIXEL_LEF) PARTITION_LEF=$(PARTITION_LEF) FLOW_HOME=$(FLOW_HOME) \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(AUKIVIEW_FLOW)/picture.tcl \
+		> $(aukiview_logs)/final_picture.log 2>&1 || { tail -20 $(aukiview_logs)/final_picture.log; exit 1; }
+	@echo "picture: doc/images/aukiview_route.png from $(AUKIVIEW_DIR)/final/aukiview.def"
+
 # Hold the placement to the floorplan and scan targets
 aukiview-check: $(AUKIVIEW_DIR)/place.odb
 	@mkdir -p $(aukiview_logs)

@@ -19,5 +19,6 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 1600 $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width $width $::env(PICTURE)
 puts "picture: $::env(PICTURE)"
