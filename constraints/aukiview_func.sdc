@@ -89,15 +89,15 @@ set_output_delay -clock sclk -min 0.0 [get_ports SPI_MISO]
 # held low; the inputs take the shift mode's budget all the same.
 set_input_delay -clock clk -max [expr {0.40 * $period}] [get_ports SCAN_IN[*]]
 set_input_delay -clock clk -min 0.0 [get_ports SCAN_IN[*]]
-set outside [at_mean_arrival clk]
 
 # Strobe and interrupt
 # Both are levels that the board takes without a clock of the chip's, so
-# they only have to settle at the pin within the clk period that drives
-# them; the 16 mA pads take most of it into 10 pF.
+# they change at the pin from 2.9 ns to 10 ns after the CLK pin's edge, the
+# clock tree's insertion and the period; the 16 mA pads take most of it
+# into 10 pF.
 set levels [get_ports {STROBE IRQ}]
-set_output_delay {*}$outside -max 0.1 $levels
-set_output_delay {*}$outside -min 0.0 $levels
+set_output_delay -clock clk -max -2.9 $levels
+set_output_delay -clock clk -min -2.9 $levels
 
 # Asynchronous inputs
 # RST_N clears the synchronizers and the SPI registers at once, and TRIGGER

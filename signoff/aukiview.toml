@@ -39,10 +39,25 @@ name = "fast_1p32V_m40C"
 extra_lib = ["build/aukiview/views/sg13g2_io_fast.lib"]
 
 # Port budgets beyond the specification's limits
+# In the functional mode SCAN_IN keeps the shift mode's 40% of the clk
+# period, though it feeds no register there. STROBE and IRQ are levels that
+# the board takes without a clock of the chip's: they change at the pin from
+# 2.9 ns to 10 ns after the CLK pin's edge, the tree's insertion and the
+# period.
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
+
+[[timing.port]]
+name = ["SCAN_IN*"]
+modes = ["func"]
+input_ns = [0.0, 2.856]
+
+[[timing.port]]
+name = ["STROBE", "IRQ"]
+modes = ["func"]
+output_ns = [-2.9, -2.9]
 
 # The tester changes SCAN_EN at 20% of the shift period after a CLK edge,
 # neither sooner, when the enable would race the clock into every scan
@@ -66,6 +81,10 @@ output_pct = [0.0, 40.0]
 [[timing.offset]]
 name = ["u_clock_reset.div2*"]
 reason = "the divider is clocked about 1.5 ns early on purpose, so that the registers on the divided clock arrive with the others"
+
+[[timing.offset]]
+name = ["u_clock_reset.dout_clk_q*"]
+reason = "the falling-edge register that forms DOUT_CLK is clocked through an inverter and a tree of its own; DOUT is timed against DOUT_CLK at the pins, not against the register's clock"
 
 # Limits that no cell meets
 # The output pads' Liberty limits, 2.1 pF and 1.2 ns at the slow corner,
