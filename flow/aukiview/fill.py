@@ -90,12 +90,15 @@ def fill(region, passes):
         cuts.insert(db.Box(x, die.bottom, x + 1, die.top))
     for y in range(die.bottom, die.top, um(50)):
         cuts.insert(db.Box(die.left, y, die.right, y + 1))
+    # Place every pass on a lattice from the die's origin, so that each
+    # square lies on the 5 nm grid; left to itself the fill started each
+    # polygon at its own corner, off the grid.
     remaining = region.dup()
     for at, (cell, footprint) in enumerate(passes):
         if at > 0:
             remaining -= cuts
         left = db.Region()
-        top.fill_region(remaining, cell.cell_index(), footprint, None, left, db.Vector(), None)
+        top.fill_region(remaining, cell.cell_index(), footprint, db.Point(0, 0), left, db.Vector(), None)
         remaining = left
 
 
