@@ -42,10 +42,9 @@ exist yet, the row says so.
      - The soft reset includes the sensor interface, waits for the row's
        last beat, and beats are accepted only for a row that the chip
        strobed.
-     - Bench run ``reset_soft``: a soft reset at each beat position and
-       between rows, each followed by a checked band 0 and the last by a
-       whole checked frame (whole frames after every position do not fit
-       the bench's time budget).
+     - Bench run ``reset_soft``: a soft reset at each of the 16 beat
+       positions and between rows, each in a fresh frame, each followed by
+       a whole checked frame, and a double request.
    * - R4
      - With the loader fixed to memory bits 7 to 0, no model can be matched
        at depth 12, and the model count does not follow the depth.
@@ -69,17 +68,19 @@ exist yet, the row says so.
      - Serious
      - MISO is launched on the rising edge just after the host samples, and
        its first bit is driven when SPI_CS_N falls, leaving 30 ns.
-     - Sign-off timing in mode ``func`` on SPI_MISO (not run yet: the
-       chip is routed only as a trial, run 011). The bench reads every
-       register at 20 MHz.
+     - Sign-off timing of the routed chip (run 020): SPI_MISO meets its
+       budget of 40% of the SCLK period at the pins, and the path from
+       RST_N through the reset gate to SPI_MISO keeps +0.245 ns at the
+       slow corner. The bench reads every register at 20 MHz.
    * - R7
      - On a 2,460 um die the bottom pad row is 1,820 um long for 24 pads of
        80 um, because the seal ring and bond pads take 140 um a side.
      - Serious
      - The die is the core plus about 350 um a side, about 2,700 x 3,360 um.
-     - The floorplan stage places all 60 pads and bond pads inside the
-       seal ring offset on a 2,700 x 3,340 um die (runs 010 and 011). DRC at
-       sign-off is not run yet.
+     - All 60 pads and bond pads stand inside the seal ring's offset on the
+       frozen 2,690 x 3,370 um die, with the kit's seal ring in the GDS
+       (run 020). Sign-off's DRC finds nothing at the pads but the kit's
+       own bond pad markers, which it does not count, and LVS passes.
    * - R8
      - The partition and the accumulator strip were planned at 62 to 80%
        and 75% utilization.
@@ -87,27 +88,31 @@ exist yet, the row says so.
      - The partition is sized at about 60% from its synthesized area and
        the strip is about 150 um.
      - Partition: 62.4% at placement and no overflow once the clock gates'
-       strip was capped (runs 003 and 005). Chip: 20.3% without the
-       partition, overflow 51 at placement and 3 after the tree (runs 010
-       and 011).
+       strip was capped (runs 003 and 005). Chip: 44.9% of the core less
+       the macro, the SRAMs and their halos on the frozen outline, against
+       the 50% asked for; global routing leaves about 30 tiles one to three
+       tracks over at TRB1's and the results ring's channel mouths, which
+       detailed routing clears (runs 014 and 020).
    * - R9
      - A minimum-width buffered clock from the top-left pad to the right
        column is about 5 mm long and gives about 4.0 ns of insertion.
      - Serious
      - A root buffer drives two wide-wire branches placed by script, one
        down the left column and one along the top margin.
-     - The trunk is built by script and the macro's pin lands 0.925 ns
-       ahead of the mean register arrival (run 012). The flat insertion and
-       skew script, on the routed trial of run 011, fails: 4.595 ns and
-       1.891 ns, set by the ``clk_div2`` registers (listed as pending).
+     - The trunk is built by script; the divider hangs on a tap of its own
+       and the test muxes on the SRAM taps (runs 017 and 018). The flat
+       insertion and skew script on the routed chip (run 020): 3.215 ns
+       and 0.576 ns over every register of both levels, the divided
+       clock's and the macro's internal clock, whose pin leads the mean by
+       0.772 ns.
    * - R10
      - A turned SRAM's Metal4 supply stripes run parallel to Metal5 straps,
        which never cross them.
      - Moderate
      - Each SRAM gets a macro grid with TopMetal1 straps crossing its
        stripes.
-     - Partition: IR drop 0.095% against its 1.0% (run 006). Chip: not
-       run yet.
+     - Partition: IR drop 0.095% against its 1.0% (run 006 and the run on
+       this RTL). Chip: sign-off's grid and IR checks pass (run 020).
    * - R11
      - A threshold written over SPI cannot reach a PE operand.
      - Moderate
@@ -129,18 +134,22 @@ exist yet, the row says so.
      - Minor
      - The views take the worse reading of each datasheet figure, and the
        inputs are budgeted 3.5 ns before the register edge.
-     - Macro interface budget script on the routed trial of run 011:
-       ROW_ADDR[0] is 0.019 ns short of the 3.5 ns budget (listed as
-       pending); sign-off timing of the chip not run yet.
+     - Sign-off timing passes at the macro's pins (run 020). The macro
+       interface script: the outputs keep 2.517 ns, and ROW_ADDR[1] is
+       0.081 ns short of the 3.5 ns register-edge budget while it keeps
+       +0.123 ns at the pin (listed as pending; an estimate on the typical
+       views).
    * - R14
      - Nothing may enter the halo, yet the sensor supplies must reach the
        macro from the top pads.
      - Noted
      - Only AVDD, AVSS and VRST cross the top halo, straight from their
        pads.
-     - Halo script on the routed trial of run 011: nothing in the halo.
-       The sensor supply wires from the pads are not drawn yet (listed as
-       pending).
+     - Halo script on the routed chip, DEF and GDS (run 020): nothing in
+       the halos or over the pixels but the seven sensor supply straps,
+       each straight down from its pad. The sensor supply script: each
+       strap joins its pad to its pin apart from every other net, in the
+       DEF and the GDS.
    * - R15
      - A threshold written between the instructions that compare bits 3 and
        4 makes the PEs compare against a mix of old and new bits (0x7F to

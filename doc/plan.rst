@@ -477,11 +477,12 @@ buffers hang from the partition's top edge and the results ring stands next
 to the partition.
 
 The frozen outline is a core of 1,989.60 x 2,664.90 um in a die of
-2,690 x 3,370 um (run 016). Utilization, counted as the requirements count
-it, is the cell area of the chip and the partition over the core less the
-macro with its halo and the SRAMs with theirs, the partition's outline
-taken as free area. The 50% that the requirements ask for needs a core of
-about 5.05 mm2 with these cells, where the frozen core is 5.30 mm2: the
+2,690 x 3,370 um (9,065,300 um2), frozen with the RTL. Utilization, counted
+as the requirements count it, is the cell area of the chip and the
+partition over the core less the macro with its halo and the SRAMs with
+theirs, the partition's outline taken as free area: 44.9% (run 020). The
+50% that the requirements ask for needs a core of about 5.05 mm2 with these
+cells, where the frozen core is 5.30 mm2: the
 pixel array with its halo (2.445 mm2), the SRAMs with theirs (0.837 mm2)
 and the partition's outline (0.907 mm2) leave 1.11 mm2 for the channels and
 the chip's own 0.28 mm2 of cells, and the channels alone, sized from their

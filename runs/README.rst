@@ -109,3 +109,83 @@ of each run stands beside this table.
      - 5
      - 293,470
      - `012 <012-chip-sram-clock-taps.rst>`_
+   * - 013
+     - aukiview
+     - Detailed route, trial; global-route parasitics
+     - +0.083
+     - 0
+     - +0.065 (fast)
+     - 47 tiles
+     - 15 router markers
+     - not recorded
+     - `013 <013-chip-sensor-straps.rst>`_
+   * - 014
+     - aukiview, smaller outline
+     - Final stage and sign-off timing
+     - +0.117 (func), -3.341 (shift)
+     - -3.341 (shift)
+     - +0.033 (fast)
+     - 31 tiles
+     - 20 router markers
+     - not recorded
+     - `014 <014-chip-tight-outline.rst>`_
+   * - 015
+     - aukiview
+     - Final stage, the flow's extraction
+     - +0.001
+     - 0
+     - +0.089 (fast)
+     - 22 tiles
+     - 5 router markers
+     - not recorded
+     - `015 <015-chip-shift-repair.rst>`_
+   * - 016
+     - aukiview
+     - Whole sign-off, extracted
+     - +0.116
+     - 0
+     - +0.039 (fast)
+     - 37 tiles
+     - 2 M2.b, 38 fill spacings, density
+     - 296,678
+     - `016 <016-chip-first-signoff.rst>`_
+   * - 017
+     - aukiview
+     - Clock tree, stopped
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not recorded
+     - `017 <017-chip-divider-tap.rst>`_
+   * - 018
+     - aukiview and pe_array
+     - Whole sign-off, extracted (chip stopped in DRC); partition SIGNOFF PASS
+     - -0.041
+     - -0.041
+     - -0.028 (fast)
+     - 67 tiles
+     - 3 Metal2 spacings (routing)
+     - 299,166
+     - `018 <018-chip-second-signoff.rst>`_
+   * - 019
+     - aukiview
+     - Final stage
+     - -0.525 (shift)
+     - -0.525
+     - +0.142 (fast)
+     - 32 tiles
+     - 4 router markers
+     - not recorded
+     - `019 <019-chip-scan-enable-race.rst>`_
+   * - 020
+     - aukiview
+     - Whole sign-off, extracted
+     - +0.104
+     - 0
+     - +0.093 (fast)
+     - 34 tiles
+     - @DRC20@
+     - 302,252
+     - `020 <020-chip-frozen-outline.rst>`_
