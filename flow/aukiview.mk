@@ -56,6 +56,7 @@ $(AUKIVIEW_DIR)/views/sg13g2_io_%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
 # Views that sign-off reads from build/: the pads' Liberty of each corner,
 # without the analog pad's arc and function on its own pin, and the pads'
 # and bond pad's joined LEF and GDS
+aukiview_pad_views := $(AUKIVIEW_DIR)/views/sg13g2_pads.lef $(AUKIVIEW_DIR)/views/sg13g2_pads.gds
 aukiview_signoff_views := $(foreach corner,slow typ fast,$(AUKIVIEW_DIR)/views/sg13g2_io_$(corner).lib) $(aukiview_pad_views)
 .PHONY: aukiview-views
 aukiview-views: $(aukiview_signoff_views)
@@ -63,8 +64,6 @@ aukiview-views: $(aukiview_signoff_views)
 # Pad views for sign-off
 # Sign-off reads the pads' and the bond pad's LEF and GDS through one macro
 # entry, so both come joined into one file each.
-aukiview_pad_views := $(AUKIVIEW_DIR)/views/sg13g2_pads.lef $(AUKIVIEW_DIR)/views/sg13g2_pads.gds
-
 $(aukiview_pad_views) &: $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
 		$(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds $(AUKIVIEW_FLOW)/pad_views.py
 	@mkdir -p $(AUKIVIEW_DIR)/views
