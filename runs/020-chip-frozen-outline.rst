@@ -16,11 +16,12 @@ Of the 4 router markers, 3 are Metal4 at the partition's pins against the
 metal its abstract shows beside them, which sign-off's DRC does not find on
 the partition's real layout, and 1 is the Metal2 spacing at TRB2's pins.
 
-The whole sign-off run (build/signoff/aukiview, 8 threads, recorded with
---record) passed lock, size, structure, design, antenna, placement,
+The whole sign-off run (build/signoff/aukiview, 8 threads, 5,636 s for its
+DRC, recorded with --record into runs/signoff.csv) passed lock, size, structure, design, antenna, placement,
 crossings, parasitics, electrical, slack, corners, bench, coverage,
-exceptions, constrained, grid, power, gatesim, ir, macros, lvs and
-mutants. Its timing::
+exceptions, constrained, grid, power, gatesim, ir, macros, lvs, mutants,
+levels and goals, 24 checks, with the die at 9,065,300 um2 and 107.6 mW of
+power on the workload. Its timing::
 
     setup_slack_func_slow_1p08V_125C_ns 0.104494, hold_slack_func_fast_1p32V_m40C_ns 0.092934
     setup_slack_shift_slow_1p08V_125C_ns 0.0 (a lockup latch), hold_slack_shift_fast_1p32V_m40C_ns 0.092934
@@ -38,9 +39,10 @@ fill pass started at the corner of each polygon it filled; the fill now
 starts from the die's origin, and a DRC run on the refilled GDS
 (build/signoff/aukiview.drc) is the one the README gives. Both runs find
 the global and windowed density under the kit's minimums over the black
-box and the unfilled partition, the Metal2 spacing at TRB2, three Metal2
-and one Metal4 minimum areas at partition pins, and the kit's own bond pad
-markers, which sign-off does not count.
+box and the unfilled partition, the Metal2 spacing at TRB2, and the kit's
+own bond pad markers, which sign-off does not count; the extra rules'
+three Metal2 and one Metal4 minimum-area markers at partition pins are not
+among its failures.
 
 The project's own checks on this layout: utilization 44.9%; halo, sensor
 supplies (DEF and GDS), four-state, scan shift (2 chains of 3,614 and 3,611

@@ -1,4 +1,18 @@
 name,figure,value
+aukiview,bench_frame_cycles,70000
+aukiview,cell_area_um2,302252
+aukiview,core_area_um2,5.30209e+06
+aukiview,die_area_um2,9.0653e+06
+aukiview,excepted_endpoints,4937
+aukiview,exceptions,12
+aukiview,hold_slack_ns,0.092934
+aukiview,max_delays_ns,74.284
+aukiview,period_ns,7.142
+aukiview,power_mw,107.634
+aukiview,setup_slack_ns,0
+aukiview,synth_cells,11368
+aukiview,timed_endpoints,18100
+aukiview,wire_length_um,2.48426e+06
 pe_array,bench_frame_cycles,70000
 pe_array,cell_area_um2,604495
 pe_array,core_area_um2,891814
