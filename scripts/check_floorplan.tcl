@@ -153,7 +153,7 @@ foreach {unit plan} $sram_plan {
 # the next macro's halo, the pixel array's halo or the partition
 set partition [$block findInst $partition_instance]
 set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-foreach units {{u_ucode0 u_ucode1} {u_model0 u_model1} u_trb0 u_trb1 u_trb2 u_results} {
+foreach units [concat [dict values $macro_columns] [dict get $partition_sides west] [dict get $partition_sides east]] {
     set first [block_instance [lindex $units 0]]
     set box [$first getBBox]
     set east [expr {[dict get $sram_plan [lindex $units 0] faces] eq "east"}]
@@ -190,34 +190,38 @@ foreach units {{u_ucode0 u_ucode1} {u_model0 u_model1} u_trb0 u_trb1 u_trb2 u_re
         [format "%.1f um to %s, %.1f um needed for %d wires" $width $facing $needed $wires]
 }
 
-# Readout channel: clear across the core between the partition and the
-# pixel array
+# Readout channel: clear between the partition and the pixel array from the
+# core's west edge to the results ring's back, where TRB2 may rise into it
 set partition_box [$partition getBBox]
 set channel_height [um [expr {[$pixel_box yMin] - [$partition_box yMax]}]]
+set channel_east [expr {[[[block_instance [lindex [dict get $partition_sides east] 0]] getBBox] xMax] + [ord::microns_to_dbu $sram_back_halo]}]
 set crossing {}
 foreach other $blocks {
     if {$other eq $pixel || $other eq $partition} continue
     set other_box [$other getBBox]
+    if {[$other_box xMin] >= $channel_east} continue
     if {[$other_box yMax] > [$partition_box yMax] && [$other_box yMin] < [$pixel_box yMin]} { lappend crossing [$other getName] }
 }
 check readout_channel [expr {![llength $crossing] && $channel_height >= $readout_channel - $row_height}] \
     [format "%.1f um high, %d macros across it %s" $channel_height [llength $crossing] [lrange $crossing 0 2]]
 
-# Accumulators: every register of the moment accumulators under the
-# partition, but for the record write registers at the results ring's pins
+# Accumulators: every register of the moment accumulators in the strip
+# under the partition and the program SRAMs, but for the record write
+# registers at the results ring's pins
 set astray {}
 set accumulator_registers 0
+set core_x0 [$core xMin]
 foreach inst [$block getInsts] {
     if {![string match u_moment_acc.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
     if {[string match u_moment_acc.result_write_* [$inst getName]]} continue
     incr accumulator_registers
     set inst_box [$inst getBBox]
-    if {[$inst_box yMax] > [$partition_box yMin] || [$inst_box xMin] < [$partition_box xMin] || [$inst_box xMax] > [$partition_box xMax]} {
+    if {[$inst_box yMax] > [$partition_box yMin] || [$inst_box xMin] < $core_x0 || [$inst_box xMax] > [$partition_box xMax]} {
         lappend astray [$inst getName]
     }
 }
 check accumulator_strip [expr {$accumulator_registers > 0 && ![llength $astray]}] \
-    "[expr {$accumulator_registers - [llength $astray]}] of $accumulator_registers accumulator registers under the partition [lrange $astray 0 1]"
+    "[expr {$accumulator_registers - [llength $astray]}] of $accumulator_registers accumulator registers in the strip [lrange $astray 0 1]"
 
 # Pads on the edges of the pad order, in order
 set die [$block getDieArea]
@@ -286,38 +290,47 @@ set free [expr {[um [$core dx]] * [um [$core dy]] - $taken}]
 set utilization [expr {100.0 * $cell_area / $free}]
 check utilization [expr {$utilization <= $utilization_max}] [format "%.1f%% of %.0f um2, at most %.0f%%" $utilization $free $utilization_max]
 
-# Scan chains: SCAN_IN, chip flops, lockup latches, the partition, SCAN_OUT
+# Scan chains: SCAN_IN, the partition, lockup latches, chip flops, SCAN_OUT
 set test_mode [[[pad_for_port TEST_MODE] findITerm p2c] getNet]
 set stitched {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [[[pad_for_port "SCAN_IN\[$chain\]"] findITerm p2c] getNet]
+    set scan_in [[[pad_for_port "SCAN_IN\[$chain\]"] findITerm p2c] getNet]
+    set partition_in [[$partition findITerm "scan_in\[$chain\]"] getNet]
+    set direct [expr {$partition_in ne "NULL" && [source_of $partition_in] eq [source_of $scan_in]}]
+    check scan_in_$chain $direct "the partition's scan_in\[$chain\] is on SCAN_IN\[$chain\]"
+
+    # Walk from the partition's scan_out to the SCAN_OUT gate
+    set scan_out_pad [pad_for_port "SCAN_OUT\[$chain\]"]
+    set gate [driver_of [source_of [[$scan_out_pad findITerm c2p] getNet]]]
+    set gate [expr {$gate eq "" ? "" : [$gate getInst]}]
+    set net [[$partition findITerm "scan_out\[$chain\]"] getNet]
     set flops 0
     set lockups 0
-    set last_root ""
+    set last_root [clock_root [$partition findITerm clk]]
+    set first_link ""
     set broken ""
     set reached 0
     set unlocked {}
     set flipped {}
     set last_flop ""
-    while {1} {
+    while {$net ne "NULL"} {
         set next {}
         foreach load [loads_through_buffers $net] {
             lassign $load iterm inverted
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_master) \
-                    || ($inst eq $partition && $pin eq "scan_in\[$chain\]")} {
+            if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_master) || $inst eq $gate} {
                 lappend next $iterm
                 if {$inverted} { lappend flipped [$inst getName] }
             }
         }
         if {[llength $next] != 1} { set broken "[llength $next] chain loads on [$net getName]"; break }
-        set iterm [lindex $next 0]
-        set inst [$iterm getInst]
-        if {$inst eq $partition} {
+        set inst [[lindex $next 0] getInst]
+        if {$inst eq $gate} {
             set reached 1
             break
         }
+        if {$first_link eq ""} { set first_link [[$inst getMaster] getName] }
         if {[[$inst getMaster] getName] eq $lockup_master} {
             incr lockups
             set last_root ""
@@ -332,28 +345,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             dict set stitched [$inst getName] $chain
         }
         set net [[$inst findITerm Q] getNet]
-        if {$net eq "NULL"} { set broken "[$inst getName] drives nothing"; break }
+        if {$net eq "NULL"} { set broken "[$inst getName] drives nothing" }
     }
     check scan_chain_$chain [expr {$reached && $broken eq ""}] \
-        "$flops chip flops and $lockups lockup latches to the partition's scan_in\[$chain\] $broken"
+        "the partition's scan_out\[$chain\], $lockups lockup latches and $flops chip flops to SCAN_OUT\[$chain\] $broken"
+    check scan_handover_$chain [expr {$first_link eq $lockup_master}] "the partition's scan_out\[$chain\] goes to a $first_link"
     set last_name [expr {$last_flop eq "" ? "" : [$last_flop getName]}]
     check scan_end_$chain [expr {$last_flop ne "" && ![string match "*sync*stage1*" $last_name]}] \
-        "the chip segment ends on $last_name, then the partition"
+        "the chip segment ends on $last_name"
     check scan_polarity_$chain [expr {![llength $flipped]}] "[llength $flipped] chain links inverted [lrange $flipped 0 1]"
     check scan_lockups_$chain [expr {![llength $unlocked]}] \
         "[llength $unlocked] changes of clock branch or edge without a lockup latch [lrange $unlocked 0 1]"
-    set driver [driver_of [source_of [[$partition findITerm "scan_in\[$chain\]"] getNet]]]
-    set driver_master [expr {$driver eq "" ? "port" : [[[$driver getInst] getMaster] getName]}]
-    check scan_handover_$chain [expr {$driver_master eq $lockup_master}] "the partition's scan_in\[$chain\] comes from a $driver_master"
-    set gate [driver_of [source_of [[[pad_for_port "SCAN_OUT\[$chain\]"] findITerm c2p] getNet]]]
     set gated 0
-    if {$gate ne ""} {
-        set gate [$gate getInst]
+    if {$gate ne "" && $last_flop ne ""} {
         set inputs [lmap pin [$gate getITerms] { expr {[$pin isInputSignal] ? [source_of [$pin getNet]] : [continue]} }]
-        set from_partition [source_of [[$partition findITerm "scan_out\[$chain\]"] getNet]]
-        set gated [expr {[string match sg13g2_and2_* [[$gate getMaster] getName]] && [source_of $test_mode] in $inputs && $from_partition in $inputs}]
+        set gated [expr {[string match sg13g2_and2_* [[$gate getMaster] getName]] && [source_of $test_mode] in $inputs}]
     }
-    check scan_out_$chain $gated "SCAN_OUT\[$chain\] is the partition's scan_out\[$chain\] gated by TEST_MODE"
+    check scan_out_$chain $gated "SCAN_OUT\[$chain\] is the chip segment's end gated by TEST_MODE"
 }
 set scan_flops 0
 foreach inst [$block getInsts] {

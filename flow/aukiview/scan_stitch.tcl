@@ -33,12 +33,13 @@ proc cell_beside {master_name name near} {
 # is already there, and the latch opens on the capturing clock's low phase
 # so that it closes exactly as the capture flop samples.
 set lockups 0
-proc lockup {data launch_pin capture_pin name} {
+proc lockup {data launch_pin capture_pin name {near ""}} {
     global lockup_master lockups
+    if {$near eq ""} { set near [$launch_pin getInst] }
     set same_edge [expr {[lindex [clock_root $launch_pin] 1] == [lindex [clock_root $capture_pin] 1]}]
     set gate_net [expr {$same_edge ? [$launch_pin getNet] : [$capture_pin getNet]}]
-    set latch [cell_beside $lockup_master $name [$launch_pin getInst]]
-    set tie [cell_beside sg13g2_tiehi ${name}_tie [$launch_pin getInst]]
+    set latch [cell_beside $lockup_master $name $near]
+    set tie [cell_beside sg13g2_tiehi ${name}_tie $near]
     [$latch findITerm D] connect $data
     [$latch findITerm GATE_N] connect $gate_net
     [$latch findITerm RESET_B] connect [net_on [$tie findITerm L_HI] ${name}_reset_n]
@@ -101,22 +102,26 @@ foreach key $order {
     }
 }
 
-# Stitch each chain: SCAN_IN, the chip's segment, a lockup latch, the
-# partition's chain, SCAN_OUT
+# Stitch each chain: SCAN_IN, the partition's chain, a lockup latch, the
+# chip's segment, SCAN_OUT
+# The partition's scan inputs stay on the SCAN_IN pads, as the RTL has them,
+# so that both levels keep the ports that their RTL declares.
 set test_mode [[[pad_for_port TEST_MODE] findITerm p2c] getNet]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set scan_in_pad [pad_for_port "SCAN_IN\[$chain\]"]
-    set previous [[$scan_in_pad findITerm p2c] getNet]
+    set scan_in_net [[[pad_for_port "SCAN_IN\[$chain\]"] findITerm p2c] getNet]
     set partition_in [$partition findITerm "scan_in\[$chain\]"]
-    if {[$partition_in getNet] eq $previous} { $partition_in disconnect }
+    if {[$partition_in getNet] ne $scan_in_net} {
+        error "scan stitch: the partition's scan_in\[$chain\] is not on SCAN_IN\[$chain\]"
+    }
+    set partition_out [$partition findITerm "scan_out\[$chain\]"]
+    set previous [net_on $partition_out "partition_scan_out_$chain"]
+    set last_clock [$partition findITerm clk]
     set last ""
     set length 0
     foreach branch [lindex $chains $chain] {
         if {![llength $branch]} continue
         set first [lindex $branch 0]
-        if {$last ne ""} {
-            set previous [lockup $previous [$last findITerm CLK] [$first findITerm CLK] "scan_lockup_${chain}_$lockups"]
-        }
+        set previous [lockup $previous $last_clock [$first findITerm CLK] "scan_lockup_${chain}_$lockups" $first]
         foreach inst $branch {
             set scan_data [$inst findITerm SCD]
             if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
@@ -125,13 +130,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set last $inst
             incr length
         }
+        set last_clock [$last findITerm CLK]
     }
 
-    # Hand over to the partition through a lockup latch
-    if {[$partition_in getNet] ne "NULL"} { $partition_in disconnect }
-    $partition_in connect [lockup $previous [$last findITerm CLK] [$partition findITerm clk] "scan_lockup_${chain}_$lockups"]
-
-    # Drive SCAN_OUT from the partition's chain, held low outside scan mode
+    # Drive SCAN_OUT from the chip's segment, held low outside scan mode
     set scan_out_pad [pad_for_port "SCAN_OUT\[$chain\]"]
     set pad_input [$scan_out_pad findITerm c2p]
     set old [$pad_input getNet]
@@ -143,9 +145,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $pad_input disconnect
     }
     set gate [cell_beside sg13g2_and2_1 "scan_out_gate_$chain" $scan_out_pad]
-    [$gate findITerm A] connect [net_on [$partition findITerm "scan_out\[$chain\]"] "partition_scan_out_$chain"]
+    [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_mode
     $pad_input connect [net_on [$gate findITerm X] "scan_out_$chain"]
-    puts "scan stitch: chain $chain holds $length chip flops, then the partition's chain"
+    puts "scan stitch: chain $chain holds the partition's chain, then $length chip flops"
 }
 puts "scan stitch: $lockups lockup latches"
