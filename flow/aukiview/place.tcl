@@ -36,6 +36,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Repair slew, load and fanout, the shift enable's tree included
 estimate_parasitics -placement
 repair_design
+source $::env(FLOW_DIR)/sram_ties.tcl
 detailed_placement
 
 # Repair setup, then legalize again
