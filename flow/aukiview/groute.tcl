@@ -13,7 +13,9 @@ report_corners "route: placed"
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $report_dir/congestion_route.rpt -verbose
+# Routing stopped early after 13 of its 50 rounds, with 71 tracks over in
+# single tiles and falling (run 021), so every round is asked for.
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/congestion_route.rpt -verbose
 
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
@@ -23,7 +25,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners "route: repaired"
 

@@ -16,7 +16,7 @@ if {$overflow && !([info exists ::env(ROUTE_CONGESTED)] && [string is true -stri
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 100
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
 # Cure the antenna violations that the wires left, and route the changes
