@@ -80,9 +80,9 @@ aukiview_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW) $(aukiview_synth_io_li
 
 # Global routing reserves
 # Routing keeps 0.3 of the tracks on Metal1 and Metal2, which reach the
-# cells' pins, the reserve at which the SRAM channels were sized, 0.2 on
-# Metal3 and 0.15 on Metal4 and Metal5; the placer judges crowding at the
-# same reserves.
+# cells' pins, 0.2 on Metal3 and 0.15 on Metal4 and Metal5; the SRAM
+# channels are sized at these reserves, and the placer judges crowding at
+# them.
 aukiview_routing_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15
 
 # Placement
@@ -108,11 +108,8 @@ aukiview_shift_settings := LIBERTY_FAST="$(aukiview_fast_libs)" SETUP_MARGIN=0.0
 	MODE_SDC=$(AUKIVIEW_SHIFT_SDC)
 
 # Routing
-# Detailed routing starts only from global routes without overflow, unless
-# ROUTE_CONGESTED=1 asks for it. The chip's global routes end with about 20
-# tiles one to three tracks over, in TRB1's channel where it opens beside
-# the partition's top corner, and detailed routing clears them (run 015),
-# so the chip routes over them by default.
+# Detailed routing starts only from global routes without overflow; a trial
+# on congested routes has to be asked for with ROUTE_CONGESTED=1.
 aukiview_route_settings := LIBERTY_FAST="$(aukiview_fast_libs)" CLOCK_TREE_BUILT=1 \
 	ROUTING_ADJUSTMENTS="$(aukiview_routing_adjustments)" \
 	SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 REPORT_DIR=$(AUKIVIEW_DIR)/reports DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 BLOCK_ANTENNA_MARGIN=15 \
@@ -164,16 +161,16 @@ $(AUKIVIEW_DIR)/$(1).odb: $(AUKIVIEW_DIR)/$(1).key
 	@$(4) $(aukiview_session) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
 		$$(call lay_out,$(AUKIVIEW_FLOW)/$(3),$(aukiview_logs)/$(1).log) \
 		|| { tail -30 $(aukiview_logs)/$(1).log; exit 1; }
-	@grep -E "^(floorplan|macros|pads|power|scan|regions|clock|cts|route|saved)" $(aukiview_logs)/$(1).log || true
+	@grep -E "^(floorplan|macros|pads|power|scan|sram ties|regions|clock|cts|route|saved)" $(aukiview_logs)/$(1).log || true
 endef
 
 aukiview_floorplan_scripts := $(addprefix $(AUKIVIEW_FLOW)/,macros.tcl pads.tcl scan_swap.tcl power.tcl sensor_straps.tcl)
 $(eval $(call aukiview_stage,floorplan,$(aukiview_netlist),floorplan.tcl,,$(aukiview_floorplan_scripts)))
-$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl clock_estimate.tcl) $(AUKIVIEW_PLACE_HOOK)))
+$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl sram_ties.tcl clock_estimate.tcl) $(AUKIVIEW_PLACE_HOOK)))
 $(eval $(call aukiview_stage,cts,$(AUKIVIEW_DIR)/place.odb,cts.tcl,$(aukiview_cts_settings),$(addprefix $(AUKIVIEW_FLOW)/,clock_trunk.tcl clock_balance.tcl) $(AUKIVIEW_CTS_HOOK)))
 $(eval $(call aukiview_stage,shift,$(AUKIVIEW_DIR)/cts.odb,shift.tcl,$(aukiview_shift_settings),$(AUKIVIEW_SHIFT_SDC)))
 $(eval $(call aukiview_stage,groute,$(AUKIVIEW_DIR)/shift.odb,groute.tcl,$(aukiview_route_settings),))
-ROUTE_CONGESTED ?= 1
+ROUTE_CONGESTED ?= 0
 $(eval $(call aukiview_stage,route,$(AUKIVIEW_DIR)/groute.odb,route.tcl,$(aukiview_route_settings) ROUTE_CONGESTED=$(ROUTE_CONGESTED),))
 
 # Extraction and the last repair on the routed layout

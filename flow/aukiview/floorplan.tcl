@@ -4,33 +4,56 @@ source $::env(FLOW_DIR)/load.tcl
 
 # Channels in front of the SRAMs
 set sram_depth [ord::dbu_to_microns [[[block_instance u_trb0] getMaster] getHeight]]
+set channel_groups [concat [dict values $macro_columns] [dict get $partition_sides west] [dict get $partition_sides east]]
 set channels {}
-foreach units {{u_ucode0 u_ucode1} {u_model0 u_model1} u_trb0 u_trb1 u_trb2 u_results} {
+foreach units $channel_groups {
     lassign [channel_width $units] width wires
     dict set channels $units $width
     puts [format "floorplan: channel of %-18s %3d wires, %6.1f um" [join $units /] $wires $width]
 }
 
 # Die, core and rows
-# A side column holds a turned program or model SRAM and its channel. Beside
-# the partition each side holds two turned SRAMs, the outer one's channel
-# with the inner one's back halo, and the inner one's channel: TRB0 and TRB1
-# on the left, the results ring and TRB2 on the right.
+# A side column holds a stack of turned SRAMs and their channel. Beside the
+# partition each side holds two turned SRAMs, the outer one's channel with
+# the inner one's back halo, and the inner one's channel.
 set partition_master [[ord::get_db] findMaster pe_array]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 lassign $pixel_size pixel_width pixel_height
-set side_column [expr {$sram_depth + max([dict get $channels {u_ucode0 u_ucode1}], [dict get $channels {u_model0 u_model1}])}]
-set left_pair [expr {2 * $sram_depth + [dict get $channels u_trb0] + $sram_back_halo + [dict get $channels u_trb1]}]
-set right_pair [expr {2 * $sram_depth + [dict get $channels u_results] + [dict get $channels u_trb2] + $sram_back_halo}]
-set core_needed [expr {max($pixel_width + 2 * $pixel_halo + 2 * $side_column, $partition_width + 2 * max($left_pair, $right_pair))}]
+set side_column [expr {$sram_depth + max([dict get $channels [dict get $macro_columns west]], [dict get $channels [dict get $macro_columns east]])}]
+foreach side {west east} {
+    lassign [dict get $partition_sides $side] inner outer
+    set pair($side) [expr {2 * $sram_depth + [dict get $channels $outer] + $sram_back_halo + [dict get $channels $inner]}]
+}
+set core_needed [expr {max($pixel_width + 2 * $pixel_halo + 2 * $side_column, $partition_width + $pair(west) + $pair(east))}]
 puts [format "floorplan: side columns %.1f um, beside the partition %.1f and %.1f um, core width %.1f um at least" \
-    $side_column $left_pair $right_pair $core_needed]
-set die_width [expr {$core_needed + 2 * $ring_depth}]
+    $side_column $pair(west) $pair(east) $core_needed]
 set die_height [expr {$pixel_top_margin + $pixel_height + $readout_channel + $partition_height \
     + $accumulator_strip + 2 * $ring_depth}]
-set die_width [expr {10.0 * ceil($die_width / 10.0 - 1e-9)}]
 set die_height [expr {10.0 * ceil($die_height / 10.0 - 1e-9)}]
+
+# Widen the core to the utilization asked for
+# The height is the stack of the macro, the readout channel, the partition
+# and the strip; the width is what the channels need, or the width at which
+# the cells fill half of the core left by the macro, the SRAMs and their
+# halos, rounded to 10 um.
+set core_height [expr {$die_height - 2 * $ring_depth}]
+# An SRAM at the core's side or bottom edge keeps no halo beyond it.
+set taken [expr {($pixel_width + 2 * $pixel_halo) * ($pixel_height + $pixel_top_margin)}]
+set at_side [concat [dict values $macro_columns] [lindex [dict get $partition_sides west] 1] [lindex [dict get $partition_sides east] 1]]
+foreach unit [dict keys $sram_plan] {
+    set length [expr {[ord::dbu_to_microns [[[block_instance $unit] getMaster] getWidth]] + 2 * $sram_back_halo}]
+    set depth [expr {$sram_depth + $sram_halo + $sram_back_halo}]
+    if {$unit in [join $at_side]} { set depth [expr {$depth - $sram_back_halo}] }
+    if {[dict exists $sram_plan $unit stands] && [dict get $sram_plan $unit stands] eq "bottom"} {
+        set length [expr {$length - $sram_back_halo}]
+    }
+    set taken [expr {$taken + $length * $depth}]
+}
+set core_for_utilization [expr {(100.0 / $utilization_target * $cell_area_estimate + $taken) / $core_height}]
+puts [format "floorplan: core width %.1f um for %.0f%% utilization of %.0f um2 of cells" \
+    $core_for_utilization $utilization_target $cell_area_estimate]
+set die_width [expr {max(10.0 * ceil(($core_needed + 2 * $ring_depth) / 10.0 - 1e-9), 10.0 * round(($core_for_utilization + 2 * $ring_depth) / 10.0))}]
 set core_x0 [expr {$site_width * ceil($ring_depth / $site_width - 1e-9)}]
 set core_y0 [expr {$row_height * ceil($ring_depth / $row_height - 1e-9)}]
 set core_sites [expr {int(($die_width - $ring_depth - $core_x0) / $site_width + 1e-9)}]

@@ -67,11 +67,17 @@ odb::dbBlockage_create $block [um [expr {$pixel_x - $pixel_halo - $tile_margin}]
 odb::dbBlockage_create $block [um [expr {$pixel_x1 + $pixel_halo}]] [um $pixel_y] \
     [um [expr {$pixel_x1 + $pixel_halo + $tile_margin}]] [um $halo_top]
 
-# Partition, centred under the readout channel
+# Partition under the readout channel
+# The width beside the partition that neither side's SRAMs and channels
+# need goes to the two inner channels alike: both overflowed at their
+# mouths by a track or two with less (run 021).
 set partition [block_instance $partition_instance]
 set partition_w [ord::dbu_to_microns [[$partition getMaster] getWidth]]
 set partition_h [ord::dbu_to_microns [[$partition getMaster] getHeight]]
-set partition_x [expr {$core_x0 + [snap [expr {($core_width - $partition_w) / 2}] $site_width]}]
+set side_spare [expr {$core_width - $partition_w - $pair(west) - $pair(east)}]
+if {$side_spare < 0} { error "the SRAM channels beside the partition do not fit" }
+set east_spare [expr {$side_spare / 2}]
+set partition_x [expr {$core_x0 + [snap [expr {$pair(west) + $side_spare - $east_spare}] $site_width]}]
 set partition_top [expr {$core_y0 + [snap [expr {$pixel_y - $readout_channel - $core_y0}] $row_height]}]
 set partition_y [expr {$partition_top - $partition_h}]
 if {$partition_y < $core_y0} { error "the partition does not fit under the readout channel" }
@@ -85,11 +91,9 @@ set sram_w [ord::dbu_to_microns [[[block_instance u_trb0] getMaster] getHeight]]
 set partition_x1 [expr {$partition_x + $partition_w}]
 
 # Beside the macro: stacked upwards from its bottom edge
-foreach {column x units} [list \
-        macro_west $core_x0 {u_ucode0 u_ucode1} \
-        macro_east [expr {$core_x1 - $sram_w}] {u_model0 u_model1}] {
+foreach {side x} [list west $core_x0 east [expr {$core_x1 - $sram_w}]] {
     set y $pixel_y
-    foreach unit $units {
+    foreach unit [dict get $macro_columns $side] {
         set inst [block_instance $unit]
         set length [ord::dbu_to_microns [[$inst getMaster] getWidth]]
         place_at $inst $x $y [dict get $turn [dict get $sram_plan $unit faces]]
@@ -97,41 +101,34 @@ foreach {column x units} [list \
     }
 }
 
-# Beside the partition: the outer SRAMs stand at the core's edges. On the
-# right the results ring is the inner one, so that its channel opens
-# straight into the accumulator strip that writes it and the port that
-# reads it, while TRB2's channel opens into the readout channel. The left
-# side's spare width goes to its two channels alike; the right side's goes
-# to the ring's channel, whose mouth at the partition's corner takes every
-# wire of the ring and its band at once, and overflowed in global routing.
-set left_spare [expr {($partition_x - $core_x0 - $left_pair) / 2}]
-set right_spare [expr {$core_x1 - $partition_x1 - $right_pair}]
-if {min($left_spare, $right_spare) < 0} { error "the SRAM channels beside the partition do not fit" }
-set trb1_x [expr {$core_x0 + $sram_w + [dict get $channels u_trb0] + $sram_back_halo + $left_spare}]
-set results_x [expr {$partition_x1 + [dict get $channels u_results] + $right_spare}]
-set trb1_x [expr {$core_x0 + [snap [expr {$trb1_x - $core_x0}] $site_width]}]
-set results_x [expr {$core_x0 + [snap [expr {$results_x - $core_x0}] $site_width]}]
-set trb2_x [expr {$core_x1 - $sram_w}]
-
-# The tile-row buffers hang from the partition's top edge, so that the
-# readout channel runs across the whole core above them; the results ring
-# stands on the accumulator strip near the result pads
-foreach {unit x align} [list \
-        u_trb0 $core_x0 top \
-        u_trb1 $trb1_x top \
-        u_results $results_x bottom \
-        u_trb2 $trb2_x top] {
+# Beside the partition: the outer SRAMs stand at the core's edges and the
+# inner ones with their channels next to the partition. On the east the
+# results ring is the inner one, so that its channel opens straight into
+# the accumulator strip that writes it and the port that reads it, while
+# TRB2's channel opens into the readout channel.
+lassign [dict get $partition_sides west] west_inner west_outer
+lassign [dict get $partition_sides east] east_inner east_outer
+set west_inner_x [expr {$core_x0 + $sram_w + [dict get $channels $west_outer] + $sram_back_halo}]
+set west_inner_x [expr {$core_x0 + $site_width * ceil(($west_inner_x - $core_x0) / $site_width - 1e-9)}]
+set east_inner_x [expr {$partition_x1 + [dict get $channels $east_inner] + $core_x1 - $partition_x1 - $pair(east)}]
+set east_inner_x [expr {$core_x0 + [snap [expr {$east_inner_x - $core_x0}] $site_width]}]
+foreach {unit x} [list $west_outer $core_x0 $west_inner $west_inner_x $east_inner $east_inner_x $east_outer [expr {$core_x1 - $sram_w}]] {
     set inst [block_instance $unit]
     set length [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-    set y [expr {$align eq "top" ? $partition_top - $length : $core_y0}]
+    set y [dict get [list top [expr {$partition_top - $length}] bottom $core_y0 corridor [expr {$core_y0 + $sram_corridor}]] \
+        [dict get $sram_plan $unit stands]]
     place_at $inst $x $y [dict get $turn [dict get $sram_plan $unit faces]]
 }
-foreach {unit from to} [list \
-        u_trb0 [expr {$core_x0 + $sram_w}] [expr {$trb1_x - $sram_back_halo}] \
-        u_trb1 [expr {$trb1_x + $sram_w}] $partition_x \
-        u_results $partition_x1 $results_x \
-        u_trb2 [expr {$results_x + $sram_w + $sram_back_halo}] $trb2_x] {
-    puts [format "macros: channel of %-10s %6.1f um, %6.1f um needed" $unit [expr {$to - $from}] [dict get $channels $unit]]
+
+# Pair each SRAM beside the partition with what its channel faces
+set facing [list $west_outer $west_inner $west_inner $partition_instance \
+    $east_inner $partition_instance $east_outer $east_inner]
+foreach {unit neighbour} $facing {
+    set box [[block_instance $unit] getBBox]
+    set other [[block_instance $neighbour] getBBox]
+    set back [expr {$neighbour eq $partition_instance ? 0.0 : $sram_back_halo}]
+    set width [expr {[dict get $sram_plan $unit faces] eq "east" ? [$other xMin] - [$box xMax] : [$box xMin] - [$other xMax]}]
+    puts [format "macros: channel of %-10s %6.1f um, %6.1f um needed" $unit [expr {[ord::dbu_to_microns $width] - $back}] [dict get $channels $unit]]
 }
 
 # SRAM halos, wide on the pin side
@@ -148,11 +145,11 @@ foreach unit [dict keys $sram_plan] {
 
 # Keep the placer out of the channels beside the partition past the
 # register bands, so that their width is left to the wires
-foreach {unit neighbour} {u_trb0 u_trb1 u_trb1 u_pe_array u_results u_pe_array u_trb2 u_results} {
+foreach {unit neighbour} $facing {
     set box [[block_instance $unit] getBBox]
     set other [[block_instance $neighbour] getBBox]
     set reach [expr {$sram_halo + $register_band}]
-    set back [expr {$neighbour eq "u_pe_array" ? 0.0 : $sram_back_halo}]
+    set back [expr {$neighbour eq $partition_instance ? 0.0 : $sram_back_halo}]
     if {[dict get $sram_plan $unit faces] eq "east"} {
         set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $reach}]
         set x1 [expr {[ord::dbu_to_microns [$other xMin]] - $back}]
@@ -164,6 +161,31 @@ foreach {unit neighbour} {u_trb0 u_trb1 u_trb1 u_pe_array u_results u_pe_array u
     set blockage [odb::dbBlockage_create $block [um $x0] [$box yMin] [um $x1] [$box yMax]]
     $blockage setSoft
     puts [format "macros: %5.1f um of the channel of %s kept for wires" [expr {$x1 - $x0}] $unit]
+}
+
+# Keep cells out of the channels' mouths
+# A channel opens into the readout channel at the partition's top, or for
+# the results ring into the accumulator strip at its bottom, where the
+# strip's cells are kept back from the corner too.
+foreach {unit neighbour} $facing {
+    set box [[block_instance $unit] getBBox]
+    set other [[block_instance $neighbour] getBBox]
+    if {[dict get $sram_plan $unit faces] eq "east"} {
+        set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $sram_halo}]
+        set x1 [ord::dbu_to_microns [$other xMin]]
+    } else {
+        set x0 [ord::dbu_to_microns [$other xMax]]
+        set x1 [expr {[ord::dbu_to_microns [$box xMin]] - $sram_halo}]
+    }
+    if {[dict get $sram_plan $unit stands] eq "bottom"} {
+        set y0 [expr {$partition_y - $channel_mouth / 2}]
+        set y1 [expr {$partition_y + $channel_mouth}]
+    } else {
+        set y1 [expr {min($partition_top, [ord::dbu_to_microns [$box yMax]])}]
+        set y0 [expr {$y1 - $channel_mouth}]
+    }
+    odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
+    puts [format "macros: mouth of the channel of %-10s %6.1f to %6.1f um, %6.1f to %6.1f um" $unit $x0 $x1 $y0 $y1]
 }
 
 # Rows under the macros

@@ -72,7 +72,7 @@ proc box_um {inst} {
 # enable and write data through the muxes in front of the pins join them,
 # unless they serve SRAMs of another group too.
 set band $register_band
-set sram_groups {{u_ucode0 u_ucode1} {u_model0 u_model1} {u_trb0} {u_trb1} {u_trb2} {u_results}}
+set sram_groups [concat [dict values $macro_columns] [dict get $partition_sides west] [dict get $partition_sides east]]
 set launchers {}
 foreach units $sram_groups {
     set inputs {}
@@ -170,8 +170,12 @@ proc unit_cells {unit} {
 # their adders out, and the record selection, left out, went to the mouth of
 # the ring's channel and took eight wires a bit up the channel. Left free,
 # the placer drew the accumulators up the right column.
+# The strip runs from the core's west edge, under the program SRAMs, to
+# the partition's east edge: under the partition alone the accumulators
+# filled their region past what legalization could seat (run 021).
 set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-hold_in accumulators [unit_cells u_moment_acc] $x_min [expr {$core_y0 + $band}] $x_max $y_min
+set strip_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+hold_in accumulators [unit_cells u_moment_acc] $strip_x0 [expr {$core_y0 + $band}] $x_max $y_min
 
 # Result port along the bottom edge, over its pads, with its logic
 set port_pins {}

@@ -35,13 +35,14 @@ set ring_depth [expr {$seal_offset + $bondpad_depth + $pad_depth + $core_gap}]
 # ring on every side, and the core then takes the whole sites and rows that
 # fit inside it.
 #
-# The strip under the partition holds the moment accumulators, about
-# 90,000 um2 of cells once placed and repaired, and the result port, about
-# 25,000 um2 (run 010). At 62% density over the partition's 1,237 um that
-# is 150 um. With nothing holding them there, the placer drew the
-# accumulators up the right column into the model SRAMs' channel; the
-# placement holds them in the strip with their logic.
-set accumulator_strip 150.0
+# The strip under the partition holds the moment accumulators and the
+# result port: 122,370 um2 of placed, repaired and buffered cells (run 020).
+# The strip runs the whole core width less the results ring's column with its
+# halos (144 um), and TRB0 and TRB1, whose bottoms stand 51 um into it, take
+# another 14,700 um2. At 60% density, where the placer keeps the channels'
+# mouths and the wires to the result pads routable, that is 120 um. At
+# 150 um (run 020) the strip's cells stood at 46%.
+set accumulator_strip 120.0
 set site_width 0.48
 set row_height 3.78
 
@@ -71,54 +72,79 @@ set sensor_supplies {AVDD AVSS VRST}
 # SRAM channels
 # A turned SRAM's pins run along its whole long edge, and their wires leave
 # along a channel in front of it that runs north to south. Only Metal2 and
-# Metal4 run that way, each on a 0.48 um pitch: 4.17 tracks per um. A
-# channel holds no cells past its register band, so its wires may take 85%
-# of them, and it is sized to fill 95% of that, since the wires crowd at
-# its mouths: 3.36 tracks per um. Every channel between macros also carries
-# a TopMetal1 strap of each supply, whose 4 um via stacks down to the rails
-# close both layers. A channel is then its wires over 3.36 tracks per um
-# and 8 um wide, and never narrower than the pin-side halo with the band of
-# the SRAM's registers, over which the wires run too. Sized for 63% of the
-# tracks, the channels left the core at 39.4% utilization (run 012), and at
-# 81% global routing overflowed only at the same mouths, by one to three
-# tracks a tile, which detailed routing cleared (run 014).
+# Metal4 run that way, each on a 0.48 um pitch: 4.17 tracks per um. Global
+# routing keeps 30% of Metal2 and 15% of Metal4 in reserve, so the wires
+# may take 77.5% of them, and a channel is sized to fill 95% of that, since
+# the wires crowd at its mouths: 3.07 tracks per um. Every channel between
+# macros also carries a TopMetal1 strap of each supply, whose 4 um via
+# stacks down to the rails close both layers. A channel is then its wires
+# over 3.07 tracks per um and 8 um wide, and never narrower than the
+# pin-side halo with the band of the SRAM's registers, over which the wires
+# run too. Sized at 85% of the tracks, the channels left TRB1's channel a
+# track short in 27 tiles at its mouth in the readout channel (run 021).
 set vertical_tracks_per_um [expr {2 / 0.48}]
-set routing_share [expr {0.85 * 0.95}]
+set routing_share [expr {(0.7 + 0.85) / 2 * 0.95}]
 set channel_straps 8.0
 set sram_halo 20.0
 set sram_back_halo 5.0
 set register_band 40.0
 
+# Placement of the SRAMs
+# The columns beside the macro are 1,630 um high and hold two 784 um SRAMs
+# each: the tile-row buffers TRB0 and TRB1 on the west, the model SRAMs on
+# the east. Beside the partition, which with the accumulator strip is only
+# 793 um high, stand the 596 um program SRAMs on the west, hung from the
+# partition's top so that the strip runs under them, and the results ring
+# and TRB2 on the east. With TRB0 and TRB1 there, every column beside the
+# partition reached the core's bottom edge and closed the strip at both
+# ends (run 021). The results ring stands on the core's bottom edge, and
+# TRB2 on a corridor above it that lets the wires of the east side reach
+# the strip; its top rises into the readout channel beyond the ring, east
+# of the channel's busiest cut. With TRB2 down to the core's edge too, those
+# wires ran down the gap outside the core (run 021). The order beside the
+# partition runs from the partition outwards.
+set macro_columns {
+    west {u_trb0 u_trb1}
+    east {u_model0 u_model1}
+}
+set partition_sides {
+    west {u_ucode1 u_ucode0}
+    east {u_results u_trb2}
+}
+set sram_corridor 50.0
+
 # The wires of a channel are the SRAM's used pins, which the floorplan
 # counts (140 on a 256 x 64 SRAM, 108 on a 256 x 48 one; the tied mask and
 # BIST pins take short ties in the halo), and the wires that pass along it:
-#   u_ucode0/1: the instruction bus to the partition's west edge (42), the
-#     load and summing controls (40) and the program writes (57);
+#   u_trb0/1: clock, reset, scan and test (10);
 #   u_model0/1: the SPI target's and the registers' wires that come down the
 #     column to the readout channel (60);
-#   u_trb0, u_trb2: clock, reset, scan and test (10);
-#   u_trb1: those, the instruction bus to the partition's west edge (42) and
-#     the summing controls to the accumulator strip (25);
+#   u_ucode0, u_trb2: clock, reset, scan and test (10);
+#   u_ucode1: those, the instruction bus to the partition's west edge (42)
+#     and the summing controls to the accumulator strip (25);
 #   u_results: those, and the frame control's and pads' wires between the
 #     model column and the result port (20).
-# The model memories share their write data and address, which run the
-# length of both, so each of the pair counts its own pins. Side by side, the
-# SRAMs face east on the left and west on the right: the outer SRAM beside
-# the partition faces the inner one's back, with its narrow halo.
+# SRAMs stacked in a column share their write data and address, or run
+# their wires the length of the other, so each counts its own pins. Side by
+# side, the SRAMs face east on the left and west on the right: the outer
+# SRAM beside the partition faces the inner one's back, with its narrow
+# halo. An SRAM beside the partition stands at its top edge, on the core's
+# bottom edge, or on the corridor.
 set sram_plan {
-    u_ucode0 {faces east passing 139}
-    u_ucode1 {faces east passing 0}
+    u_trb0 {faces east passing 10}
+    u_trb1 {faces east passing 0}
     u_model0 {faces west passing 60}
     u_model1 {faces west passing 0}
-    u_trb0 {faces east passing 10}
-    u_trb1 {faces east passing 77}
-    u_trb2 {faces west passing 10}
-    u_results {faces west passing 30}
+    u_ucode0 {faces east passing 10 stands top}
+    u_ucode1 {faces east passing 77 stands top}
+    u_trb2 {faces west passing 10 stands corridor}
+    u_results {faces west passing 30 stands bottom}
 }
 
 # Readout channel
 # The channel between the macro's readout strip and the partition runs the
-# whole width of the core, since the tile-row buffers hang below it. Its
+# whole width of the core, since the SRAMs beside the partition hang below
+# it. Its
 # busiest cut, at the partition's east edge, carries the model read data
 # (128), TRB2's read data (64), its write data, address and strobes (75) and
 # the SPI target's and registers' wires to the west (100): 367 wires. Metal3
@@ -128,8 +154,18 @@ set sram_plan {
 # Metal3's tracks per um, 3.04 at the 85% share, so the channel needs
 # 121 um, the 4 um stacks of the TopMetal1 straps, one every 80 um, 5% more,
 # and filled to 95% of the tracks as the SRAM channels are, 134 um. The
-# channel is 150 um, since at 120 um it overflowed at its east end (run 010).
-set readout_channel 150.0
+# channel is 136 um, which keeps the die inside its area limit: at 120 um
+# it overflowed at its east end (run 010), and at 150 um one tile of it
+# overflowed by one track (run 020).
+set readout_channel 136.0
+
+# Channel mouths
+# Where a channel beside the partition opens into the readout channel or the
+# accumulator strip, all its wires turn at once, and the cells of the
+# SRAM's register band there added their own pins: global routing overflowed
+# by one to three tracks in those tiles (run 020). No cells stand in the
+# mouth's last 40 um.
+set channel_mouth 40.0
 
 # Partition
 set partition_instance u_pe_array
@@ -178,6 +214,11 @@ set scan_map {
 }
 set lockup_master sg13g2_dllrq_1
 
-# Utilization of the core less the macro, the SRAMs, the partition and the
-# halos
+# Utilization
+# The outline is sized so that the cells fill half of the core left by the
+# macro, the SRAMs and their halos: 906,747 um2 of the chip's and the
+# partition's cells, placed and repaired (run 020). The chip's own cells
+# alone may fill at most half of what the partition leaves free too.
+set utilization_target 50.0
+set cell_area_estimate 906747.0
 set utilization_max 50.0
