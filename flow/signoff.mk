@@ -74,6 +74,28 @@ $(partition_views).v: $(PARTITION_DEF) scripts/extract_level.sh scripts/extract_
 $(chip_views).slow.spef $(chip_views).fast.spef: $(chip_views).v
 $(partition_views).slow.spef $(partition_views).fast.spef: $(partition_views).v
 
+# Take sign-off's own extraction of a final level where its run is newer
+# than the level's layout, so that the flat checks time the wires as
+# sign-off does: the flow's extraction read 0.275 ns worse on one path
+# (run 020).
+SIGNOFF_PARASITICS ?= 1
+signoff_spef = $(shell f=build/signoff/$(1)/parasitics/$(2).spef; \
+	[ "$(SIGNOFF_PARASITICS)" = 1 ] && [ -s $$f ] && [ $$f -nt $(3) ] && echo $$f)
+ifeq ($(chip_stage),final)
+ifneq ($(call signoff_spef,aukiview,slow_1p08V_125C,$(CHIP_DEF)),)
+chip_spef_slow := $(call signoff_spef,aukiview,slow_1p08V_125C,$(CHIP_DEF))
+chip_spef_fast := $(call signoff_spef,aukiview,fast_1p32V_m40C,$(CHIP_DEF))
+chip_source = extracted by sign-off (build/signoff/aukiview)
+endif
+endif
+ifeq ($(partition_stage),final)
+ifneq ($(call signoff_spef,pe_array,slow_1p08V_125C,$(PARTITION_DEF)),)
+partition_spef_slow := $(call signoff_spef,pe_array,slow_1p08V_125C,$(PARTITION_DEF))
+partition_spef_fast := $(call signoff_spef,pe_array,fast_1p32V_m40C,$(PARTITION_DEF))
+partition_source = extracted by sign-off (build/signoff/pe_array)
+endif
+endif
+
 flat_inputs := $(chip_netlist) $(chip_spef_slow) $(chip_spef_fast) $(partition_netlist) $(partition_spef_slow) $(partition_spef_fast)
 
 # Say which layouts the checks read, and mark every figure on estimated

@@ -4,8 +4,9 @@ set -uo pipefail
 check=check_utilization
 source "$(dirname "$0")/check_common.sh"
 
-[ $# -ge 4 ] || fail "usage: $0 CHIP.def PARTITION.def PARTITION.lef LIMIT_PCT [frozen]"
-export LAYOUT_DEF=$1 PARTITION_DEF=$2 PARTITION_LEF=$3 UTILIZATION_LIMIT=$4
+[ $# -ge 4 ] || fail "usage: $0 CHIP.def PARTITION.def PARTITION.lef TARGET_PCT [frozen]"
+export LAYOUT_DEF=$1 PARTITION_DEF=$2 PARTITION_LEF=$3 UTILIZATION_TARGET=$4
+export UTILIZATION_TOLERANCE=${UTILIZATION_TOLERANCE:-1.0}
 export FROZEN=0
 [ "${5:-}" = frozen ] && FROZEN=1
 export PLATFORM=$platform PIXEL_LEF=${PIXEL_LEF:-macro/pixel_array/pixel_array.lef} LIBERTY=""

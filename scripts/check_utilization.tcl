@@ -95,13 +95,17 @@ puts [format "utilization: %.1f%% of %.0f um2, the partition counted by its cell
 puts [format "utilization: %.1f%% of %.0f um2, the partition's %.0f um2 outline taken off as a block" \
     $block_utilization [expr {$free - $outline}] $outline]
 
-set limit $::env(UTILIZATION_LIMIT)
+# Judge the outline by how near it brings the cells to the target
+# The die grows in 10 um steps, each about 0.3 points of utilization, so the
+# frozen outline stands within a point of the target.
+set target $::env(UTILIZATION_TARGET)
+set tolerance $::env(UTILIZATION_TOLERANCE)
 if {!$::env(FROZEN)} {
-    puts [format "PASS check_utilization: %.1f%%, the %.0f%% limit is judged from RTL freeze on" $utilization $limit]
+    puts [format "PASS check_utilization: %.1f%%, the %.0f%% target is judged from RTL freeze on" $utilization $target]
     exit 0
 }
-if {$utilization > $limit} {
-    puts [format "FAIL check_utilization: %.1f%% over the %.0f%% limit" $utilization $limit]
+if {abs($utilization - $target) > $tolerance} {
+    puts [format "FAIL check_utilization: %.1f%%, more than %.1f points from the %.0f%% target" $utilization $tolerance $target]
     exit 1
 }
-puts [format "PASS check_utilization: %.1f%% within the %.0f%% limit" $utilization $limit]
+puts [format "PASS check_utilization: %.1f%%, within %.1f points of the %.0f%% target" $utilization $tolerance $target]
