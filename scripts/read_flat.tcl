@@ -7,6 +7,9 @@ set corner_views [dict create \
     slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $io_lib_dir/sg13g2_io_slow_1p08V_3p0V_125C.lib \
         $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
         $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib macro/pixel_array/pixel_array_slow.lib] \
+    typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $io_lib_dir/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+        $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+        $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib macro/pixel_array/pixel_array_typ.lib] \
     fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $io_lib_dir/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
         $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
         $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib macro/pixel_array/pixel_array_fast.lib]]
