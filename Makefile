@@ -38,3 +38,6 @@ include flow/pe_array.mk
 
 # The project's own sign-off checks
 -include flow/signoff.mk
+
+# Reports of the sign-off runs
+include flow/reports.mk
