@@ -1,0 +1,322 @@
+Aukiview-VPU integration notes
+==============================
+
+Aukiview-VPU is a 128 x 128-pixel vision sensor in IHP SG13G2 that runs at
+140 MHz. The die is 2,690 x 3,370 um with a core of 1,989.60 x 2,664.90 um.
+It holds the pixel-array macro from the sensor team (``u_pixel_array``,
+1,440 x 1,600 um, placed at (624.96, 1386.44) um, orientation N), the
+hardened PE array (``u_pe_array``, at (726.24, 502.74) um), eight SRAMs and
+a ring of 60 pads. Figures are from the chip's whole sign-off run 020 and
+the partition run that it used, and the generated reports (doc/reports/,
+``make reports``) give them in full. They will change with the final runs.
+
+Carrier and pinout
+------------------
+
+The chip has 60 pads for a 60-pin carrier: 33 signals, 12 core supplies,
+8 I/O supplies and 7 sensor supplies. Every pin, its pad cell and its
+function, and the pad order of each edge, are given in the interface
+specification (doc/interface.rst, Pins). The pads as built are listed in
+doc/pads.rst.
+
+Pad ring and supplies
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pads
+     - Pad cell
+     - Feeds
+   * - VDD, VSS
+     - 6 each
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - The core grid at 1.2 V: Metal1 rails, TopMetal1 straps north to
+       south and TopMetal2 straps east to west, the SRAMs' own grids, the
+       partition over its TopMetal1 pins, and the pixel array's readout
+       logic (12 mA)
+   * - IOVDD, IOVSS
+     - 4 each
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - The pad ring at 3.3 V
+   * - AVDD, AVSS, VRST
+     - 3, 3 and 1
+     - sg13g2_IOPadAnalog
+     - The pixel array only
+
+The sensor supplies are three nets of their own. Each runs from its pads on
+the top edge straight down on TopMetal2 to the pixel array's top edge, and
+none joins the core grid, the I/O ring or another sensor net. The core grid
+does not cross the pixel area. You must keep the three nets apart on the
+carrier too. The IR figures below assume that every VDD and VSS pad is
+bonded, since sign-off feeds each rail at all six of its pads.
+
+Sign-off's grid check found every supply net fed and connected, and the
+project's sensor supply check passed on the DEF and the GDS (run 020). The
+static IR drop on the workload is the sum of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Chip
+     - Partition
+     - Sum
+     - Limit
+   * - VDD
+     - 0.609%
+     - 0.059%
+     - 0.668%
+     - 3%
+   * - VSS
+     - 0.472%
+     - 0.095%
+     - 0.567%
+     - 3%
+
+The power on the workload is 107.6 mW at the typical corner (run 020). The
+pads take 69.0 mW of it, of which sign-off gives 57.2 mW to the seven analog
+pads, a share that is not explained yet. The pixel array counts only what
+its views state (0.015 mW). Its readout draw of 14.4 mW will be added by a
+run on the current limits.
+
+Merging the pixel array
+-----------------------
+
+The chip's GDS holds the pixel array as a black box: a cell named
+``pixel_array`` with the LEF's pin shapes, one label a pin and the outline
+on the boundary layer, and no devices. Fill keeps 30 um from that outline,
+and the halo on its left, top and right holds nothing but the sensor
+straps.
+
+To merge the macro, replace the ``pixel_array`` cell of the chip's GDS with
+the sensor team's cell of the same name, with its origin at the lower left
+corner of the outline, as in the LEF. Its pins must lie
+where the LEF puts them (macro/pixel_array/README.rst): the signal pins on
+Metal2 at the bottom edge, VDD and VSS on TopMetal1 over the readout strip,
+and AVDD, AVSS and VRST on TopMetal2 at the top edge. The placement's x
+origin lies on the Metal2 track grid (a multiple of 0.48 um), so the pins
+stay on their tracks.
+
+DRC must then be run on the merged GDS. The kit's density rules over the
+black box fail today (see the open items) and are judged only with the
+macro's own layers in place. LVS needs the macro's netlist in place of its
+stub.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Use
+   * - clk
+     - CLK
+     - 7.142 ns (140 MHz), 40 ns in scan shift
+     - Every register, the macro and the partition
+   * - clk_div2
+     - None (divider on clk)
+     - 14.284 ns
+     - DOUT and DOUT_VALID registers
+   * - dout_clk
+     - DOUT_CLK, output
+     - 14.284 ns (70 MHz)
+     - Forwarded to the receiver
+   * - sclk
+     - SPI_SCLK
+     - 50 ns at the fastest (20 MHz)
+     - SPI target
+
+DOUT and DOUT_VALID change 3.57 ns after each rising DOUT_CLK edge. At the
+pins, with 10 pF on every output, they are valid from 6.4 ns before to 2.0 ns
+after the rising DOUT_CLK edge, and you sample them on that edge. In run 020
+the flat timer gives +0.959 ns of setup (DOUT[4], slow corner) and +1.329 ns
+of hold (DOUT[15], fast corner) against that window. DOUT_CLK runs whenever
+the chip is out of reset.
+
+SPI_MOSI and SPI_CS_N are valid at the pins from 0 to 20 ns (40% of the
+SCLK period) after the rising SCLK edge, and SPI_MISO is valid 20 ns before
+the next rising edge. The least SPI margins of run 020 are +1.371 ns
+from SPI_CS_N to SPI_MISO and +0.245 ns on RST_N's gate to SPI_MISO, whose
+bound is one clk period from pin to pin.
+
+TRIGGER is asynchronous and enters clk through a two-register synchronizer,
+so it has no setup or hold at the pin. STROBE and IRQ are levels that change
+from 2.9 to 10 ns after the CLK pin's edge.
+
+The clock tree reaches every register of both levels within 3.240 ns of the
+CLK pin with 0.555 ns of skew, the pixel array's internal clock included
+(flat, slow corner, run 020), within the limits of 3.5 and 0.6 ns.
+
+Resets
+------
+
+RST_N is asynchronous and active low. It asserts reset in every domain at
+once and is released in clk through a two-register synchronizer. Keep
+SPI_CS_N high while RST_N is released. DOUT_CLK stops low at a beat boundary
+within 3 cycles of RST_N falling. After a reset the sensor interface waits
+544 cycles before its first strobe. A soft reset (CONTROL.SOFT_RESET) clears
+the data path but not the registers, the memories, the PE array or the
+clocks. The pins
+during each reset are given in the interface specification (Resets).
+
+SPI and result port
+-------------------
+
+The SPI target uses mode 0, most significant bit first, with a 16-bit header
+that selects a read or a write, a space (registers, program, model memories)
+and an address. The result port sends each tile's 8-word record as 32 beats
+of 16 bits on consecutive DOUT_CLK cycles with DOUT_VALID high. The
+protocols, registers and record layout are given in the interface
+specification (SPI target, Registers, Result port).
+
+Test
+----
+
+Every register is a scan register. TEST_MODE high selects CLK in every clock
+mux and bypasses the reset synchronizers, and SCAN_EN high shifts. Both are
+tied low in the application.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Flops
+     - Lockup latches
+     - Shift cycles, pin to pin
+   * - 0
+     - SCAN_IN[0] to SCAN_OUT[0]
+     - 3,614
+     - 4
+     - 3,613
+   * - 1
+     - SCAN_IN[1] to SCAN_OUT[1]
+     - 3,611
+     - 3
+     - 3,611
+
+Each chain is a segment of the chip followed by one partition chain (run 020,
+project's scan shift check). The tester must keep to these times at the
+pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Timing
+     - Margin, run 020
+   * - TEST_MODE
+     - Held high for the whole test
+     - Not timed (a constant)
+   * - SCAN_EN
+     - Changes exactly 8 ns (20%) after the rising edge
+     - Setup +8.834 ns, hold +4.884 ns
+   * - SCAN_IN, SPI_MOSI, SPI_CS_N
+     - Change from 0 to 16 ns after the edge
+     - SCAN_IN setup +20.063 ns, hold +0.485 ns
+   * - SCAN_OUT, SPI_MISO, STROBE, IRQ, DOUT, DOUT_VALID
+     - Valid from 24 ns after the edge until the next rising edge
+     - SCAN_OUT setup +12.817 ns, hold +3.251 ns
+   * - DOUT_CLK
+     - As the outputs, counted from the falling edge
+     - Setup +14.050 ns, hold +3.500 ns
+   * - RST_N
+     - Changed only between patterns, with CLK stopped
+     - Not timed
+
+SCAN_EN must not change sooner, since it would race the clock into every
+scan register, nor later, since the register that forms DOUT_CLK takes it at
+the falling edge. Capture cycles are timed at the shift period too, so the
+patterns must capture at 25 MHz.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into build/handoff/aukiview,
+build/handoff/pe_array and build/handoff/pixel_array: GDS, LEF, Liberty at
+each corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C), netlists with
+and without supply pins, SPEF at each corner and SDC for each mode (func,
+shift).
+
+For timing, read one corner in each session of the timer, since a session
+with several corners gives the generated clocks the latency of another
+corner. Read the kit's Liberty of that corner, the Liberty of the pixel
+array and, for a timing of the chip alone, the partition's. Then read the
+netlists without supply pins, the SPEF of that corner and the SDC of the
+mode. For a flat timing read the partition's netlist in place of its
+Liberty. In the static timer (sta 3.1.0) a second read_spef replaces the
+first one's parasitics at that corner, so merge the partition's SPEF into
+the chip's (scripts/merge_spef.py) rather than reading it with -path. The
+SDCs source sign-off's helper (/opt/signoff/sdc.tcl), and the partition's
+use its at_mean_arrival, so read them where it is installed. The pixel
+array's Liberty states one set of typical figures at every corner, which the
+SDCs derate by 10% each way.
+
+For LVS and power, use the netlists with supply pins. The chip's GDS holds
+the partition's GDS and the black box described above.
+
+Open items
+----------
+
+Each row of signoff/pending, with its figure from run 020:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Equivalence, macros
+     - The partition's two scan inputs, which the stitching puts behind the
+       chip's chain, are compared as macro inputs and differ from the
+       synthesized netlist (a sign-off limitation: it names top ports only).
+       With SCAN_EN at 0 the partition never reads them, and every register
+       and output of the final netlist is proved equal.
+   * - RTL check, macros
+     - The same two scan inputs, compared with the RTL, which runs SCAN_IN
+       straight into them (same limitation).
+   * - RTL check, registers
+     - 42 of 2,435 next states undecided, bits of the moment accumulators'
+       m01 and m02. Equivalence proves the same registers of the final
+       netlist equal to the synthesized one, which synthesis proves equal to
+       the RTL.
+   * - Routing, Metal2 spacing
+     - One Metal2 spacing at TRB2's pins (2220.96, 850.72 um), between the
+       ties of two neighbouring BIST inputs. A second routing of both nets
+       left it.
+   * - DRC, M2.b
+     - The same Metal2 spacing.
+   * - DRC, global density (``*.g``, ``*.j``, ``AFil.g2``)
+     - The black box (2.3 mm2 of the 9.1 mm2 die without Activ, GatPoly or
+       metal) and the partition, whose GDS holds no fill, leave Activ and
+       GatPoly under their global minimums of 35% and 15%, and Metal1 and
+       Metal2 under 35%. Activ is under its minimum in 19 windows of 800 um.
+   * - DRC, window density (``*Fil.h``)
+     - The 800 um windows over the black box or the partition stay under 25%
+       on Activ and Metal1 to Metal5.
+   * - Flat timing
+     - Func setup at the slow corner is -0.030 ns from RST_N through the
+       reset gate to SPI_MISO on the flow's own extraction, where sign-off's
+       extraction gives +0.245 ns. Every other mode and corner passes, with
+       hold +0.111 ns at the fast corner.
+   * - Macro interface
+     - ROW_ADDR[1] reaches the macro 0.081 ns short of the 3.5 ns budget
+       before the mean register edge, though it meets the macro's setup at
+       the pin by 0.123 ns. The outputs keep 2.517 ns. An estimate on the
+       macro's typical-only views.
+   * - Outline
+     - Utilization 44.9% of the core less the macro, the SRAMs and their
+       halos, against the 50% asked for. 50% needs a core of about 5.05 mm2,
+       where the channels sized from their wires leave 5.30 mm2.
+
+Two more misses are not rows of that file. Run 020 also failed the clocks
+check (the DOUT_CLK register 1.34 ns from the mean in shift) and the sdc
+check (SCAN_IN, STROBE and IRQ without entries of their own). With the
+register listed as clocked apart and the entries added, both passed on the
+same layout. The chip's locked limits now set a die area goal of
+8,790,000 um2, which the frozen die of 9,065,300 um2 exceeds, and no run
+has judged that goal yet.
