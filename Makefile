@@ -38,3 +38,6 @@ include flow/pe_array.mk
 
 # The project's own sign-off checks
 -include flow/signoff.mk
+
+# Hand-off views
+include flow/handoff.mk
