@@ -39,5 +39,5 @@ include flow/pe_array.mk
 # The project's own sign-off checks
 -include flow/signoff.mk
 
-# Hand-off views
+# Hand-off views and the pad list
 include flow/handoff.mk

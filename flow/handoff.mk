@@ -160,7 +160,7 @@ HANDOFF_BOUNDARY_LAYER ?= 189/4
 handoff_files := $(handoff_aukiview_files) $(handoff_pe_array_files) $(handoff_pixel_array_files)
 
 .PHONY: handoff handoff-check handoff-check-demo
-handoff: $(handoff_files)
+handoff: $(handoff_files) pads
 	@$(handoff_check) $(HANDOFF_DIR) aukiview pe_array pixel_array | tee $(HANDOFF_DIR)/check.txt
 
 handoff-check:
@@ -189,3 +189,28 @@ handoff-check-demo:
 	cat $(handoff_demo)/check.txt; \
 	if [ $$status -eq 0 ]; then echo "handoff: the check passed a set without $(HANDOFF_DEMO_PIN)"; exit 1; fi; \
 	echo "handoff: the check failed on the altered set with exit $$status, as it should"
+
+# Pad list
+# doc/pads.rst is generated from the chip's final DEF, and the pad order
+# must agree with the interface specification.
+PADS_DEF ?= $(AUKIVIEW_GDS_DEF)
+pad_list = python3 scripts/pad_list.py --def $(PADS_DEF) --lef $(PLATFORM)/lef/sg13g2_io.lef --lef $(PLATFORM)/lef/bondpad_70x70.lef
+
+.PHONY: pads pads-check-demo
+pads:
+	@[ -s $(PADS_DEF) ] || { echo "pads: $(PADS_DEF) is missing; make aukiview-final writes it"; exit 1; }
+	@$(pad_list) --interface doc/interface.rst --output doc/pads.rst
+
+# See the order check fail on a copy of the specification with two pads
+# swapped on the top edge
+pads_demo := $(HANDOFF_DIR)/demo_pad_order
+
+pads-check-demo:
+	@[ -s $(PADS_DEF) ] || { echo "pads: $(PADS_DEF) is missing; make aukiview-final writes it"; exit 1; }
+	@mkdir -p $(pads_demo)
+	@sed 's/^     - CLK, RST_N, /     - RST_N, CLK, /' doc/interface.rst > $(pads_demo)/interface.rst
+	@! cmp -s doc/interface.rst $(pads_demo)/interface.rst || { echo "pads: the top edge's order was not found"; exit 1; }
+	@echo "pads: $(pads_demo)/interface.rst has RST_N ahead of CLK"
+	@$(pad_list) --interface $(pads_demo)/interface.rst --output $(pads_demo)/pads.rst; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "pads: the order check passed a swapped order"; exit 1; fi; \
+	echo "pads: the order check failed with exit $$status, as it should"
