@@ -119,10 +119,9 @@ array from their views of the same corner.
 
 The chip abstract blocks every layer that the layout uses over the whole
 die, so nothing can be routed across the chip. Its pins are the bond pads,
-on Metal5. The layout gives the sensor supplies (AVDD, AVSS and VRST) no
-port, since they reach the core ring nowhere, so the abstract session gives
-each of them a pin on its analog pads' bond pads, as the other supplies
-have. The same session writes the netlist with supply pins, which
+on Metal5. The layout has ports on the bond pads of VDD, VSS, IOVDD and
+IOVSS but none for the sensor supplies (AVDD, AVSS and VRST), so the
+abstract session gives each of them a pin on its analog pads' bond pads. The same session writes the netlist with supply pins, which
 therefore lists AVDD, AVSS and VRST as ports too. The GDS carries no label
 for these three pins.
 

@@ -4,9 +4,10 @@ read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 
 # Give the sensor supplies their bond pads as pins
-# The layout gives a supply net a port only where it reaches the core ring,
-# so the analog pads' nets have none. Each gets one here, on its bond pads
-# and on the layer of the other ports, for the abstract and the netlist.
+# The layout has ports on the bond pads of the core and I/O supplies, but
+# none for the analog pads' nets. Each such net gets one here, on its bond
+# pads and on the layer of the other ports, for the abstract and the
+# netlist; without it the abstract would take the net's straps as pins.
 set pin_layer ""
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -30,7 +31,8 @@ foreach net [$block getNets] {
         odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         $bpin setPlacementStatus FIRM
     }
-    puts "handoff: [$net getName] takes [llength $bond_pads] bond pads as its pin"
+    set count [llength $bond_pads]
+    puts "handoff: [$net getName] gets a pin on $count bond pad[expr {$count == 1 ? "" : "s"}]"
 }
 
 # Write the abstract
