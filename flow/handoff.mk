@@ -82,12 +82,15 @@ $(handoff_aukiview)/aukiview.lef $(handoff_aukiview)/aukiview_pg.v &: $(HANDOFF_
 # Write each corner's timing view in a session of its own
 # The views are written from the functional constraints without the board's
 # drivers, which would count a driving cell into every arc from an input.
+# They read the partition's view of the same corner, so they follow its key
+# too.
 $(HANDOFF_DIR)/work/aukiview_views.sdc: $(AUKIVIEW_SDC)
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
 
 .SECONDEXPANSION:
-$(handoff_aukiview)/aukiview_%.lib: $(HANDOFF_DIR)/aukiview.key $(HANDOFF_DIR)/work/aukiview_views.sdc $(HANDOFF_FLOW)/timing_view.tcl \
+$(handoff_aukiview)/aukiview_%.lib: $(HANDOFF_DIR)/aukiview.key $(HANDOFF_DIR)/pe_array.key $(HANDOFF_DIR)/work/aukiview_views.sdc \
+		$(HANDOFF_FLOW)/timing_view.tcl \
 		$$(call handoff_aukiview_libs,$$*)
 	@mkdir -p $(@D) $(handoff_logs)
 	@VIEW_LIBERTY="$(call handoff_aukiview_libs,$*) $(PARTITION_VIEWS_DIR)pe_array_$*.lib" VIEW_DB=$(AUKIVIEW_HANDOFF_DB) \
