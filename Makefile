@@ -41,3 +41,6 @@ include flow/pe_array.mk
 
 # Reports of the sign-off runs
 include flow/reports.mk
+
+# Hand-off views and the pad list
+include flow/handoff.mk
