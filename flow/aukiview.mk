@@ -79,11 +79,14 @@ aukiview_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW) $(aukiview_synth_io_li
 	SYNTH_RESET=RST_N SYNTH_BLACKBOX=pe_array SYNTH_EFFORT=$(SYNTH_EFFORT)
 
 # Global routing reserves
-# Routing keeps 0.3 of the tracks on Metal1 and Metal2, which reach the
-# cells' pins, 0.2 on Metal3 and 0.15 on Metal4 and Metal5; the SRAM
-# channels are sized at these reserves, and the placer judges crowding at
-# them.
+# The placer judges crowding with 0.3 of the tracks kept on Metal1 and
+# Metal2, which reach the cells' pins, 0.2 on Metal3 and 0.15 on Metal4 and
+# Metal5, and the SRAM channels are sized at these reserves. Global routing
+# keeps 0.05 on Metal4 and Metal5, which reach no pin: at 0.15 it ended a
+# track or two over in about 25 tiles at the results ring's mouth and in the
+# loader's logic, each with free tracks left (run 021).
 aukiview_routing_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15
+aukiview_global_route_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05
 
 # Placement
 # The logic outside the partition is small against the free core, so the
@@ -111,7 +114,7 @@ aukiview_shift_settings := LIBERTY_FAST="$(aukiview_fast_libs)" SETUP_MARGIN=0.0
 # Detailed routing starts only from global routes without overflow; a trial
 # on congested routes has to be asked for with ROUTE_CONGESTED=1.
 aukiview_route_settings := LIBERTY_FAST="$(aukiview_fast_libs)" CLOCK_TREE_BUILT=1 \
-	ROUTING_ADJUSTMENTS="$(aukiview_routing_adjustments)" \
+	ROUTING_ADJUSTMENTS="$(aukiview_global_route_adjustments)" \
 	SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 REPORT_DIR=$(AUKIVIEW_DIR)/reports DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 BLOCK_ANTENNA_MARGIN=15 \
 	FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 

@@ -111,15 +111,16 @@ dict for {name count} $counts {
 # registers. On the nearest SRAM tap they came 0.95 ns after the mean
 # register arrival (run 016), and straight on the trunk, which then ran down
 # to the divider in the corner, they slowed the whole trunk by 0.9 ns (run
-# 017). The tap stands where the trunk leaves the left column and drives
-# the divider alone, on a wire of the trunk's width.
+# 017). The tap stands by the divider over the DOUT_CLK pad, where the trunk
+# reaches the strip, and drives the divider alone.
 set divider_inst [$block findInst $divider_buffer_cell]
 while {![[$divider_inst getMaster] isSequential]} {
     set driver [[[$divider_inst findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} { error "clock trunk: no register drives $divider_buffer_cell" }
     set divider_inst [$driver getInst]
 }
-set divider_net [clock_buffer clock_divider $clock_tap_master [expr {$sram_west_x + 10.0}] $west_y $trunk]
+set divider_x [lindex [lmap value [list [[[$block findInst $divider_buffer_cell] getBBox] xMin]] { ord::dbu_to_microns $value }] 0]
+set divider_net [clock_buffer clock_divider $clock_tap_master $divider_x [expr {$core_y0 + $result_port_band + 10.0}] $trunk]
 set divider_clock [$divider_inst findITerm CLK]
 $divider_clock disconnect
 $divider_clock connect $divider_net

@@ -28,9 +28,13 @@ foreach side {west east} {
 set core_needed [expr {max($pixel_width + 2 * $pixel_halo + 2 * $side_column, $partition_width + $pair(west) + $pair(east))}]
 puts [format "floorplan: side columns %.1f um, beside the partition %.1f and %.1f um, core width %.1f um at least" \
     $side_column $pair(west) $pair(east) $core_needed]
-set die_height [expr {$pixel_top_margin + $pixel_height + $readout_channel + $partition_height \
-    + $accumulator_strip + 2 * $ring_depth}]
-set die_height [expr {10.0 * ceil($die_height / 10.0 - 1e-9)}]
+# The core holds the stack in whole rows, with the strip under the partition
+# in whole rows too, and the die adds the ring
+set core_y0 [expr {$row_height * ceil($ring_depth / $row_height - 1e-9)}]
+set strip_rows [expr {int(ceil($accumulator_strip / $row_height - 1e-9))}]
+set stack [expr {$pixel_top_margin + $pixel_height + $readout_channel + $partition_height + $strip_rows * $row_height}]
+set stack_rows [expr {int(ceil($stack / $row_height - 1e-9))}]
+set die_height [expr {10.0 * ceil(($core_y0 + $stack_rows * $row_height + $ring_depth) / 10.0 - 1e-9)}]
 
 # Widen the core to the utilization asked for
 # The height is the stack of the macro, the readout channel, the partition
@@ -55,7 +59,6 @@ puts [format "floorplan: core width %.1f um for %.0f%% utilization of %.0f um2 o
     $core_for_utilization $utilization_target $cell_area_estimate]
 set die_width [expr {max(10.0 * ceil(($core_needed + 2 * $ring_depth) / 10.0 - 1e-9), 10.0 * round(($core_for_utilization + 2 * $ring_depth) / 10.0))}]
 set core_x0 [expr {$site_width * ceil($ring_depth / $site_width - 1e-9)}]
-set core_y0 [expr {$row_height * ceil($ring_depth / $row_height - 1e-9)}]
 set core_sites [expr {int(($die_width - $ring_depth - $core_x0) / $site_width + 1e-9)}]
 set core_rows [expr {int(($die_height - $ring_depth - $core_y0) / $row_height + 1e-9)}]
 set core_width [expr {$core_sites * $site_width}]

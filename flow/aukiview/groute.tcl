@@ -13,6 +13,10 @@ report_corners "route: placed"
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Clear the congestion reports of an earlier run, since global routing
+# writes none when no tile is congested
+file delete -force $report_dir/congestion_route.rpt $report_dir/congestion_repair.rpt $report_dir/congestion_count.txt
+
 # Routing stopped early after 13 of its 50 rounds, with 71 tracks over in
 # single tiles and falling (run 021), so every round is asked for.
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/congestion_route.rpt -verbose
@@ -30,8 +34,14 @@ estimate_parasitics -global_routing
 report_corners "route: repaired"
 
 # Count the congested tiles that the detailed routing stage starts from
-set channel [open $report_dir/congestion_repair.rpt]
-set overflow [regexp -all -line {^violation type:} [read $channel]]
+set overflow 0
+if {[file exists $report_dir/congestion_repair.rpt]} {
+    set channel [open $report_dir/congestion_repair.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+}
+set channel [open $report_dir/congestion_count.txt w]
+puts $channel $overflow
 close $channel
 puts "route: $overflow congested global routing tiles"
 

@@ -74,14 +74,14 @@ proc used_pins {inst} {
 # with the supply straps, and at least the pin-side halo with the register
 # band
 proc channel_width {units} {
-    global sram_plan vertical_tracks_per_um routing_share channel_straps sram_halo register_band
+    global sram_plan vertical_tracks_per_um routing_share channel_straps sram_halo sram_register_band
     set wires 0
     foreach unit $units {
         incr wires [used_pins [block_instance $unit]]
         incr wires [dict get $sram_plan $unit passing]
     }
     set needed [expr {$wires / ($vertical_tracks_per_um * $routing_share) + $channel_straps}]
-    return [list [expr {max($needed, $sram_halo + $register_band)}] $wires]
+    return [list [expr {max($needed, $sram_halo + $sram_register_band)}] $wires]
 }
 
 # Print setup and hold slack at each corner

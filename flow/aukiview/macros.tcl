@@ -69,18 +69,20 @@ odb::dbBlockage_create $block [um [expr {$pixel_x1 + $pixel_halo}]] [um $pixel_y
 
 # Partition under the readout channel
 # The width beside the partition that neither side's SRAMs and channels
-# need goes to the two inner channels alike: both overflowed at their
-# mouths by a track or two with less (run 021).
+# need goes to the results ring's channel, whose mouth at the partition's
+# corner takes the ring's read and write wires at once: with half of it,
+# that mouth overflowed by a track or two in 20 tiles, while the program
+# SRAM's channel held at its own need (run 021).
 set partition [block_instance $partition_instance]
 set partition_w [ord::dbu_to_microns [[$partition getMaster] getWidth]]
 set partition_h [ord::dbu_to_microns [[$partition getMaster] getHeight]]
 set side_spare [expr {$core_width - $partition_w - $pair(west) - $pair(east)}]
 if {$side_spare < 0} { error "the SRAM channels beside the partition do not fit" }
-set east_spare [expr {$side_spare / 2}]
+set east_spare $side_spare
 set partition_x [expr {$core_x0 + [snap [expr {$pair(west) + $side_spare - $east_spare}] $site_width]}]
-set partition_top [expr {$core_y0 + [snap [expr {$pixel_y - $readout_channel - $core_y0}] $row_height]}]
-set partition_y [expr {$partition_top - $partition_h}]
-if {$partition_y < $core_y0} { error "the partition does not fit under the readout channel" }
+set partition_y [expr {$core_y0 + $row_height * ceil($accumulator_strip / $row_height - 1e-9)}]
+set partition_top [expr {$partition_y + $partition_h}]
+if {$pixel_y - $partition_top < $readout_channel - 1e-6} { error "the readout channel is narrower than $readout_channel um" }
 place_at $partition $partition_x $partition_y R0
 
 # SRAM columns
@@ -132,6 +134,7 @@ foreach {unit neighbour} $facing {
 }
 
 # SRAM halos, wide on the pin side
+set wire_only {}
 foreach unit [dict keys $sram_plan] {
     set box [[block_instance $unit] getBBox]
     set west [expr {[dict get $sram_plan $unit faces] eq "west" ? $sram_halo : $sram_back_halo}]
@@ -141,6 +144,9 @@ foreach unit [dict keys $sram_plan] {
     set x1 [expr {min($core_x1, [ord::dbu_to_microns [$box xMax]] + $east)}]
     set y1 [expr {min($core_y1, [ord::dbu_to_microns [$box yMax]] + $sram_back_halo)}]
     keep_out $x0 $y0 $x1 $y1 {}
+    set box_x0 [ord::dbu_to_microns [$box xMin]]
+    set box_x1 [ord::dbu_to_microns [$box xMax]]
+    lappend wire_only [expr {$west == $sram_halo ? [list $x0 $y0 $box_x0 $y1] : [list $box_x1 $y0 $x1 $y1]}]
 }
 
 # Keep the placer out of the channels beside the partition past the
@@ -148,7 +154,7 @@ foreach unit [dict keys $sram_plan] {
 foreach {unit neighbour} $facing {
     set box [[block_instance $unit] getBBox]
     set other [[block_instance $neighbour] getBBox]
-    set reach [expr {$sram_halo + $register_band}]
+    set reach [expr {$sram_halo + $sram_register_band}]
     set back [expr {$neighbour eq $partition_instance ? 0.0 : $sram_back_halo}]
     if {[dict get $sram_plan $unit faces] eq "east"} {
         set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $reach}]
@@ -164,9 +170,9 @@ foreach {unit neighbour} $facing {
 }
 
 # Keep cells out of the channels' mouths
-# A channel opens into the readout channel at the partition's top, or for
-# the results ring into the accumulator strip at its bottom, where the
-# strip's cells are kept back from the corner too.
+# A channel opens into the readout channel at the partition's top, and the
+# results ring's into the accumulator strip at its bottom too, where the
+# strip's cells are kept back from the corner as well.
 foreach {unit neighbour} $facing {
     set box [[block_instance $unit] getBBox]
     set other [[block_instance $neighbour] getBBox]
@@ -177,18 +183,75 @@ foreach {unit neighbour} $facing {
         set x0 [ord::dbu_to_microns [$other xMax]]
         set x1 [expr {[ord::dbu_to_microns [$box xMin]] - $sram_halo}]
     }
+    set y1 [expr {min($partition_top, [ord::dbu_to_microns [$box yMax]])}]
+    set mouths [list [list [expr {$y1 - $channel_mouth}] $y1]]
     if {[dict get $sram_plan $unit stands] eq "bottom"} {
-        set y0 [expr {$partition_y - $channel_mouth / 2}]
-        set y1 [expr {$partition_y + $channel_mouth}]
-    } else {
-        set y1 [expr {min($partition_top, [ord::dbu_to_microns [$box yMax]])}]
-        set y0 [expr {$y1 - $channel_mouth}]
+        lappend mouths [list [expr {$partition_y - $channel_mouth / 2}] [expr {$partition_y + $channel_mouth}]]
     }
+    foreach mouth $mouths {
+        lassign $mouth y0 y1
+        odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
+        lappend wire_only [list $x0 $y0 $x1 $y1]
+        puts [format "macros: mouth of the channel of %-10s %6.1f to %6.1f um, %6.1f to %6.1f um" $unit $x0 $x1 $y0 $y1]
+    }
+}
+
+# The columns beside the macro open into the readout channel at the macro's
+# bottom edge; their mouths keep no cells either.
+foreach {side units} $macro_columns {
+    set box [[block_instance [lindex $units 0]] getBBox]
+    if {$side eq "west"} {
+        set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $sram_halo}]
+        set x1 [expr {$pixel_x - $pixel_halo - $tile_margin}]
+    } else {
+        set x0 [expr {$pixel_x1 + $pixel_halo + $tile_margin}]
+        set x1 [expr {[ord::dbu_to_microns [$box xMin]] - $sram_halo}]
+    }
+    set y0 [expr {$pixel_y - $channel_mouth / 2}]
+    set y1 [expr {$pixel_y + $channel_mouth}]
     odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
-    puts [format "macros: mouth of the channel of %-10s %6.1f to %6.1f um, %6.1f to %6.1f um" $unit $x0 $x1 $y0 $y1]
+    lappend wire_only [list $x0 $y0 $x1 $y1]
+    puts [format "macros: mouth of the %s column's channel %6.1f to %6.1f um, %6.1f to %6.1f um" $side $x0 $x1 $y0 $y1]
 }
 
 # Rows under the macros
 # A 1 um margin keeps the rails off the macros' edges while the row under the
 # readout strip stays.
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+
+# Take the rows out of the pin-side halos and the mouths
+# No cell stands there, but the rails drew the TopMetal1 straps' via stacks
+# down through Metal2 and Metal4, and the wires leaving the results ring
+# overflowed global routing on the strap columns at its mouth, where two
+# tracks in three were closed (run 021).
+proc cut_rows_in {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [um $y1] || [$box yMax] <= [um $y0] || [$box xMax] <= [um $x0] || [$box xMin] >= [um $x1]} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        lassign [$row getOrigin] row_x row_y
+        set sites [$row getSiteCount]
+        set before [expr {max(0, ([um $x0] - $row_x) / $step)}]
+        set after [expr {min($sites, ([um $x1] - $row_x + $step - 1) / $step)}]
+        set name [$row getName]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$before > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $before $step
+        }
+        if {$after < $sites} {
+            odb::dbRow_create $block ${name}_east $site [expr {$row_x + $after * $step}] $row_y $orient HORIZONTAL \
+                [expr {$sites - $after}] $step
+        }
+        incr cut
+    }
+    return $cut
+}
+set cut 0
+foreach area $wire_only {
+    incr cut [cut_rows_in {*}$area]
+}
+puts "macros: $cut rows cut in the SRAMs' pin-side halos and the channels' mouths"

@@ -39,6 +39,24 @@ foreach inst [$block getInsts] {
 }
 puts "power: $analog_pads analog pads and their bond pads on the sensor supplies"
 
+# Give each sensor supply a port on its bond pads' Metal5, as the core and
+# I/O supplies have, so that the abstract and the GDS name its pins
+set metal5 [$tech findLayer Metal5]
+foreach name $sensor_supplies {
+    set net [$block findNet $name]
+    set port [odb::dbBTerm_create $net $name]
+    $port setSigType [expr {$name eq "AVSS" ? "GROUND" : "POWER"}]
+    $port setIoType INPUT
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne $bondpad_master} continue
+        set box [[$iterm getInst] getBBox]
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+    }
+    puts "power: port $name on [llength [$port getBPins]] bond pads"
+}
+
 # Core grid
 # Metal1 rails, TopMetal1 straps north to south and TopMetal2 straps east to
 # west, VDD and VSS alternating every 80 um. The TopMetal1 straps sit on the
@@ -49,7 +67,11 @@ puts "power: $analog_pads analog pads and their bond pads on the sensor supplies
 # the TopMetal2 straps are 10 um wide. The ring takes 10 um for each net with
 # the 5 um that long TopMetal2 wires need between them, 4 um off the core,
 # inside the 30 um gap to the pad ring, and is fed from the six VDD and VSS
-# pad pairs through the pad ring's own rails.
+# pad pairs through the pad ring's own rails. The via stacks from the
+# straps down to the rails take two columns of cuts: across the whole strap
+# they closed two tracks in three of Metal2 and Metal4 on every strap
+# column, and global routing overflowed there (run 021), while a rail
+# between two straps draws only microamperes.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 set strap_width 10.0
@@ -74,7 +96,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $strap_pitch
     -spacing $tm1_spacing -offset $tm1_offset -starts_with $tm1_first -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
     -spacing $strap_spacing -offset 40.0 -starts_with GROUND -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grids

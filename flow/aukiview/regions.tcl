@@ -100,10 +100,10 @@ foreach units $sram_groups {
     }
     if {[dict get $sram_plan [lindex $units 0] faces] eq "east"} {
         set x0 [expr {$x_max + $sram_halo}]
-        set x1 [expr {$x0 + $band}]
+        set x1 [expr {$x0 + $sram_register_band}]
     } else {
         set x1 [expr {$x_min - $sram_halo}]
-        set x0 [expr {$x1 - $band}]
+        set x0 [expr {$x1 - $sram_register_band}]
     }
     set members [captured_by $outputs]
     dict for {name groups} $launchers {
@@ -173,9 +173,12 @@ proc unit_cells {unit} {
 # The strip runs from the core's west edge, under the program SRAMs, to
 # the partition's east edge: under the partition alone the accumulators
 # filled their region past what legalization could seat (run 021).
+# Raised under the program SRAMs, the region drew the accumulators up to
+# the mouth of their channel, which overflowed (run 021).
 set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set strip_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-hold_in accumulators [unit_cells u_moment_acc] $strip_x0 [expr {$core_y0 + $band}] $x_max $y_min
+set port_top [expr {$core_y0 + $result_port_band}]
+hold_in accumulators [unit_cells u_moment_acc] $strip_x0 $port_top $x_max $y_min
 
 # Result port along the bottom edge, over its pads, with its logic
 set port_pins {}
@@ -194,5 +197,24 @@ foreach register $port_registers {
     if {[[[$register findITerm Q] getNet] getName] ne [[[[pad_for_port DOUT_CLK] findITerm c2p] getNet] getName]} continue
     set port_registers [concat $port_registers [launched_into [list [$register findITerm D]] 2]]
 }
-hold_in result_port [lsort -unique [concat $port_registers [unit_cells u_dout_port]]] \
-    $core_x0 $core_y0 [expr {[lindex $results_box 0] - $sram_halo}] [expr {$core_y0 + $band}]
+
+# Divider beside the forwarded clock's register
+# The divided clock's register, its buffer and its test mux stand together
+# over the DOUT_CLK pad. Held only by the result port's region, the
+# register went 800 um from its buffer and mux, and the divided clock
+# reached the DOUT registers 3.9 ns after the CLK pad (run 021).
+set divider_cells {}
+set inst [$block findInst $divider_buffer_cell]
+lappend divider_cells $inst
+while {![[$inst getMaster] isSequential]} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    lappend divider_cells $inst
+}
+foreach mux $test_clock_muxes {
+    if {[string match *div2* $mux]} { lappend divider_cells [$block findInst $mux] }
+}
+set dout_clock_x [lindex [box_um [pad_for_port DOUT_CLK]] 0]
+hold_in divider $divider_cells [expr {$dout_clock_x - 20.0}] $core_y0 [expr {$dout_clock_x + 40.0}] $port_top
+set port_cells [lsort -unique [concat $port_registers [unit_cells u_dout_port]]]
+set port_cells [lmap cell $port_cells { expr {$cell in $divider_cells ? [continue] : $cell} }]
+hold_in result_port $port_cells $core_x0 $core_y0 [expr {[lindex $results_box 0] - $sram_halo}] $port_top

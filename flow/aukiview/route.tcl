@@ -5,8 +5,8 @@ set report_dir $::env(REPORT_DIR)
 
 # Start only from global routes without overflow
 # A trial on congested routes has to be asked for by name.
-set channel [open $report_dir/congestion_repair.rpt]
-set overflow [regexp -all -line {^violation type:} [read $channel]]
+set channel [open $report_dir/congestion_count.txt]
+set overflow [string trim [read $channel]]
 close $channel
 if {$overflow && !([info exists ::env(ROUTE_CONGESTED)] && [string is true -strict $::env(ROUTE_CONGESTED)])} {
     error "global routing overflows in $overflow tiles; see $report_dir/congestion_repair.rpt"

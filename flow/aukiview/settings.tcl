@@ -89,6 +89,16 @@ set sram_halo 20.0
 set sram_back_halo 5.0
 set register_band 40.0
 
+# An SRAM's own registers, about 50 to 150 of 50 um2 each along a 600 to
+# 1,600 um edge, fill a 20 um band at under 60%, and the channels beside
+# the partition keep the rest of the width for wires: with 40 um bands the
+# results ring's channel overflowed at its mouth (run 021).
+set sram_register_band 20.0
+
+# The result port's registers stand in a band along the core's bottom edge,
+# over their pads; at 40 um it stood 40% full (run 021).
+set result_port_band 25.0
+
 # Placement of the SRAMs
 # The columns beside the macro are 1,630 um high and hold two 784 um SRAMs
 # each: the tile-row buffers TRB0 and TRB1 on the west, the model SRAMs on
@@ -154,10 +164,12 @@ set sram_plan {
 # Metal3's tracks per um, 3.04 at the 85% share, so the channel needs
 # 121 um, the 4 um stacks of the TopMetal1 straps, one every 80 um, 5% more,
 # and filled to 95% of the tracks as the SRAM channels are, 134 um. The
-# channel is 136 um, which keeps the die inside its area limit: at 120 um
-# it overflowed at its east end (run 010), and at 150 um one tile of it
-# overflowed by one track (run 020).
-set readout_channel 136.0
+# channel is at least 140 um: at 120 um it overflowed at its east end (run
+# 010), and at 139 um global routing found about 490 wires across its
+# middle, the TRBs' shared write bus, the program writes, the sequencer's
+# and registers' wires and the loader's own among them, and overflowed by
+# a track in a dozen tiles there (run 021).
+set readout_channel 140.0
 
 # Channel mouths
 # Where a channel beside the partition opens into the readout channel or the
