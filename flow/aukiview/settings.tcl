@@ -81,7 +81,7 @@ set sensor_supplies {AVDD AVSS VRST}
 # over 3.07 tracks per um and 8 um wide, and never narrower than the
 # pin-side halo with the band of the SRAM's registers, over which the wires
 # run too. Sized at 85% of the tracks, the channels left TRB1's channel a
-# track short in 27 tiles at its mouth in the readout channel (run 021).
+# track short in 27 tiles at its mouth in the readout channel (run 023).
 set vertical_tracks_per_um [expr {2 / 0.48}]
 set routing_share [expr {(0.7 + 0.85) / 2 * 0.95}]
 set channel_straps 8.0
@@ -92,11 +92,11 @@ set register_band 40.0
 # An SRAM's own registers, about 50 to 150 of 50 um2 each along a 600 to
 # 1,600 um edge, fill a 20 um band at under 60%, and the channels beside
 # the partition keep the rest of the width for wires: with 40 um bands the
-# results ring's channel overflowed at its mouth (run 021).
+# results ring's channel overflowed at its mouth (run 023).
 set sram_register_band 20.0
 
 # The result port's registers stand in a band along the core's bottom edge,
-# over their pads; at 40 um it stood 40% full (run 021).
+# over their pads; at 40 um it stood 40% full (run 023).
 set result_port_band 25.0
 
 # Placement of the SRAMs
@@ -107,11 +107,11 @@ set result_port_band 25.0
 # partition's top so that the strip runs under them, and the results ring
 # and TRB2 on the east. With TRB0 and TRB1 there, every column beside the
 # partition reached the core's bottom edge and closed the strip at both
-# ends (run 021). The results ring stands on the core's bottom edge, and
+# ends (run 023). The results ring stands on the core's bottom edge, and
 # TRB2 on a corridor above it that lets the wires of the east side reach
 # the strip; its top rises into the readout channel beyond the ring, east
 # of the channel's busiest cut. With TRB2 down to the core's edge too, those
-# wires ran down the gap outside the core (run 021). The order beside the
+# wires ran down the gap outside the core (run 023). The order beside the
 # partition runs from the partition outwards.
 set macro_columns {
     west {u_trb0 u_trb1}
@@ -168,7 +168,7 @@ set sram_plan {
 # 010), and at 139 um global routing found about 490 wires across its
 # middle, the TRBs' shared write bus, the program writes, the sequencer's
 # and registers' wires and the loader's own among them, and overflowed by
-# a track in a dozen tiles there (run 021).
+# a track in a dozen tiles there (run 023).
 set readout_channel 140.0
 
 # Channel mouths
@@ -210,7 +210,13 @@ set clock_delay_master sg13g2_buf_4
 set divider_buffer_cell u_clock_reset.u_div2_buffer.u_cell
 set test_clock_muxes {u_clock_reset.u_sclk_mux.u_cell u_clock_reset.u_div2_mux.u_cell}
 set pixel_clock_pin u_pixel_array/CLK
-set pixel_clock_lead 0.9
+
+# The macro's clock pin leads the mean register arrival by its 0.9 ns
+# insertion once routed. Routing slows its branch by about 0.15 ns more
+# than the registers' trees (0.934 ns at the tree, 0.774 ns routed, run
+# 023), and hold repair then padded the row address and strobe pins
+# against the macro's 1.2 ns hold until ROW_RESET missed its 3.5 ns budget.
+set pixel_clock_lead 1.05
 
 # Clock trees
 # The fanout limit of 8 holds on clock nets too, so no leaf drives more than

@@ -4,37 +4,45 @@
 # The repair gives every constant pin a tie cell of its own, so that two
 # neighbouring pins held at the same value come on two nets whose wires run
 # side by side into the pins; at TRB2 two such wires were routed less than
-# a Metal2 space apart (run 020). Runs of neighbouring pins at one value
+# a Metal2 space apart (run 020). Pins next to each other at one value
 # share a tie cell, up to the fanout limit, so that their wires are one net.
+# A shared tie that ran past other pins to its group's next pin was routed
+# too near their wires (run 023).
 set tie_fanout 8
 set ties_removed 0
 foreach unit [dict keys $sram_plan] {
     set sram [block_instance $unit]
-    set tied {}
+    set pins {}
     foreach iterm [$sram getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
         set driver [driver_of $net]
-        if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-        if {[llength [$net getITerms]] != 2} continue
+        set value ""
+        if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] \
+                && [llength [$net getITerms]] == 2} {
+            set value [[[$driver getInst] getMaster] getName]
+        }
         set box [$iterm getBBox]
-        lappend tied [list $iterm [$driver getInst] [[[$driver getInst] getMaster] getName] \
+        lappend pins [list $iterm [expr {$value eq "" ? "" : [$driver getInst]}] $value \
             [expr {([$box xMin] + [$box yMin]) / 2}]]
     }
-    set tied [lsort -integer -index 3 $tied]
+    set pins [lsort -integer -index 3 $pins]
 
-    # Walk the pins along the edge, opening a new group at each change of value
+    # Walk the pins along the edge: a group holds next-door pins at one
+    # value, and any other pin between them ends it
     set groups {}
     set group {}
     set value ""
-    foreach pin $tied {
+    set tied 0
+    foreach pin $pins {
         lassign $pin iterm tie master
-        if {$master ne $value || [llength $group] == $tie_fanout} {
+        if {$master ne ""} { incr tied }
+        if {$master eq "" || $master ne $value || [llength $group] == $tie_fanout} {
             if {[llength $group]} { lappend groups $group }
             set group {}
             set value $master
         }
-        lappend group $pin
+        if {$master ne ""} { lappend group $pin }
     }
     if {[llength $group]} { lappend groups $group }
 
@@ -58,6 +66,6 @@ foreach unit [dict keys $sram_plan] {
             $kept setDoNotTouch 1
         }
     }
-    puts [format "sram ties: %-10s %3d tied pins on %3d ties" $unit [llength $tied] [llength $groups]]
+    puts [format "sram ties: %-10s %3d tied pins on %3d ties" $unit $tied [llength $groups]]
 }
 puts "sram ties: $ties_removed ties removed"
