@@ -421,6 +421,18 @@ The timing views state every figure at the CLK pin: clock to output at most
 3.7 ns and at least 2.8 ns, input setup 2.6 ns and hold 1.2 ns, and an
 internal clock insertion of 0.9 ns.
 
+If the macro misses a strobe, so that the row's 16 beats have not all
+arrived 544 cycles after it (the longest conversion plus 16 beats, as after a
+reset), the sensor interface gives the row up. The row's words in its
+tile-row buffer keep older pixels, so the records of the row's band are not
+defined, and no STATUS bit or count marks the loss. The interface strobes no
+row while it waits. A slot that starts at most 544 cycles after the missed
+strobe therefore reads no row but still resets its row, and at the reset
+ROW_PERIOD of 544 that is the next slot. Later slots, bands and frames are
+read as usual, unless the lost row is the last of its band (row 15, 31 and
+so on). That band is then never complete, and the records that follow are
+not defined until the next soft reset or RST_N.
+
 Resets
 ------
 
@@ -480,7 +492,8 @@ Collisions
    * - Trigger or FRAME_START during a frame, or in free-running mode
      - Ignored.
    * - Soft reset request while a row is converted or a record is sent
-     - The reset waits until the row's last beat and the record's last beat.
+     - The reset waits until the row's last beat, or until the row is given
+       up (see Pixel-array macro), and until the record's last beat.
    * - Second soft reset request while one is pending
      - No effect.
    * - SEQ_RUN cleared during a load
