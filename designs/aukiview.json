@@ -59,7 +59,8 @@
       "+test=threshold",
       "+test=dout_reset",
       "+test=row_reset",
-      "+test=trigger"
+      "+test=trigger",
+      "+test=row_timeout +drop_row=20 +drop_count=3"
     ]
   },
   "spec": "doc/interface.rst",
