@@ -179,3 +179,64 @@ exist yet, the row says so.
        beats.
      - Bench run ``row_reset``: RST_N just after a strobe, with only the
        run bits written again, and the next frame checked.
+   * - R18
+     - On the 50% outline the chip's global routing overflowed where the
+       channels beside the partition open into the strip and the readout
+       channel: the results ring's channel is crossed by 177 to 203 nets
+       against the 169 counted, the reset and scan enable trees of the
+       strip's 5,000 registers among them.
+     - Serious
+     - Channels sized at the routing reserves, 20 um SRAM register bands,
+       the spare width to the results ring's channel, cells kept out of
+       every channel's mouth, two-column strap vias, and no rows in the
+       wire-only areas.
+     - Run 023: global routing without a congested tile; run 024 routes
+       from those guides.
+   * - R19
+     - The readout channel's busiest cut carries about 490 wires against
+       the 367 counted: the TRBs' shared write bus, the program writes, the
+       sequencer's and registers' wires and the loader's own.
+     - Serious
+     - The readout channel is at least 140 um; the die is 2,680 x 3,270 um,
+       still inside the area goal.
+     - Run 023: no congested tile in the readout channel.
+   * - R20
+     - The accumulator strip came out 113.4 um high, not 120, since the rows
+       snapped the stack down, and its region stood 80% full.
+     - Moderate
+     - The strip is a whole number of rows (120.96 um), the core holds the
+       stack in whole rows, and the result port's band is 25 um.
+     - Run 023: the floorplan log; run 024 places the strip.
+   * - R21
+     - The divider register was placed 800 um from its clock buffer and
+       test mux, and hold repair put delay cells on its output ahead of
+       the clock buffer: the DOUT registers were clocked 3.9 to 4.2 ns after
+       the CLK pad, against the 3.5 ns limit.
+     - Serious
+     - The divider, its buffer and its mux stand together over the DOUT_CLK
+       pad with a clock tap of their own, and the register's data loads go
+       behind a buffer of their own, so that no repair touches the clock's
+       source net.
+     - The clock check on run 024's layout.
+   * - R22
+     - The VDD TopMetal2 strap through the readout channel reached the
+       ring on neither side, so the readout strip's 12 mA came through one
+       TopMetal1 strap: an estimated 2.56% static drop on VDD.
+     - Serious
+     - The TopMetal2 straps take their offset from the partition's fill
+       lanes, which moves them to the middle of the readout channel, clear
+       of the macro columns' halos.
+     - Sign-off's IR check on run 024's layout.
+   * - R23
+     - The partition at 11 rows a PE fills 72.6% of its outline, against
+       about 60% planned, and had not been laid out when the chip's outline
+       was chosen.
+     - Moderate
+     - The partition was laid out and signed off at 11 rows.
+     - Run 021.
+   * - R24
+     - The plan and the README still gave the old arrangement: a 150 um
+       readout channel and strip, and a die of 2,690 x 3,370 um.
+     - Minor
+     - The plan's Floorplan section and the README give the new outline.
+     - This document set, with run 024.

@@ -82,11 +82,13 @@ aukiview_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW) $(aukiview_synth_io_li
 # The placer judges crowding with 0.3 of the tracks kept on Metal1 and
 # Metal2, which reach the cells' pins, 0.2 on Metal3 and 0.15 on Metal4 and
 # Metal5, and the SRAM channels are sized at these reserves. Global routing
-# keeps 0.05 on Metal4 and Metal5, which reach no pin: at 0.15 it ended a
-# track or two over in about 25 tiles at the results ring's mouth and in the
-# loader's logic, each with free tracks left (run 021).
+# keeps 0.1 on Metal3 and 0.05 on Metal4 and Metal5, which reach no pin: at
+# 0.2 and 0.15 it ended a track or two over in about 25 tiles at the
+# results ring's mouth and in the loader's logic, and with Metal3 at 0.2 a
+# track over in one tile beside the macro's corner, each with free tracks
+# left (run 023).
 aukiview_routing_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15
-aukiview_global_route_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05
+aukiview_global_route_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.05
 
 # Placement
 # The logic outside the partition is small against the free core, so the

@@ -64,6 +64,29 @@ proc router_markers {report} {
             if {$name ni $nets} { lappend nets $name }
         }
     }
+
+    # Take in the nets of the block pins within 2 um of a marker, which the
+    # router has to reach in the same few tracks
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 2.0]
+    set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    foreach {line x0 y0 x1 y1} [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set x0 [expr {[ord::microns_to_dbu $x0] - $reach}]
+        set y0 [expr {[ord::microns_to_dbu $y0] - $reach}]
+        set x1 [expr {[ord::microns_to_dbu $x1] + $reach}]
+        set y1 [expr {[ord::microns_to_dbu $y1] + $reach}]
+        foreach inst $blocks {
+            set box [$inst getBBox]
+            if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set pin [$iterm getBBox]
+                if {[$pin xMax] < $x0 || [$pin xMin] > $x1 || [$pin yMax] < $y0 || [$pin yMin] > $y1} continue
+                if {[$net getName] ni $nets} { lappend nets [$net getName] }
+            }
+        }
+    }
     list [regexp -all -line {^\s*violation type:} $text] $nets
 }
 

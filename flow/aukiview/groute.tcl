@@ -18,7 +18,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 file delete -force $report_dir/congestion_route.rpt $report_dir/congestion_repair.rpt $report_dir/congestion_count.txt
 
 # Routing stopped early after 13 of its 50 rounds, with 71 tracks over in
-# single tiles and falling (run 021), so every round is asked for.
+# single tiles and falling (run 023), so every round is asked for.
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/congestion_route.rpt -verbose
 
 # Repair on the global routes, then route the changed nets again

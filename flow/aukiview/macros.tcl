@@ -72,7 +72,7 @@ odb::dbBlockage_create $block [um [expr {$pixel_x1 + $pixel_halo}]] [um $pixel_y
 # need goes to the results ring's channel, whose mouth at the partition's
 # corner takes the ring's read and write wires at once: with half of it,
 # that mouth overflowed by a track or two in 20 tiles, while the program
-# SRAM's channel held at its own need (run 021).
+# SRAM's channel held at its own need (run 023).
 set partition [block_instance $partition_instance]
 set partition_w [ord::dbu_to_microns [[$partition getMaster] getWidth]]
 set partition_h [ord::dbu_to_microns [[$partition getMaster] getHeight]]
@@ -144,9 +144,6 @@ foreach unit [dict keys $sram_plan] {
     set x1 [expr {min($core_x1, [ord::dbu_to_microns [$box xMax]] + $east)}]
     set y1 [expr {min($core_y1, [ord::dbu_to_microns [$box yMax]] + $sram_back_halo)}]
     keep_out $x0 $y0 $x1 $y1 {}
-    set box_x0 [ord::dbu_to_microns [$box xMin]]
-    set box_x1 [ord::dbu_to_microns [$box xMax]]
-    lappend wire_only [expr {$west == $sram_halo ? [list $x0 $y0 $box_x0 $y1] : [list $box_x1 $y0 $x1 $y1]}]
 }
 
 # Keep the placer out of the channels beside the partition past the
@@ -170,9 +167,9 @@ foreach {unit neighbour} $facing {
 }
 
 # Keep cells out of the channels' mouths
-# A channel opens into the readout channel at the partition's top, and the
-# results ring's into the accumulator strip at its bottom too, where the
-# strip's cells are kept back from the corner as well.
+# A channel opens into the readout channel at the partition's top, and one
+# beside the partition into the accumulator strip at its bottom corner too,
+# where the strip's cells are kept back from the corner as well.
 foreach {unit neighbour} $facing {
     set box [[block_instance $unit] getBBox]
     set other [[block_instance $neighbour] getBBox]
@@ -185,7 +182,7 @@ foreach {unit neighbour} $facing {
     }
     set y1 [expr {min($partition_top, [ord::dbu_to_microns [$box yMax]])}]
     set mouths [list [list [expr {$y1 - $channel_mouth}] $y1]]
-    if {[dict get $sram_plan $unit stands] eq "bottom"} {
+    if {$neighbour eq $partition_instance} {
         lappend mouths [list [expr {$partition_y - $channel_mouth / 2}] [expr {$partition_y + $channel_mouth}]]
     }
     foreach mouth $mouths {
@@ -197,20 +194,27 @@ foreach {unit neighbour} $facing {
 }
 
 # The columns beside the macro open into the readout channel at the macro's
-# bottom edge; their mouths keep no cells either.
+# bottom edge; their mouths keep no cells either, nor does the corner under
+# the macro's side halo, where the channel's wires turn under tiles that
+# the halo partly closes (run 024).
 foreach {side units} $macro_columns {
     set box [[block_instance [lindex $units 0]] getBBox]
     if {$side eq "west"} {
         set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $sram_halo}]
         set x1 [expr {$pixel_x - $pixel_halo - $tile_margin}]
+        set corner [list $x1 [expr {$pixel_y - $channel_mouth / 2}] $pixel_x $pixel_y]
     } else {
         set x0 [expr {$pixel_x1 + $pixel_halo + $tile_margin}]
         set x1 [expr {[ord::dbu_to_microns [$box xMin]] - $sram_halo}]
+        set corner [list $pixel_x1 [expr {$pixel_y - $channel_mouth / 2}] $x0 $pixel_y]
     }
     set y0 [expr {$pixel_y - $channel_mouth / 2}]
     set y1 [expr {$pixel_y + $channel_mouth}]
-    odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
-    lappend wire_only [list $x0 $y0 $x1 $y1]
+    foreach area [list [list $x0 $y0 $x1 $y1] $corner] {
+        lassign $area ax0 ay0 ax1 ay1
+        odb::dbBlockage_create $block [um $ax0] [um $ay0] [um $ax1] [um $ay1]
+        lappend wire_only $area
+    }
     puts [format "macros: mouth of the %s column's channel %6.1f to %6.1f um, %6.1f to %6.1f um" $side $x0 $x1 $y0 $y1]
 }
 
@@ -219,11 +223,14 @@ foreach {side units} $macro_columns {
 # readout strip stays.
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
-# Take the rows out of the pin-side halos and the mouths
+# Take the rows out of the channels' mouths
 # No cell stands there, but the rails drew the TopMetal1 straps' via stacks
 # down through Metal2 and Metal4, and the wires leaving the results ring
 # overflowed global routing on the strap columns at its mouth, where two
-# tracks in three were closed (run 021).
+# tracks in three were closed (run 023). The SRAMs' pin-side halos keep
+# their rows: without the rails there the router ran Metal1 across the
+# halo and reached the pins with short Metal2 jogs, too near the
+# neighbouring pins' wires (run 023).
 proc cut_rows_in {x0 y0 x1 y1} {
     set block [ord::get_db_block]
     set cut 0
@@ -254,4 +261,4 @@ set cut 0
 foreach area $wire_only {
     incr cut [cut_rows_in {*}$area]
 }
-puts "macros: $cut rows cut in the SRAMs' pin-side halos and the channels' mouths"
+puts "macros: $cut rows cut in the channels' mouths"

@@ -16,22 +16,6 @@ source $::env(FLOW_DIR)/regions.tcl
 set_dont_touch [get_cells *u_cell]
 remove_buffers
 
-# Give the divided clock's register output to its clock buffer alone
-# The register's other loads read it as data, and hold repair put delay
-# cells on the shared net ahead of the clock buffer, which took the divided
-# clock to the DOUT registers 4.2 ns after the CLK pad (run 023). Those
-# loads move behind a buffer of their own, and the net is held.
-set divider_clock_buffer [get_cells $divider_buffer_cell]
-set divider_net [get_nets -of_objects [get_pins -of_objects $divider_clock_buffer -filter "direction == input"]]
-set divider_data_loads {}
-foreach pin [get_pins -of_objects $divider_net -filter "direction == input"] {
-    if {[get_full_name [get_cells -of_objects $pin]] ne $divider_buffer_cell} { lappend divider_data_loads $pin }
-}
-if {[llength $divider_data_loads]} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $divider_data_loads -buffer_name divider_data -net_name divider_data
-}
-set_dont_touch $divider_net
-
 # Estimate the forwarded clocks before timing drives the placer
 # With ideal clocks the result port misses by the forwarded clock's pad
 # delay, and the timing-driven placer would buffer every path into it.
@@ -48,6 +32,23 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Give the divided clock's register output to its clock buffer alone
+# The register's other loads, the next scan flop among them, read it as
+# data, and hold repair put delay cells on the shared net ahead of the clock
+# buffer, which took the divided clock to the DOUT registers 4.2 ns after
+# the CLK pad (run 023). Those loads move behind a buffer of their own, and
+# the net is held.
+set divider_clock_buffer [get_cells $divider_buffer_cell]
+set divider_net [get_nets -of_objects [get_pins -of_objects $divider_clock_buffer -filter "direction == input"]]
+set divider_data_loads {}
+foreach pin [get_pins -of_objects $divider_net -filter "direction == input"] {
+    if {[get_full_name [get_cells -of_objects $pin]] ne $divider_buffer_cell} { lappend divider_data_loads $pin }
+}
+if {[llength $divider_data_loads]} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $divider_data_loads -buffer_name divider_data -net_name divider_data
+}
+set_dont_touch $divider_net
 
 # Repair slew, load and fanout, the shift enable's tree included
 estimate_parasitics -placement

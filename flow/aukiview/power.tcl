@@ -70,7 +70,7 @@ foreach name $sensor_supplies {
 # pad pairs through the pad ring's own rails. The via stacks from the
 # straps down to the rails take two columns of cuts: across the whole strap
 # they closed two tracks in three of Metal2 and Metal4 on every strap
-# column, and global routing overflowed there (run 021), while a rail
+# column, and global routing overflowed there (run 023), while a rail
 # between two straps draws only microamperes.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
@@ -94,8 +94,14 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $strap_width -spac
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $strap_pitch \
     -spacing $tm1_spacing -offset $tm1_offset -starts_with $tm1_first -extend_to_core_ring
+# The partition's own TopMetal2 fill leaves 24 um lanes for these straps,
+# every 80 um from 40 um over its bottom edge, so the straps take their
+# offset from the partition's place.
+set partition_y0 [ord::dbu_to_microns [[[$block findInst $partition_instance] getBBox] yMin]]
+set tm2_offset [expr {fmod($partition_y0 - $core_y0 + $partition_strap_lane, $strap_pitch / 2)}]
+if {$tm2_offset < $strap_pitch / 4} { set tm2_offset [expr {$tm2_offset + $strap_pitch / 2}] }
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
-    -spacing $strap_spacing -offset 40.0 -starts_with GROUND -extend_to_core_ring
+    -spacing $strap_spacing -offset $tm2_offset -starts_with GROUND -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -172,9 +172,9 @@ proc unit_cells {unit} {
 # the placer drew the accumulators up the right column.
 # The strip runs from the core's west edge, under the program SRAMs, to
 # the partition's east edge: under the partition alone the accumulators
-# filled their region past what legalization could seat (run 021).
+# filled their region past what legalization could seat (run 023).
 # Raised under the program SRAMs, the region drew the accumulators up to
-# the mouth of their channel, which overflowed (run 021).
+# the mouth of their channel, which overflowed (run 023).
 set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set strip_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set port_top [expr {$core_y0 + $result_port_band}]
@@ -202,7 +202,7 @@ foreach register $port_registers {
 # The divided clock's register, its buffer and its test mux stand together
 # over the DOUT_CLK pad. Held only by the result port's region, the
 # register went 800 um from its buffer and mux, and the divided clock
-# reached the DOUT registers 3.9 ns after the CLK pad (run 021).
+# reached the DOUT registers 3.9 ns after the CLK pad (run 023).
 set divider_cells {}
 set inst [$block findInst $divider_buffer_cell]
 lappend divider_cells $inst

@@ -4,19 +4,21 @@ source $::env(FLOW_DIR)/load.tcl
 set report_dir $::env(REPORT_DIR)
 
 # Start only from global routes without overflow
-# A trial on congested routes has to be asked for by name.
+# Detailed routing follows the guides that the global routing stage saved
+# with its database, whose congested tiles that stage counted. A trial on
+# congested routes has to be asked for by name.
 set channel [open $report_dir/congestion_count.txt]
 set overflow [string trim [read $channel]]
 close $channel
+if {![string is integer -strict $overflow]} { error "no count of congested tiles in $report_dir/congestion_count.txt" }
 if {$overflow && !([info exists ::env(ROUTE_CONGESTED)] && [string is true -strict $::env(ROUTE_CONGESTED)])} {
     error "global routing overflows in $overflow tiles; see $report_dir/congestion_repair.rpt"
 }
-
-# Route globally again for the guides, then in detail on Metal1 to Metal5
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_iterations 100
+
+# Route in detail on Metal1 to Metal5
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
 # Cure the antenna violations that the wires left, and route the changes

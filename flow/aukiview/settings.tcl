@@ -180,7 +180,10 @@ set readout_channel 140.0
 set channel_mouth 40.0
 
 # Partition
+# Its TopMetal2 fill keeps lanes for the chip's straps 40 um over its bottom
+# edge and every 80 um above.
 set partition_instance u_pe_array
+set partition_strap_lane 40.0
 
 # Clock trunk
 # A root buffer beside the CLK pad drives a trunk of double width and
