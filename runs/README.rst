@@ -186,6 +186,16 @@ of each run stands beside this table.
      - 0
      - +0.093 (fast)
      - 34 tiles
-     - @DRC20@
+     - 728,493, nearly all fill off the 5 nm grid
      - 302,252
      - `020 <020-chip-frozen-outline.rst>`_
+   * - 023
+     - aukiview
+     - Global routing, trials of the 50% outline
+     - -0.000
+     - 0
+     - +0.085 (fast)
+     - 1,648 tiles to 0
+     - not run
+     - not recorded
+     - `023 <023-chip-outline-at-half-utilization.rst>`_

@@ -203,6 +203,6 @@ reason = "in test mode RST_N bypasses the synchronizers and clears every registe
 
 # Sensor supplies, fed at their analog pads' straps
 [power]
-sources.AVDD = [["Metal3", 1103.49, 3045.0], ["Metal3", 1263.49, 3045.0], ["Metal3", 1503.49, 3045.0]]
-sources.AVSS = [["Metal3", 1183.49, 3045.0], ["Metal3", 1423.49, 3045.0], ["Metal3", 1583.49, 3045.0]]
-sources.VRST = [["Metal3", 1343.49, 3045.0]]
+sources.AVDD = [["Metal3", 1098.49, 2945.3], ["Metal3", 1258.49, 2945.3], ["Metal3", 1498.49, 2945.3]]
+sources.AVSS = [["Metal3", 1178.49, 2945.3], ["Metal3", 1418.49, 2945.3], ["Metal3", 1578.49, 2945.3]]
+sources.VRST = [["Metal3", 1338.49, 2945.3]]

@@ -119,6 +119,26 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# Take the core straps out of the macro's top halo
+# The TopMetal2 straps follow the partition's fill lanes, and one of them
+# fell in the top halo, where it shorted the sensor supplies' straps (run
+# 024); no core strap may enter a halo.
+set pixel_box [[$block findInst $pixel_instance] getBBox]
+set halo_y0 [$pixel_box yMax]
+set halo_y1 [expr {[$pixel_box yMax] + [ord::microns_to_dbu $pixel_halo]}]
+set removed 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox yMax] <= $halo_y0 || [$sbox yMin] >= $halo_y1} continue
+            if {[$sbox xMax] <= [$pixel_box xMin] || [$sbox xMin] >= [$pixel_box xMax]} continue
+            odb::dbSBox_destroy $sbox
+            incr removed
+        }
+    }
+}
+puts "power: $removed core supply shapes taken out of the macro's top halo"
+
 # Join the readout strip's supply pins
 # The core straps stop short of the macro's edge. A TopMetal1 patch of each
 # pin's width runs from the end of the strap below into the pin.
