@@ -21,18 +21,21 @@ pe_array_synth_settings = SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_LEF="$(TECH_LEF)
 	SYNTH_RESET=rst_n SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS)
 
 # Floorplan
-# With 12 memory bits a PE, synthesis gives 464,869 um2 with 4,790 plain
-# flops. Their scan twins add 14.5 um2 each, so the placed netlist holds about
-# 534,300 um2, and 60% utilization asks for a core of 890,500 um2. The core is
-# 160 sites by 12 rows for each PE (76.80 x 45.36 um), so the PEs fall on a
-# regular 16 x 16 grid of 1,228.80 x 725.76 um (891,818 um2, 59.9% before
-# repair). Each PE holds 15 registers: 12 memory bits, mask, carry and count.
-# They take about 950 um2 as scan flops, which a band of 5 rows across the PE
-# (1,452 um2) holds at 65%, and the PE's logic fills the 7 rows between two
-# bands.
+# The outline is counted from the partition's own 12-row placement (run 018).
+# Each PE holds 15 registers (12 memory bits, mask, carry and count), 3,840
+# scan flops in all at 952.6 um2 a PE. The rest of the placed netlist, its
+# logic, buffers, clock gates and the row and edge registers, comes to
+# 314,400 um2 or 1,228 um2 a PE, and grows to 1,409 um2 once the tree and the
+# repairs are in. At 160 sites by 11 rows the PE is 76.80 x 41.58 um
+# (3,193 um2, 290.3 um2 a row), and the core 1,228.80 x 665.28 um.
+# A band of 4 rows (1,161 um2) holds the flops at 82%, and the 7 rows between
+# two bands (2,032 um2) hold the logic at 60% when placed and 69% routed, as
+# at 12 rows. A band of 5 rows would hold the flops at 66% but leave the
+# logic 6 rows, at 70% placed and 81% routed. The flops carry few pins for
+# their area, so the band is packed and the logic keeps its rows.
 PE_MEMORY_DEPTH := $(shell sed -n 's/.*parameter MEM_DEPTH = \([0-9]*\).*/\1/p' rtl/pe_array.v)
-pe_array_floorplan_settings := CORE_ROWS=192 CORE_SITES=2560 CORE_MARGIN_SITES=9 CORE_MARGIN_ROWS=1 \
-	PIN_LAYER_WEST=Metal3 PIN_LAYER_NORTH_SOUTH=Metal4 PE_REGISTERS=$(shell echo $$(($(PE_MEMORY_DEPTH) + 3))) PE_BAND_ROWS=5
+pe_array_floorplan_settings := CORE_ROWS=176 CORE_SITES=2560 CORE_MARGIN_SITES=9 CORE_MARGIN_ROWS=1 \
+	PIN_LAYER_WEST=Metal3 PIN_LAYER_NORTH_SOUTH=Metal4 PE_REGISTERS=$(shell echo $$(($(PE_MEMORY_DEPTH) + 3))) PE_BAND_ROWS=4
 
 # Power grid
 # One VDD and one VSS strap of TopMetal1 run over each PE column, a quarter
@@ -40,9 +43,11 @@ pe_array_floorplan_settings := CORE_ROWS=192 CORE_SITES=2560 CORE_MARGIN_SITES=9
 pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=76.80 STRAP_OFFSET=19.20
 
 # Placement
-# The strip over the middle one and a half columns, where the clock gates
-# gather, is held to the placement density while the cells are spread.
-pe_array_place_settings := PLACE_DENSITY=0.65 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2 CENTRE_STRIP_COLUMNS=1.5 CENTRE_STRIP_DENSITY=65
+# The strip over the middle two and a half columns, where the clock gates
+# gather, is held to the placement density while the cells are spread. Over
+# one and a half columns, the gates pushed out of the strip gathered at its
+# edges, and Metal3 overflowed there after the tree.
+pe_array_place_settings := PLACE_DENSITY=0.65 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2 CENTRE_STRIP_COLUMNS=2.5 CENTRE_STRIP_DENSITY=65
 
 # Settings that every layout stage reads
 pe_array_session = FLOW_DIR=$(PE_ARRAY_FLOW) LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
@@ -120,8 +125,10 @@ $(eval $(call pe_array_stage,cts,$(PE_ARRAY_DIR)/tree.odb,cts_shift.tcl,$$(pe_ar
 # Routing
 # The horizontal layers keep a smaller reserve than the vertical ones, since
 # the rows carry about three times the vertical demand; the placement report
-# routes with the same reserves.
-pe_array_routing_adjustments := Metal2 0.3 Metal3 0.15 Metal4 0.3 Metal5 0.15
+# routes with the same reserves. At 11 rows a PE, Metal3 ran over its reserve
+# of 0.15 by 1 or 2 tracks on 2 gcell edges of the logic rows, each with
+# free tracks, and 0.12 clears them (run 021).
+pe_array_routing_adjustments := Metal2 0.3 Metal3 0.12 Metal4 0.3 Metal5 0.15
 
 # Signals stay on Metal2 to Metal5, with pin access on Metal1; TopMetal1
 # holds the supply straps alone. The fillers hold no decoupling cells, whose

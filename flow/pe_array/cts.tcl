@@ -4,6 +4,21 @@ source $::env(FLOW_DIR)/load_corners.tcl
 estimate_parasitics -placement
 report_corners "tree: placed"
 
+# Hold the clock gates where the placement left them
+# The tree builder moves each gate to the middle of its 16 registers, which
+# span the whole row, so 213 of the 224 gathered in the middle 96 um and
+# filled that strip to 86-96%. At 11 rows a PE, its horizontal layers then
+# ran over capacity by 32 tracks in global routing.
+set block [ord::get_db_block]
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+        $inst setPlacementStatus FIRM
+        lappend clock_gates $inst
+    }
+}
+puts "tree: [llength $clock_gates] clock gates held in place"
+
 # Build the tree from the port through the 224 clock gates to the registers
 # The fanout limit of 8 holds on clock nets as on data nets, so no leaf
 # drives more than 8 sinks. The skew bound keeps the builder from spending
@@ -12,12 +27,15 @@ report_corners "tree: placed"
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -no_inverters \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 
+foreach inst $clock_gates {
+    $inst setPlacementStatus PLACED
+}
+
 # Check that every gated branch got a tree of its own
 # A gate's 16 registers lie across the whole row, so a gate that drove them
 # straight would break the fanout limit and the clock slew of the row.
 set untreed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+foreach inst $clock_gates {
     set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
     if {$loads > $::env(CTS_CLUSTER_SIZE)} {
         lappend untreed "[$inst getName] ($loads)"

@@ -12,9 +12,29 @@ set core [$block getCoreArea]
 set column_pitch [expr {double([$core dx]) / 16}]
 set centre [expr {[$core xMin] + 8 * $column_pitch}]
 set strip [expr {$::env(CENTRE_STRIP_COLUMNS) * $column_pitch / 2}]
-set blockage [odb::dbBlockage_create $block [expr {round($centre - $strip)}] [$core yMin] \
-    [expr {round($centre + $strip)}] [$core yMax]]
-$blockage setMaxDensity $::env(CENTRE_STRIP_DENSITY)
+
+# Leave the register bands out of the cap. They hold their PE's flops at
+# about 82%, which a cap over them would not let fit (GPL-0301).
+set bands {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend bands [list [$box yMin] [$box yMax]]
+    }
+}
+set bands [lsort -unique -integer -index 0 $bands]
+set blockages {}
+set bottom [$core yMin]
+foreach band [concat $bands [list [list [$core yMax] [$core yMax]]]] {
+    lassign $band band_bottom band_top
+    if {$band_bottom > $bottom} {
+        set blockage [odb::dbBlockage_create $block [expr {round($centre - $strip)}] $bottom \
+            [expr {round($centre + $strip)}] $band_bottom]
+        $blockage setMaxDensity $::env(CENTRE_STRIP_DENSITY)
+        lappend blockages $blockage
+    }
+    set bottom [expr {max($bottom, $band_top)}]
+}
+puts "place: middle strip capped at $::env(CENTRE_STRIP_DENSITY)% in [llength $blockages] stretches between the bands"
 
 # Place again, timing driven, now that the chains are joined
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
@@ -35,7 +55,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize, without the cap, which the legalizer would take as a full blockage
-odb::dbBlockage_destroy $blockage
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
