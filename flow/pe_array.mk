@@ -179,17 +179,34 @@ $(PE_ARRAY_DIR)/place.png: $(PE_ARRAY_DIR)/place.odb $(PE_ARRAY_FLOW)/picture.tc
 		|| { tail -20 $(pe_array_logs)/picture.log; exit 1; }
 	@echo "picture: wrote $@"
 
-# Merge the kit's cell layouts into the routed DEF, and draw the result
+# Merge the kit's cell layouts into the routed DEF, fill it, and draw the result
 pe_array_final := $(PE_ARRAY_DIR)/final
+pe_array_merged := $(PE_ARRAY_DIR)/merged/pe_array.gds
 pe_array_gds_settings := LEF_FILES="$(TECH_LEF) $(CELL_LEF)" LAYER_MAP=$(PLATFORM)/sg13g2.map \
 	CELL_GDS=$(PLATFORM)/gds/sg13g2_stdcell.gds TOP=pe_array
 
-$(pe_array_final)/pe_array.gds: $(PE_ARRAY_DIR)/final.odb $(PE_ARRAY_FLOW)/gds.py
-	@mkdir -p $(pe_array_logs)
+$(pe_array_merged): $(PE_ARRAY_DIR)/final.odb $(PE_ARRAY_FLOW)/gds.py
+	@mkdir -p $(pe_array_logs) $(@D)
 	@$(pe_array_gds_settings) GDS_DEF=$(pe_array_final)/pe_array.def GDS=$@ \
 		$(PYTHON_EXE) $(PE_ARRAY_FLOW)/gds.py > $(pe_array_logs)/gds.log 2>&1 \
 		|| { tail -20 $(pe_array_logs)/gds.log; rm -f $@; exit 1; }
 	@grep "^gds:" $(pe_array_logs)/gds.log
+
+# Fill
+# Metal fill keeps 2.5 um off the die's edge, the abstract's 2 um pin strip
+# and a clearance, and the top metals' fill 5 um, clear of the top's straps
+# that end at the partition. The top's TopMetal2 straps, 10 um wide and 80 um
+# apart, cross the partition east to west, so TopMetal2 fill leaves a lane of
+# 24 um for each, centred 40 um above the die's bottom edge and every 80 um
+# up: the strap and the kit's 3 um to fill on each side, with 4 um to spare.
+pe_array_fill_settings := TOP=pe_array EDGE_CLEARANCE=2.5 TOP_METAL_EDGE_CLEARANCE=5.0 \
+	LANE_PITCH=80.0 LANE_CENTRE=40.0 LANE_WIDTH=24.0
+
+$(pe_array_final)/pe_array.gds: $(pe_array_merged) $(PE_ARRAY_FLOW)/fill.py
+	@$(pe_array_fill_settings) GDS_IN=$< GDS_OUT=$@ \
+		$(PYTHON_EXE) $(PE_ARRAY_FLOW)/fill.py > $(pe_array_logs)/fill.log 2>&1 \
+		|| { tail -20 $(pe_array_logs)/fill.log; rm -f $@; exit 1; }
+	@grep "^fill:" $(pe_array_logs)/fill.log
 
 $(PE_ARRAY_DIR)/final.png: $(PE_ARRAY_DIR)/final.odb $(PE_ARRAY_FLOW)/picture.tcl
 	@QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF)" PICTURE_DEF=$(pe_array_final)/pe_array.def PICTURE=$@ \
