@@ -42,6 +42,10 @@ modes = ["shift"]
 input_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 
+# The kit's density rules, on the partition's own fill
+[decks]
+density = true
+
 # Scan chains are swapped and stitched in layout, after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
