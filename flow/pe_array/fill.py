@@ -20,28 +20,32 @@ def um(value):
 
 
 FILL_DATATYPE = 22
-ROW_HEIGHT = 3.78
 
-# Fill tiles by layer: GDS layer, clearance to drawn shapes, tile width and
-# height, space between tiles, and whether the tiles follow the rows, in um
-# Each tile is cut from the open area, so that it takes what room there is
-# between the wires and stays within the 5 um that a fill shape may span.
-# Every lattice starts at the die's origin and every clearance keeps square
-# corners, so each shape lies on the 5 nm grid. The Metal1 tiles stand one
-# between each pair of rails. Metal5 is the fullest routing layer, and
-# reaches the kit's minimum density only with fill down to the layer's
-# minimum width and the fill's minimum clearance of 0.42 um.
+# Fill by layer: GDS layer, clearance to drawn shapes, then the pitch and the
+# space of the cuts that keep each fill shape within the kit's 5 um, in um
+# The fill is cut from the open area, so that it takes what room there is
+# between the wires. The cuts run north to south first, and only the pieces
+# that are still too tall are cut east to west, so that the narrow strips
+# between the horizontal wires of Metal1, Metal3 and Metal5 keep their
+# height. Every cut lies on a lattice from the die's origin and every
+# clearance keeps square corners, so each shape lies on the 5 nm grid.
 METAL_FILL = [
-    ("Metal1", 8, 0.42, 4.2, 3.38, 0.4, True),
-    ("Metal2", 10, 0.42, 4.2, 4.2, 0.4, False),
-    ("Metal3", 30, 0.42, 4.2, 4.2, 0.4, False),
-    ("Metal4", 50, 0.42, 4.2, 4.2, 0.4, False),
-    ("Metal5", 67, 0.42, 4.2, 4.2, 0.4, False),
-    ("TopMetal1", 126, 3.5, 9.5, 9.5, 3.2, False),
+    ("Metal1", 8, 0.42, 5.0, 0.42),
+    ("Metal2", 10, 0.42, 5.0, 0.42),
+    ("Metal3", 30, 0.42, 5.0, 0.42),
+    ("Metal4", 50, 0.42, 5.0, 0.42),
+    ("Metal5", 67, 0.42, 5.0, 0.42),
 ]
 SQUARE = 5
-SMALLEST_WIDTH = 0.2
-SMALLEST_AREA = 0.2
+
+# Fill sizes of the kit's extra rules: metal fill at least 1 um wide and
+# 0.42 um apart, top-metal fill at least 5 um wide and 3 um apart and off
+# drawn metal
+SMALLEST_WIDTH = 1.0
+SMALLEST_SPACE = 0.42
+TOP_METAL_FILL = 9.5
+TOP_METAL_SPACE = 3.2
+TOP_METAL_CLEARANCE = 3.5
 ACTIV, GATPOLY = 1, 5
 
 # Take the die from the DEF's DIEAREA shape
@@ -52,7 +56,8 @@ die = db.Region(top.shapes(die_layer)).bbox()
 die_area = die.area() * dbu * dbu
 
 # Keep the fill off the strip along the die's edge, where the top's wires
-# reach the pins, and TopMetal1 fill further in, where the top's straps end
+# reach the pins, and the top metals' fill further in, where the top's
+# straps end
 edge = um(float(os.environ["EDGE_CLEARANCE"]))
 top_metal_edge = um(float(os.environ["TOP_METAL_EDGE_CLEARANCE"]))
 
@@ -65,59 +70,86 @@ def density(number, datatype=0):
 
 
 # Lay tiles on a lattice from the die's origin over a box
-def lattice(width, height, space, row_aligned, box):
+def lattice(width, height, space, box):
     pitch_x = um(width + space)
-    pitch_y = um(ROW_HEIGHT) if row_aligned else um(height + space)
-    inset_x = um(space / 2)
-    inset_y = (pitch_y - um(height)) // 2
+    pitch_y = um(height + space)
+    inset = um(space / 2)
     tiles = db.Region()
+    tiles.merged_semantics = False
     for y in range(box.bottom - box.bottom % pitch_y, box.top, pitch_y):
         for x in range(box.left - box.left % pitch_x, box.right, pitch_x):
-            tiles.insert(db.Box(x + inset_x, y + inset_y, x + inset_x + um(width), y + inset_y + um(height)))
+            tiles.insert(db.Box(x + inset, y + inset, x + inset + um(width), y + inset + um(height)))
     return tiles
+
+
+# Lay the cuts' strips across the die, north to south or east to west
+def strips(pitch, space, upright):
+    cuts = db.Region()
+    inset = um(space / 2)
+    if upright:
+        for x in range(die.left, die.right, um(pitch)):
+            cuts.insert(db.Box(x + inset, die.bottom, x + um(pitch) - inset, die.top))
+    else:
+        for y in range(die.bottom, die.top, um(pitch)):
+            cuts.insert(db.Box(die.left, y + inset, die.right, y + um(pitch) - inset))
+    return cuts
 
 
 # Cut each metal's fill from its open area
 total_shapes = 0
-for name, number, clearance, width, height, space, row_aligned in METAL_FILL:
+for name, number, clearance, pitch, space in METAL_FILL:
     layer_start = time.time()
     drawn = db.Region(top.begin_shapes_rec(layout.layer(number, 0)))
-    limit = top_metal_edge if name.startswith("TopMetal") else edge
-    inside = die.enlarged(-limit, -limit)
+    inside = die.enlarged(-edge, -edge)
     open_area = db.Region(inside) - drawn.sized(um(clearance), um(clearance), SQUARE)
-    fill = open_area & lattice(width, height, space, row_aligned, inside)
-
-    # Drop slivers and specks
     narrow = um(SMALLEST_WIDTH / 2)
+    open_area = open_area.sized(-narrow, -narrow, SQUARE).sized(narrow, narrow, SQUARE) & open_area
+    fill = open_area & strips(pitch, space, True)
+    tall = fill.with_bbox_height(um(pitch - space) + 1, None)
+    fill = (fill - tall) + (tall & strips(pitch, space, False))
+
+    # Take off what is narrower than the fill's minimum width, then drop the
+    # pieces that still break the fill's width or spacing
     fill = fill.sized(-narrow, -narrow, SQUARE).sized(narrow, narrow, SQUARE) & fill
-    fill = fill.with_area(um(1) * um(SMALLEST_AREA), None, False)
+    faults = fill.width_check(um(SMALLEST_WIDTH)).polygons(1)
+    faults += fill.space_check(um(SMALLEST_SPACE)).polygons(1)
+    faults += fill.notch_check(um(SMALLEST_SPACE)).polygons(1)
+    dropped = fill.interacting(faults).count()
+    fill = fill.not_interacting(faults)
 
     drawn_share = drawn.merged().area() * dbu * dbu / die_area
     fill_share = fill.area() * dbu * dbu / die_area
     top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
     total_shapes += fill.count()
     print(f"fill: {name} drawn {drawn_share:.1%}, fill {fill_share:.1%}, together {drawn_share + fill_share:.1%}, "
-          f"{fill.count()} shapes in {time.time() - layer_start:.0f} s", flush=True)
+          f"{fill.count()} shapes, {dropped} dropped, in {time.time() - layer_start:.0f} s", flush=True)
 
-# Fill TopMetal2 between the lanes that the top's straps take
-# The partition draws nothing on TopMetal2, but the top's supply straps
-# cross it east to west, so fill there is kept off a lane around each place
-# where a strap is to run.
-layer_start = time.time()
+# Fill the top metals in whole tiles
+# TopMetal1 fill keeps clear of the partition's own straps. The partition
+# draws nothing on TopMetal2, but the top's supply straps cross it east to
+# west, so TopMetal2 fill also keeps off a lane around each place where a
+# strap is to run.
 lane_pitch = um(float(os.environ["LANE_PITCH"]))
 lane_centre = um(float(os.environ["LANE_CENTRE"]))
 lane_half = um(float(os.environ["LANE_WIDTH"]) / 2)
-inside = die.enlarged(-top_metal_edge, -top_metal_edge)
 lanes = db.Region()
 for centre in range(die.bottom + lane_centre, die.top + lane_half, lane_pitch):
     lanes.insert(db.Box(die.left, centre - lane_half, die.right, centre + lane_half))
-tiles = lattice(9.5, 9.5, 3.2, False, inside)
-tiles.merged_semantics = False
-fill = tiles.inside(db.Region(inside)).not_interacting(lanes)
-top.shapes(layout.layer(134, FILL_DATATYPE)).insert(fill)
-total_shapes += fill.count()
-print(f"fill: TopMetal2 fill {fill.area() * dbu * dbu / die_area:.1%} outside {lanes.count()} lanes "
-      f"of {2 * lane_half * dbu:.1f} um, {fill.count()} shapes in {time.time() - layer_start:.0f} s", flush=True)
+inside = die.enlarged(-top_metal_edge, -top_metal_edge)
+for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
+    layer_start = time.time()
+    drawn = db.Region(top.begin_shapes_rec(layout.layer(number, 0)))
+    keep_out = drawn.sized(um(TOP_METAL_CLEARANCE), um(TOP_METAL_CLEARANCE), SQUARE)
+    if name == "TopMetal2":
+        keep_out += lanes
+    tiles = lattice(TOP_METAL_FILL, TOP_METAL_FILL, TOP_METAL_SPACE, inside)
+    fill = tiles.inside(db.Region(inside)).not_interacting(keep_out)
+    drawn_share = drawn.merged().area() * dbu * dbu / die_area
+    fill_share = fill.area() * dbu * dbu / die_area
+    top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
+    total_shapes += fill.count()
+    print(f"fill: {name} drawn {drawn_share:.1%}, fill {fill_share:.1%}, together {drawn_share + fill_share:.1%}, "
+          f"{fill.count()} shapes in {time.time() - layer_start:.0f} s", flush=True)
 
 # Report Activ and GatPoly, which the cells hold
 # The rows and their fillers cover the whole core, so no front-end fill has
