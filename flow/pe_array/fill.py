@@ -105,7 +105,7 @@ for name, number, clearance, pitch, space in METAL_FILL:
     narrow = um(SMALLEST_WIDTH / 2)
     open_area = open_area.sized(-narrow, -narrow, SQUARE).sized(narrow, narrow, SQUARE) & open_area
     fill = open_area & strips(pitch, space, True)
-    tall = fill.with_bbox_height(um(pitch - space) + 1, None)
+    tall = fill.with_bbox_height(um(pitch - space) + 1, None, False)
     fill = (fill - tall) + (tall & strips(pitch, space, False))
 
     # Take off what is narrower than the fill's minimum width, then drop the
