@@ -449,6 +449,10 @@ Budgets
      - About 30,000 planned
      - 21,000 in the partition, 9,000 at the top (see Size for the
        synthesized counts)
+   * - Partition outline
+     - 1,237.44 x 672.84 um, 74.1% of its core filled with cells
+     - 160 sites by 11 rows a PE, from the PE's registers and logic (see
+       Partition floorplan)
 
 Size
 ----
@@ -509,7 +513,7 @@ the SRAMs or a denser partition; the first trial layout's outline,
      - A channel of about 120 um with the beat capture registers, the row
        address and strobe registers, and the loader's row staging
    * - Centre, under the channel
-     - ``u_pe_array``, about 1,300 x 760 um at first
+     - ``u_pe_array``, 1,237.44 x 672.84 um (run 021)
    * - Left of the array
      - ``u_trb0`` and ``u_trb1`` turned by 90 degrees, pins facing east
    * - Right of the array
@@ -521,6 +525,94 @@ the SRAMs or a denser partition; the first trial layout's outline,
 Inside ``pe_array`` the PEs sit on a regular 16 x 16 grid with rows running
 east to west. The instruction enters on the west edge, the load bus on the
 north edge (8 bits a column) and the column counts leave on the south edge.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+Each PE takes 160 sites by 11 rows of 3.78 um, 76.80 x 41.58 um, so the core
+is 1,228.80 x 665.28 um (176 rows of 2,560 sites) and the die, with a margin
+of 9 sites and one row on each side, is 1,237.44 x 672.84 um. The width is
+held by the pixel array above and by the pins, which face the chip's
+channels column by column. The height follows from the cells, counted on the
+partition's own 12-row placement (run 018):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one PE
+     - Placed (um2)
+     - Routed (um2)
+     - Rows
+     - Fill placed, routed
+   * - 15 registers (12 memory bits, mask, carry, count) as scan flops
+     - 952.6
+     - 952.6
+     - 4 (1,161 um2)
+     - 82%, 82%
+   * - Logic, buffers, clock gates and a share of the row and edge registers
+     - 1,228
+     - 1,409
+     - 7 (2,032 um2)
+     - 60%, 69%
+
+Each PE's registers are held to a band of 4 rows across the middle of its
+grid cell, and its logic fills the 7 rows between two bands, as many as at
+12 rows a PE. A band of 5 rows would hold the flops at 66% but leave the
+logic 6 rows, at 70% placed and 81% routed. The flops carry few pins for
+their area, so the band is the part that is packed. The routed partition
+holds 605,877 um2 of cells, 74.1% of the core (run 021).
+
+The clock gates are held where the placement leaves them while the clock
+tree is built, and the placement caps the logic rows of the middle two and a
+half columns at 65%, since each gate's 16 registers span the whole row and
+draw the gates to its middle. The horizontal layers keep reserves of 0.12
+(Metal3) and 0.15 (Metal5) in global routing, the vertical ones 0.3. The
+supply straps, the pins and the scan ports are placed from the PE pitch that
+the floorplan finds, so they follow the outline.
+
+The partition carries its own fill in its top cell, cut from the open area
+of each metal in pieces at least 1 um wide, 0.42 um apart and 0.42 um off
+drawn metal. The cells hold 38.7% Activ and 20.1% GatPoly, so no front-end
+fill is needed. With the fill, the density of the die is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Drawn
+     - With fill
+   * - Metal1
+     - 33.5%
+     - 46.9%
+   * - Metal2
+     - 9.7%
+     - 39.5%
+   * - Metal3
+     - 28.3%
+     - 35.4%
+   * - Metal4
+     - 9.0%
+     - 44.9%
+   * - Metal5
+     - 24.5%
+     - 32.7%
+   * - TopMetal1
+     - 5.6%
+     - 31.6%
+   * - TopMetal2
+     - 0%
+     - 31.2%
+
+Metal5 stays under the kit's global minimum of 35% (run 021). It carries
+the rows' horizontal wires with Metal3, and the room between them is mostly
+too narrow for fill, while channels kept free of wires for fill ran global
+routing over capacity.
+
+Fill keeps 2.5 um off the die's edge on Metal1 to Metal5 and 5 um on the top
+metals. The chip's TopMetal2 straps cross the partition east to west, so its
+TopMetal2 fill leaves a lane of 24 um centred 40 um above the partition's
+bottom edge and every 80 um up. The chip must place its straps, 10 um wide,
+on these lanes.
 
 Clocks and resets
 -----------------

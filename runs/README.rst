@@ -189,3 +189,13 @@ of each run stands beside this table.
      - @DRC20@
      - 302,252
      - `020 <020-chip-frozen-outline.rst>`_
+   * - 021
+     - pe_array, 11 rows a PE, with fill
+     - Whole sign-off, extracted
+     - +0.507
+     - 0
+     - +0.087 (fast)
+     - 0
+     - M5.j density (pending)
+     - 605,877
+     - `021 <021-partition-dense-outline.rst>`_
