@@ -90,3 +90,53 @@ proc router_markers {report} {
     list [regexp -all -line {^\s*violation type:} $text] $nets
 }
 
+# Find the block pins in a report of antenna violations
+proc block_antenna_pins {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach section [lrange [split [string map [list "\nNet: " "\x01"] "\n$text"] "\x01"] 1 end] {
+        foreach part [lrange [split [string map [list "\n  Pin: " "\x02"] $section] "\x02"] 1 end] {
+            if {![string match *VIOLATED* $part]} continue
+            set name [lindex [regexp -inline {\S+} $part] 0]
+            set inst [[ord::get_db_block] findInst [file dirname $name]]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock] && $name ni $pins} { lappend pins $name }
+        }
+    }
+    return $pins
+}
+
+# Give each block pin that breaks the antenna rules a buffer of its own and
+# a diode beside the block's halo, which no diode can enter, so that the
+# long wire ends at a protected gate; cure the rest with diodes, and route
+# the changes
+proc antenna_eco {pins prefix drc_report} {
+    global sram_halo
+    remove_fillers
+    global_route -start_incremental
+    set index 0
+    foreach name $pins {
+        set inst [[ord::get_db_block] findInst [file dirname $name]]
+        set box [$inst getBBox]
+        lassign [[$inst findITerm [file tail $name]] getAvgXY] found x y
+        set reach [ord::microns_to_dbu [expr {$sram_halo + 10.0}]]
+        set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $reach : [$box xMax] + $reach}]
+        incr index
+        insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -load_pins [get_pins $name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${prefix}_antenna_buffer_$index -net_name ${prefix}_antenna_buffer_$index
+        set buffer [[[[$inst findITerm [file tail $name]] getNet] getFirstOutput] getInst]
+        set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(DIODE_CELL)] ${prefix}_antenna_diode_$index]
+        [$diode findITerm A] connect [[$buffer findITerm A] getNet]
+        $diode setLocation {*}[$buffer getLocation]
+        $diode setPlacementStatus PLACED
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(BLOCK_ANTENNA_MARGIN)
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+}

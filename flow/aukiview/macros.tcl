@@ -134,6 +134,9 @@ foreach {unit neighbour} $facing {
 }
 
 # SRAM halos, wide on the pin side
+# No Metal1 runs over the pin-side halo: a tie's wire that crossed it on
+# Metal1 dropped its via beside the SRAM's pins, less than a Metal2 space
+# from the next pin's wire (run 024).
 set wire_only {}
 foreach unit [dict keys $sram_plan] {
     set box [[block_instance $unit] getBBox]
@@ -144,6 +147,9 @@ foreach unit [dict keys $sram_plan] {
     set x1 [expr {min($core_x1, [ord::dbu_to_microns [$box xMax]] + $east)}]
     set y1 [expr {min($core_y1, [ord::dbu_to_microns [$box yMax]] + $sram_back_halo)}]
     keep_out $x0 $y0 $x1 $y1 {}
+    set pin_x [expr {$west == $sram_halo ? $x0 : [ord::dbu_to_microns [$box xMax]]}]
+    odb::dbObstruction_create $block [$tech findLayer Metal1] [um $pin_x] [um $y0] \
+        [um [expr {$pin_x + $sram_halo}]] [um $y1]
 }
 
 # Keep the placer out of the channels beside the partition past the
@@ -257,6 +263,12 @@ proc cut_rows_in {x0 y0 x1 y1} {
     }
     return $cut
 }
+# Take out the row right under the macro too
+# Its upper rail runs along the macro's edge, where the straps, which stop
+# short of the edge, drop no via onto it: fed only from its ends, it sank
+# 43 mV, 3.6% of VDD, across the macro's whole width (run 024).
+lappend wire_only [list [expr {$pixel_x - $pixel_halo}] [expr {$pixel_y - $row_height + 0.01}] \
+    [expr {$pixel_x1 + $pixel_halo}] [expr {$pixel_y - 0.01}]]
 set cut 0
 foreach area $wire_only {
     incr cut [cut_rows_in {*}$area]

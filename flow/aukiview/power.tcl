@@ -139,6 +139,106 @@ foreach name {VDD VSS} {
 }
 puts "power: $removed core supply shapes taken out of the macro's top halo"
 
+# Feed the readout channel from the ring on both sides
+# The grid's TopMetal2 straps through the channel end at the last TopMetal1
+# strap they cross, short of the columns beside it, so that the readout
+# strip's 12 mA came in from one side only: sign-off read a 3.6% static
+# drop on VDD at the channel's west end (run 024). A VDD strap of TopMetal2
+# runs from ring to ring at the height of the west VDD pad's feed, where no
+# other supply's feed lies, with a via array onto every VDD strap of
+# TopMetal1 that it crosses and onto the ring's far side.
+set tm1 [$tech findLayer TopMetal1]
+set tm2 [$tech findLayer TopMetal2]
+set vdd [$block findNet VDD]
+set channel_y0 [ord::microns_to_dbu $partition_top]
+set channel_y1 [$pixel_box yMin]
+set feed ""
+foreach swire [$vdd getSWires] {
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $tm2} continue
+        if {[$sbox xMax] > [ord::microns_to_dbu $core_x0] || [$sbox yMin] < $channel_y0 || [$sbox yMax] > $channel_y1} continue
+        if {$feed eq "" || [$sbox getDY] > [$feed getDY]} { set feed $sbox }
+    }
+}
+if {$feed eq ""} { error "power: no VDD pad feed on the west side of the readout channel" }
+set ring_x0 [$feed xMin]
+set ring_x1 ""
+foreach swire [$vdd getSWires] {
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $tm1 || [$sbox getDY] < [ord::microns_to_dbu 1000.0]} continue
+        if {[$sbox xMin] >= [ord::microns_to_dbu $core_x1]} { set ring_x1 [$sbox xMax] }
+    }
+}
+if {$ring_x1 eq ""} { error "power: no east ring side of VDD on TopMetal1" }
+set strap_y0 [$feed yMin]
+set strap_y1 [$feed yMax]
+foreach name {VSS AVDD AVSS VRST} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $tm2} continue
+            if {[$sbox yMax] + [ord::microns_to_dbu 2.0] > $strap_y0 && [$sbox yMin] - [ord::microns_to_dbu 2.0] < $strap_y1} {
+                error "power: $name's TopMetal2 at [ord::dbu_to_microns [$sbox yMin]] um lies in the way of the readout channel's VDD strap"
+            }
+        }
+    }
+}
+set wire [lindex [$vdd getSWires] 0]
+odb::dbSBox_create $wire $tm2 $ring_x0 $strap_y0 $ring_x1 $strap_y1 STRIPE
+
+# Drop a via array onto each VDD TopMetal1 strap it crosses
+set via_cut 0.9
+set via_space 1.06
+set vias 0
+set crossings {}
+foreach swire [$vdd getSWires] {
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $tm1} continue
+        if {[$sbox yMax] < $strap_y1 || [$sbox yMin] > $strap_y0} continue
+        if {[$sbox xMax] <= $ring_x0} continue
+        lappend crossings $sbox
+    }
+}
+
+# Leave out a crossing where a via onto TopMetal2 is there already, the
+# west VDD pad's feed onto the ring
+set existing {}
+foreach swire [$vdd getSWires] {
+    foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set kind [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        if {[$kind getTopLayer] eq $tm2 && [$sbox yMax] > $strap_y0 && [$sbox yMin] < $strap_y1} { lappend existing $sbox }
+    }
+}
+set crossings [lmap sbox $crossings {
+    set taken 0
+    foreach via $existing {
+        if {[$via xMax] > [$sbox xMin] && [$via xMin] < [$sbox xMax]} { set taken 1 }
+    }
+    expr {$taken ? [continue] : $sbox}
+}]
+foreach sbox $crossings {
+    set width [ord::dbu_to_microns [$sbox getDX]]
+    set height [ord::dbu_to_microns [expr {$strap_y1 - $strap_y0}]]
+    set via [odb::dbVia_create $block "readout_vdd_via_$vias"]
+    set params [$via getViaParams]
+    $params setBottomLayer $tm1
+    $params setCutLayer [$tech findLayer TopVia2]
+    $params setTopLayer $tm2
+    foreach axis {X Y} {
+        $params set${axis}CutSize [ord::microns_to_dbu $via_cut]
+        $params set${axis}CutSpacing [ord::microns_to_dbu $via_space]
+        $params set${axis}BottomEnclosure [ord::microns_to_dbu 0.5]
+        $params set${axis}TopEnclosure [ord::microns_to_dbu 0.55]
+    }
+    $params setNumCutRows [expr {max(1, int(($height - 1.1 + $via_space) / ($via_cut + $via_space)))}]
+    $params setNumCutCols [expr {max(1, int(($width - 1.1 + $via_space) / ($via_cut + $via_space)))}]
+    $via setViaParams $params
+    odb::dbSBox_create $wire $via [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {($strap_y0 + $strap_y1) / 2}] STRIPE
+    incr vias
+}
+puts [format "power: a VDD strap through the readout channel at %.2f um, on %d TopMetal1 straps" \
+    [ord::dbu_to_microns $strap_y0] $vias]
+
 # Join the readout strip's supply pins
 # The core straps stop short of the macro's edge. A TopMetal1 patch of each
 # pin's width runs from the end of the strap below into the pin.

@@ -25,6 +25,16 @@ set inserted [expr {[llength [[ord::get_db_block] getInsts]] - $inserted}]
 puts "shift eco: [expr {max($inserted, 0)}] cells more"
 detailed_route -output_drc $report_dir/shift_eco_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 -verbose 1
+
+# Cure the antenna violations that the new routes left
+# The rerouted nets broke the rule again at an SRAM pin (run 024: a 244.5
+# ratio against 200 at u_model0's A_DIN[56]).
+set antennas [check_antennas -report_file $report_dir/antennas_shift_eco.rpt]
+if {$antennas} {
+    set pins [block_antenna_pins $report_dir/antennas_shift_eco.rpt]
+    puts "shift eco: $antennas antenna violations, [llength $pins] of them at block pins"
+    antenna_eco $pins shift_eco $report_dir/shift_eco_drc.rpt
+}
 extract_corners
 report_corners "shift eco: repaired"
 
