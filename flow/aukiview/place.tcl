@@ -35,20 +35,46 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Give the divided clock's register output to its clock buffer alone
 # The register's other loads, the next scan flop among them, read it as
-# data, and hold repair put delay cells on the shared net ahead of the clock
-# buffer, which took the divided clock to the DOUT registers 4.2 ns after
-# the CLK pad (run 023). Those loads move behind a buffer of their own, and
-# the net is held.
-set divider_clock_buffer [get_cells $divider_buffer_cell]
-set divider_net [get_nets -of_objects [get_pins -of_objects $divider_clock_buffer -filter "direction == input"]]
+# data, and the repairs put buffers and delay cells on the shared net ahead
+# of the clock buffer, which took the divided clock to the DOUT registers
+# 4.2 ns after the CLK pad (run 024). The clock buffer goes straight onto
+# the register's output, the other loads move behind a buffer of their own,
+# and the net is held.
+set block [ord::get_db_block]
+set clock_buffer [$block findInst $divider_buffer_cell]
+set divider_register $clock_buffer
+set chain {}
+while {![[$divider_register getMaster] isSequential]} {
+    set divider_register [[[[$divider_register findITerm A] getNet] getFirstOutput] getInst]
+    if {![[$divider_register getMaster] isSequential]} { lappend chain $divider_register }
+}
+set divider_net [[$divider_register findITerm Q] getNet]
+set clock_input [$clock_buffer findITerm A]
+set kept [$clock_buffer isDoNotTouch]
+$clock_buffer setDoNotTouch 0
+$clock_input disconnect
+$clock_input connect $divider_net
+$clock_buffer setDoNotTouch $kept
+# Take out the buffers that stood between the register and the clock
+# buffer, once they drive nothing
+foreach buffer $chain {
+    set output [[$buffer findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+}
 set divider_data_loads {}
-foreach pin [get_pins -of_objects $divider_net -filter "direction == input"] {
-    if {[get_full_name [get_cells -of_objects $pin]] ne $divider_buffer_cell} { lappend divider_data_loads $pin }
+foreach iterm [$divider_net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $clock_input} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend divider_data_loads [get_pins [string map {[ \\[ ] \\]} $name]]
 }
 if {[llength $divider_data_loads]} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $divider_data_loads -buffer_name divider_data -net_name divider_data
 }
-set_dont_touch $divider_net
+$divider_net setDoNotTouch 1
+
+puts "place: [$divider_register getName] drives its clock buffer alone, [llength $divider_data_loads] loads behind a buffer"
 
 # Repair slew, load and fanout, the shift enable's tree included
 estimate_parasitics -placement
