@@ -214,19 +214,21 @@ exist yet, the row says so.
        the CLK pad, against the 3.5 ns limit.
      - Serious
      - The divider, its buffer and its mux stand together over the DOUT_CLK
-       pad with a clock tap of their own, and the register's data loads go
-       behind a buffer of their own, so that no repair touches the clock's
-       source net.
-     - The clock check on run 024's layout.
+       pad with a clock tap of their own, and the clock buffer takes the
+       register's output alone, held, with the data loads behind a buffer of
+       their own, so that no repair delays the divided clock.
+     - The clock check on run 024's layout: insertion 3.266 ns, skew
+       0.390 ns.
    * - R22
      - The VDD TopMetal2 strap through the readout channel reached the
        ring on neither side, so the readout strip's 12 mA came through one
        TopMetal1 strap: an estimated 2.56% static drop on VDD.
      - Serious
-     - The TopMetal2 straps take their offset from the partition's fill
-       lanes, which moves them to the middle of the readout channel, clear
-       of the macro columns' halos.
-     - Sign-off's IR check on run 024's layout.
+     - A VDD strap of TopMetal2 runs through the readout channel from ring
+       to ring, with vias onto every VDD strap of TopMetal1 it crosses, and
+       the row under the macro, whose upper rail no strap via reached, is
+       cut. The first layout of run 024 read 3.6% on VDD along that row.
+     - Sign-off's IR check on run 024's layout: passed.
    * - R23
      - The partition at 11 rows a PE fills 72.6% of its outline, against
        about 60% planned, and had not been laid out when the chip's outline

@@ -446,9 +446,13 @@ Budgets
      - 2.0% top plus 1.0% partition
      - The 3% limit per core rail, shared
    * - Cells
-     - About 30,000 planned
-     - 21,000 in the partition, 9,000 at the top (see Size for the
-       synthesized counts)
+     - About 40,700 planned: 29,400 in the partition, 11,400 at the top
+     - The first plan's 30,000 (21,000 and 9,000) took a PE of about 70
+       cells. At the lowest memory depth, 12 bits, a PE takes about 100:
+       15 registers, three 12-bit read ports, the load and write merge of
+       every memory bit and the operand and result logic. Synthesis gives
+       29,354 and 11,368 cells, 40,722 in all (runs 002 and 020), with
+       every cell serving the function (see Size)
    * - Partition outline
      - 1,237.44 x 672.84 um, 74.1% of its core filled with cells
      - 160 sites by 11 rows a PE, from the PE's registers and logic (see
@@ -472,27 +476,35 @@ Floorplan
 The pixel array is centred left to right with its top edge 30 um below the
 core edge. Each side of the die adds 350 um to the core (seal ring and
 offset 70 um, bond pads 70 um, I/O cells 180 um and a 30 um gap). The core's
-width is the larger of the macro with its halos and two SRAM columns, and
-the partition with two turned SRAMs and their channels on each side; its
-height is the top margin, the macro, a readout channel of 150 um, the
-partition and an accumulator strip of 150 um. The channels in front of the
-turned SRAMs' pins are sized from the wires they carry. The tile-row
-buffers hang from the partition's top edge and the results ring stands next
-to the partition.
+height is a stack in whole rows: the top margin, the macro, a readout
+channel of at least 140 um, the partition and a strip of 32 rows
+(120.96 um) for the moment accumulators and the result port. Its width is
+the larger of what the channels need, the macro with its halos and two SRAM
+columns or the partition with two turned SRAMs and their channels on each
+side, and the width at which the cells fill half of the core less the
+macro, the SRAMs and their halos, rounded to 10 um. The channels in front
+of the turned SRAMs' pins are sized from the wires they carry, at the
+global routing reserves of Metal2 and Metal4 (3.07 tracks per um) with 8 um
+for the supply straps, and are never narrower than the pin-side halo (20 um)
+and the SRAM's register band (20 um). The width beside the partition that
+the channels do not need goes to the results ring's channel.
 
-The frozen outline is a core of 1,989.60 x 2,664.90 um in a die of
-2,690 x 3,370 um (9,065,300 um2), frozen with the RTL. Utilization, counted
-as the requirements count it, is the cell area of the chip and the
-partition over the core less the macro with its halo and the SRAMs with
-theirs, the partition's outline taken as free area: 44.9% (run 020). The
-50% that the requirements ask for needs a core of about 5.05 mm2 with these
-cells, where the frozen core is 5.30 mm2: the
-pixel array with its halo (2.445 mm2), the SRAMs with theirs (0.837 mm2)
-and the partition's outline (0.907 mm2) leave 1.11 mm2 for the channels and
-the chip's own 0.28 mm2 of cells, and the channels alone, sized from their
-wires, take about 0.9 mm2. A smaller outline needs another arrangement of
-the SRAMs or a denser partition; the first trial layout's outline,
-2,039.52 x 2,725.38 um, came to 39.4% (run 012).
+The frozen outline is a core of 1,979.52 x 2,566.62 um in a die of
+2,680 x 3,270 um (8,763,600 um2), within the locked 8,790,000 um2. With run
+020's cells (906,747 um2 of the chip's and the partition's cells) it comes
+to 50.4% of the core less the macro with its halo and the SRAMs with
+theirs; the utilization of the routed layout stands in the README with its
+run. Run 020's outline, 2,690 x 3,370 um, came to 44.9%.
+
+The partition and the strip are only 793 um high, less than a 784 um SRAM
+with its halos, so the SRAMs are arranged around that. TRB0 and TRB1 stand
+in the column west of the macro and the model SRAMs in the column east of
+it. The 596 um program SRAMs stand beside the partition's west edge, hung
+from its top so that the strip runs under them. East of the partition the
+results ring stands on the core's bottom edge, next to the strip that
+writes it and the port that reads it, and TRB2 stands outside it on a 50 um
+corridor, rising into the readout channel east of its busiest cut, so that
+the east side's wires reach the strip under it (run 023).
 
 .. list-table::
    :header-rows: 1
@@ -503,24 +515,25 @@ the SRAMs or a denser partition; the first trial layout's outline,
      - ``u_pixel_array``, 1,440 x 1,600 um, with a 30 um halo left, top and
        right that holds no cells and no wiring other than the sensor supplies
    * - Left of the macro
-     - ``u_ucode0`` and ``u_ucode1`` turned by 90 degrees, stacked, pins
-       facing the macro, with ``sequencer`` between them and the halo; the
-       clock trunk runs down this column
+     - ``u_trb0`` and ``u_trb1`` turned by 90 degrees, stacked, pins facing
+       the macro; the clock trunk runs down this column
    * - Right of the macro
      - ``u_model0`` and ``u_model1`` turned by 90 degrees, stacked, pins facing
        the macro, with ``spi_target`` and ``register_file`` near the SPI pads
    * - Under the readout strip
-     - A channel of about 120 um with the beat capture registers, the row
-       address and strobe registers, and the loader's row staging
+     - A channel of 142.82 um with the beat capture registers, the row
+       address and strobe registers, the loader and the load bus registers
    * - Centre, under the channel
      - ``u_pe_array``, 1,237.44 x 672.84 um (run 021)
    * - Left of the array
-     - ``u_trb0`` and ``u_trb1`` turned by 90 degrees, pins facing east
+     - ``u_ucode0`` and ``u_ucode1`` turned by 90 degrees, hung from the
+       array's top, pins facing east, with ``sequencer`` beside them
    * - Right of the array
-     - ``u_trb2`` and ``u_results`` turned by 90 degrees, pins facing west
+     - ``u_results`` on the core's bottom edge and ``u_trb2`` on a 50 um
+       corridor, turned by 90 degrees, pins facing west
    * - Under the array
-     - ``moment_acc`` in a strip of about 150 um, ``dout_port`` near the
-       DOUT pads
+     - ``moment_acc`` in a strip of 120.96 um, ``dout_port`` in a 25 um band
+       along the DOUT pads, and the clock divider over the DOUT_CLK pad
 
 Inside ``pe_array`` the PEs sit on a regular 16 x 16 grid with rows running
 east to west. The instruction enters on the west edge, the load bus on the
@@ -679,8 +692,13 @@ The clock enters at the top-left corner. A root buffer beside the pad drives
 two wide-wire branches placed by script, one down the left column to the
 tree root under the readout strip and one along the top margin, outside the
 core and the macro's halo, into the right column. The tree reaches the
-macro's CLK pin 0.9 ns before the mean register arrival, matching the macro's
-internal insertion.
+macro's CLK pin 0.9 ns before the mean register arrival once routed,
+matching the macro's internal insertion; the tree aims at 1.05 ns, since
+routing slows the pin's branch by about 0.15 ns more than the registers'
+trees (run 023). The divider, its buffer and its test mux stand together
+over the DOUT_CLK pad, on a clock tap of their own where the trunk reaches
+the strip, and the divider register's data loads sit behind a buffer of
+their own so that no repair delays the divided clock.
 
 Power
 -----
@@ -690,16 +708,19 @@ and TopMetal2 straps running east to west, fed from six core pad pairs. Each
 SRAM gets a macro grid whose TopMetal1 straps cross its Metal4 supply stripes.
 The partition has Metal1 rails and TopMetal1 straps, with its supply pins on
 TopMetal1, and is joined from TopMetal2. The grid does not cross the pixel
-area. AVDD, AVSS and VRST run from their seven top pads straight down on
-TopMetal2 to the macro's top edge and never join the core grid or the I/O
-ring. The 3% static IR-drop limit per core rail is shared as 2.0% at the top
+area or enter a halo. The TopMetal2 straps lie on the lanes that the
+partition's own TopMetal2 fill leaves, every 80 um from 40 um over its
+bottom edge. AVDD, AVSS and VRST run from their seven top pads straight
+down on TopMetal2 to the macro's top edge, with a port of their own on
+their bond pads, and never join the core grid or the I/O ring. The 3% static IR-drop limit per core rail is shared as 2.0% at the top
 and 1.0% inside the partition.
 
 Test
 ----
 
-Every register is a scan register. There are two chip chains, each a top
-segment followed by one partition chain, shifted at 25 MHz. Chains are
+Every register is a scan register. There are two chip chains, each one
+partition chain, entered straight from its SCAN_IN pad as the RTL has it,
+followed by a top segment that ends on SCAN_OUT, shifted at 25 MHz. Chains are
 ordered by location, with a lockup latch wherever a chain crosses a clock
 domain, a clock edge or the partition boundary, and no chain ends on a
 synchronizer's first stage. The memory bits of the PEs are clock-gated per PE
