@@ -234,7 +234,9 @@ exist yet, the row says so.
        about 60% planned, and had not been laid out when the chip's outline
        was chosen.
      - Moderate
-     - The partition was laid out and signed off at 11 rows.
+     - The partition was laid out at 11 rows a PE, 74.1% of its core
+       filled; its whole sign-off run ends OPEN, with only its Metal5
+       density (32.7% against 35%) open.
      - Run 021.
    * - R24
      - The plan and the README still gave the old arrangement: a 150 um
