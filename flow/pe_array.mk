@@ -216,6 +216,18 @@ $(PE_ARRAY_DIR)/final.png: $(PE_ARRAY_DIR)/final.odb $(PE_ARRAY_FLOW)/picture.tc
 
 pe_array-gds: $(pe_array_final)/pe_array.gds $(PE_ARRAY_DIR)/final.png
 
+# Netlist of the partition for the chip's LVS
+# The chip's LVS takes a partition that is not signed off only with its
+# netlist; the partition's sign-off is open on its Metal5 density (run 021).
+PARTITION_CELL_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+$(pe_array_final)/pe_array.cdl: $(PE_ARRAY_DIR)/final.odb $(PE_ARRAY_FLOW)/cdl.tcl
+	@STAGE_INPUT=$< CELL_CDL=$(PARTITION_CELL_CDL) CDL_OUTPUT=$@ \
+		$(call lay_out,$(PE_ARRAY_FLOW)/cdl.tcl,$(pe_array_logs)/cdl.log) || { tail -20 $(pe_array_logs)/cdl.log; exit 1; }
+	@grep "^cdl:" $(pe_array_logs)/cdl.log
+
+pe_array-cdl: $(pe_array_final)/pe_array.cdl
+.PHONY: pe_array-cdl
+
 # Prove the synthesized and the placed netlist against the RTL
 # The scan outputs leave the reference, since the chains exist only in the
 # layout, and the scan enable is held low.
