@@ -2,13 +2,14 @@ Aukiview-VPU integration notes
 ==============================
 
 Aukiview-VPU is a 128 x 128-pixel vision sensor in IHP SG13G2 that runs at
-140 MHz. The die is 2,690 x 3,370 um with a core of 1,989.60 x 2,664.90 um.
+140 MHz. The die is 2,680 x 3,270 um with a core of 1,979.52 x 2,566.62 um.
 It holds the pixel-array macro from the sensor team (``u_pixel_array``,
-1,440 x 1,600 um, placed at (624.96, 1386.44) um, orientation N), the
-hardened PE array (``u_pe_array``, at (726.24, 502.74) um), eight SRAMs and
-a ring of 60 pads. Figures are from the chip's whole sign-off run 020 and
-the partition run that it used, and the generated reports (doc/reports/,
-``make reports``) give them in full. They will change with the final runs.
+1,440 x 1,600 um, placed at (620.16, 1288.16) um, orientation N), the
+hardened PE array (``u_pe_array``, 1,237.44 x 672.84 um, at (707.04, 472.50)
+um), eight SRAMs and a ring of 60 pads. Figures are from the chip's whole
+sign-off run 024 and the partition's run 021, on the layouts of commit
+bc5e7cb, and the generated reports (doc/reports/, ``make reports``) give
+them in full.
 
 Carrier and pinout
 ------------------
@@ -45,16 +46,18 @@ Pad ring and supplies
      - sg13g2_IOPadAnalog
      - The pixel array only
 
-The sensor supplies are three nets of their own. Each runs from its pads on
-the top edge straight down on TopMetal2 to the pixel array's top edge, and
-none joins the core grid, the I/O ring or another sensor net. The core grid
+The sensor supplies are three nets of their own, each with a port on its
+bond pads. Each runs from its pads on the top edge straight down on
+TopMetal2 to the pixel array's top edge, and none joins the core grid, the
+I/O ring or another sensor net. The core grid
 does not cross the pixel area. You must keep the three nets apart on the
 carrier too. The IR figures below assume that every VDD and VSS pad is
 bonded, since sign-off feeds each rail at all six of its pads.
 
 Sign-off's grid check found every supply net fed and connected, and the
-project's sensor supply check passed on the DEF and the GDS (run 020). The
-static IR drop on the workload is the sum of both levels:
+project's sensor supply check passed on the DEF and the GDS (run 024). The
+static IR drop on the workload, with the pixel array's 12 mA readout draw,
+is the sum of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -65,17 +68,19 @@ static IR drop on the workload is the sum of both levels:
      - Sum
      - Limit
    * - VDD
-     - 0.609%
-     - 0.059%
-     - 0.668%
+     - 1.01%
+     - 0.084%
+     - 1.10%
      - 3%
    * - VSS
-     - 0.472%
-     - 0.095%
-     - 0.567%
+     - 1.28%
+     - 0.058%
+     - 1.33%
      - 3%
 
-The power on the workload is 107.6 mW at the typical corner (run 020). The
+The power on the workload was 107.6 mW at the typical corner in run 020,
+before the pixel array's 14.4 mW readout draw was counted; run 024's
+figure comes with its reports. The
 pads take 69.0 mW of it, of which sign-off gives 57.2 mW to the seven analog
 pads, a share that is not explained yet. The pixel array counts only what
 its views state (0.015 mW). Its readout draw of 14.4 mW will be added by a
@@ -134,7 +139,8 @@ Clocks
 DOUT and DOUT_VALID change 3.57 ns after each rising DOUT_CLK edge. At the
 pins, with 10 pF on every output, they are valid from 6.4 ns before to 2.0 ns
 after the rising DOUT_CLK edge, and you sample them on that edge. In run 020
-the flat timer gives +0.959 ns of setup (DOUT[4], slow corner) and +1.329 ns
+(the committed reports; run 024's come with its finished run) the flat
+timer gives +0.959 ns of setup (DOUT[4], slow corner) and +1.329 ns
 of hold (DOUT[15], fast corner) against that window. DOUT_CLK runs whenever
 the chip is out of reset.
 
@@ -148,9 +154,10 @@ TRIGGER is asynchronous and enters clk through a two-register synchronizer,
 so it has no setup or hold at the pin. STROBE and IRQ are levels that change
 from 2.9 to 10 ns after the CLK pin's edge.
 
-The clock tree reaches every register of both levels within 3.240 ns of the
-CLK pin with 0.555 ns of skew, the pixel array's internal clock included
-(flat, slow corner, run 020), within the limits of 3.5 and 0.6 ns.
+The clock tree reaches every register of both levels within 3.266 ns of the
+CLK pin with 0.390 ns of skew, the pixel array's internal clock and the
+divided clock's registers included (flat, slow corner, sign-off's
+extraction, run 024), within the limits of 3.5 and 0.6 ns.
 
 Resets
 ------
@@ -200,8 +207,9 @@ tied low in the application.
      - 3
      - 3,611
 
-Each chain is a segment of the chip followed by one partition chain (run 020,
-project's scan shift check). The tester must keep to these times at the
+Each chain enters its partition chain straight from the SCAN_IN pad, then
+passes a lockup latch into a segment of the chip that ends on SCAN_OUT (run
+024, project's scan shift check). The tester must keep to these times at the
 pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
 
 .. list-table::
@@ -263,60 +271,52 @@ the partition's GDS and the black box described above.
 Open items
 ----------
 
-Each row of signoff/pending, with its figure from run 020:
+Each row of signoff/pending, with its figure:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Equivalence, macros
-     - The partition's two scan inputs, which the stitching puts behind the
-       chip's chain, are compared as macro inputs and differ from the
-       synthesized netlist (a sign-off limitation: it names top ports only).
-       With SCAN_EN at 0 the partition never reads them, and every register
-       and output of the final netlist is proved equal.
-   * - RTL check, macros
-     - The same two scan inputs, compared with the RTL, which runs SCAN_IN
-       straight into them (same limitation).
-   * - RTL check, registers
-     - 42 of 2,435 next states undecided, bits of the moment accumulators'
-       m01 and m02. Equivalence proves the same registers of the final
-       netlist equal to the synthesized one, which synthesis proves equal to
-       the RTL.
-   * - Routing, Metal2 spacing
-     - One Metal2 spacing at TRB2's pins (2220.96, 850.72 um), between the
-       ties of two neighbouring BIST inputs. A second routing of both nets
-       left it.
-   * - DRC, M2.b
-     - The same Metal2 spacing.
-   * - DRC, global density (``*.g``, ``*.j``, ``AFil.g2``)
-     - The black box (2.3 mm2 of the 9.1 mm2 die without Activ, GatPoly or
-       metal) and the partition, whose GDS holds no fill, leave Activ and
-       GatPoly under their global minimums of 35% and 15%, and Metal1 and
-       Metal2 under 35%. Activ is under its minimum in 19 windows of 800 um.
-   * - DRC, window density (``*Fil.h``)
-     - The 800 um windows over the black box or the partition stay under 25%
-       on Activ and Metal1 to Metal5.
-   * - Flat timing
-     - Func setup at the slow corner is -0.030 ns from RST_N through the
-       reset gate to SPI_MISO on the flow's own extraction, where sign-off's
-       extraction gives +0.245 ns. Every other mode and corner passes, with
-       hold +0.111 ns at the fast corner.
-   * - Macro interface
-     - ROW_ADDR[1] reaches the macro 0.081 ns short of the 3.5 ns budget
-       before the mean register edge, though it meets the macro's setup at
-       the pin by 0.123 ns. The outputs keep 2.517 ns. An estimate on the
-       macro's typical-only views.
-   * - Outline
-     - Utilization 44.9% of the core less the macro, the SRAMs and their
-       halos, against the 50% asked for. 50% needs a core of about 5.05 mm2,
-       where the channels sized from their wires leave 5.30 mm2.
+   * - ``aukiview:drc:rule/*.g``
+     - The kit's global density rules: the pixel array is a black box whose
+       GDS holds its pins and outline only, 2.3 mm2 of the 8.8 mm2 die
+       without Activ, GatPoly or metal, so Activ and GatPoly stay under
+       their global minimums of 35% and 15% (run 020; the partition now
+       carries its own fill, and run 024's density deck had not ended when
+       this was written)
+   * - ``aukiview:drc:rule/*.j``
+     - The same black box leaves the metals under their global minimum of
+       35% (run 020, when Metal1 and Metal2 failed with the partition
+       unfilled; run 024 not yet judged)
+   * - ``aukiview:drc:rule/*Fil.h``
+     - The 800 um windows that lie over the black box stay under 25% on
+       Activ and Metal1 to Metal5, for the same reason (run 020; run 024
+       not yet judged)
+   * - ``aukiview:drc:rule/AFil.g2``
+     - The same for Activ in the 800 um windows over the black box (19
+       windows in run 020; run 024 not yet judged)
+   * - ``pe_array:drc:rule/M5.j``
+     - Metal5, the partition's fullest routing layer, holds 24.5% drawn and
+       8.2% fill, 32.7% of the die against the kit's global minimum of 35%:
+       the room that the router leaves on it lies mostly in channels too
+       narrow for fill 1 um wide at 0.42 um from the wires, and a 1.5 um
+       channel kept free for fill in each PE row ran global routing over by
+       1 to 2 tracks on Metal3; the 12-row outline leaves Metal5 at about
+       32% with the same kind of fill (run 021)
+   * - ``aukiview:drc:rule/TM1Fil.c``
+     - 55 markers: the chip's TopMetal1 core strap at x 1938.16 um, inside
+       the partition's east edge, stands 0.82 um from the partition's own
+       TopMetal1 fill, against 3.0 um; the core grid needs a 3 um halo
+       around the partition (run 024)
+   * - ``aukiview:drc:rule/M1Fil.c``
+     - 1 marker at the partition's south-west corner (709.27, 474.68 um): a
+       chip Metal1 rail end 0.32 um from the partition's Metal1 fill,
+       against 0.42 um; the same halo would clear it (run 024)
 
-Two more misses are not rows of that file. Run 020 also failed the clocks
-check (the DOUT_CLK register 1.34 ns from the mean in shift) and the sdc
-check (SCAN_IN, STROBE and IRQ without entries of their own). With the
-register listed as clocked apart and the entries added, both passed on the
-same layout. The chip's locked limits now set a die area goal of
-8,790,000 um2, which the frozen die of 9,065,300 um2 exceeds, and no run
-has judged that goal yet.
+The pixel array is a black box in this GDS, drawn as its pins and outline,
+so the density rules over its 2.3 mm2 are judged only once its own GDS is
+merged in its place. The partition's Metal5 density is its own: of its
+die, only about 9.7% lies in places wide and far enough from its wires for
+legal fill, and channels kept free for fill in each PE row overflowed its
+global routing.

@@ -209,3 +209,13 @@ of each run stands beside this table.
      - not run
      - not recorded
      - `023 <023-chip-outline-at-half-utilization.rst>`_
+   * - 024
+     - aukiview, 2,680 x 3,270 um
+     - Whole sign-off, extracted
+     - +0.126
+     - 0
+     - +0.070 (fast)
+     - 0 tiles
+     - 56 fill spacings at the partition's edge; density deck not ended
+     - not recorded
+     - `024 <024-chip-half-utilization-signoff.rst>`_
