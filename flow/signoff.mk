@@ -159,7 +159,7 @@ signoff-checks: $(flat_inputs)
 .PHONY: signoff aukiview-signoff
 SIGNOFF_THREADS ?= 8
 
-aukiview-signoff: aukiview-gds
+aukiview-signoff: aukiview-gds pe_array-cdl
 	@mkdir -p $(aukiview_logs)
 	@echo "signoff: aukiview, whole run into build/signoff/aukiview"
 	@start=$$SECONDS; signoff run signoff/aukiview.toml --out build/signoff/aukiview -j $(SIGNOFF_THREADS) \
