@@ -282,20 +282,17 @@ Each row of signoff/pending, with its figure:
      - The kit's global density rules: the pixel array is a black box whose
        GDS holds its pins and outline only, 2.3 mm2 of the 8.8 mm2 die
        without Activ, GatPoly or metal, so Activ and GatPoly stay under
-       their global minimums of 35% and 15% (run 020; the partition now
-       carries its own fill, and run 024's density deck had not ended when
-       this was written)
+       their global minimums of 35% and 15% (run 024, AFil.g and GFil.g)
    * - ``aukiview:drc:rule/*.j``
-     - The same black box leaves the metals under their global minimum of
-       35% (run 020, when Metal1 and Metal2 failed with the partition
-       unfilled; run 024 not yet judged)
+     - The same black box leaves Metal1 and Metal2 under their global
+       minimum of 35% (run 024, M1.j and M2.j)
    * - ``aukiview:drc:rule/*Fil.h``
      - The 800 um windows that lie over the black box stay under 25% on
-       Activ and Metal1 to Metal5, for the same reason (run 020; run 024
-       not yet judged)
+       Metal1 to Metal5, for the same reason: 18, 30, 15, 14 and 15 windows
+       (run 024)
    * - ``aukiview:drc:rule/AFil.g2``
-     - The same for Activ in the 800 um windows over the black box (19
-       windows in run 020; run 024 not yet judged)
+     - The same for Activ in 22 windows of 800 um over the black box (run
+       024)
    * - ``pe_array:drc:rule/M5.j``
      - Metal5, the partition's fullest routing layer, holds 24.5% drawn and
        8.2% fill, 32.7% of the die against the kit's global minimum of 35%:
@@ -305,7 +302,7 @@ Each row of signoff/pending, with its figure:
        1 to 2 tracks on Metal3; the 12-row outline leaves Metal5 at about
        32% with the same kind of fill (run 021)
    * - ``aukiview:drc:rule/TM1Fil.c``
-     - 55 markers: the chip's TopMetal1 core strap at x 1938.16 um, inside
+     - 53 markers: the chip's TopMetal1 core strap at x 1938.16 um, inside
        the partition's east edge, stands 0.82 um from the partition's own
        TopMetal1 fill, against 3.0 um; the core grid needs a 3 um halo
        around the partition (run 024)

@@ -48,12 +48,13 @@ before the run that this record gives:
 Sign-off
 --------
 
-The whole sign-off run (build/signoff/aukiview, 14 threads, started at
-06:07) had not ended when this record was written. 26 checks passed:
-lock, size, design, structure, placement, antenna, grid, parasitics,
-electrical, crossings, slack, equiv, corners, clocks, constrained,
-exceptions, sdc, coverage, bench, macros, gatesim, power, rtl, routing, ir
-and mutants. Its timing, on its own extraction (the worst end of each
+The whole sign-off run (build/signoff/aukiview, 14 threads, 86 minutes,
+5,163 s of them in DRC) ended SIGNOFF FAIL with 27 checks passed: lock,
+size, design, structure, placement, antenna, grid, parasitics, electrical,
+crossings, slack, equiv, corners, clocks, constrained, exceptions, sdc,
+coverage, bench, macros, gatesim, power, rtl, routing, ir, mutants and
+goals (die_area_um2 8,763,600, within 8,790,000). It failed drc, lvs and
+record, and levels is open on the partition. Its timing, on its own extraction (the worst end of each
 mode and corner in its timing files; the lockup latches, which borrow,
 show 0)::
 
@@ -73,15 +74,21 @@ passes: the partition's scan inputs stay as the RTL has them.
 The lvs check stopped with an error: the partition's own run ends OPEN,
 so nothing shows its GDS clean. The configuration now gives LVS the
 partition's netlist (make pe_array-cdl); a run of lvs alone on this layout
-(build/signoff/aukiview.lvs) had not ended when this was written.
+(build/signoff/aukiview.lvs) had not ended when this was written. The
+record check failed since the run was not recorded: its die area, core
+area, cell area (291,710 um2), power (122.07 mW, the pixel array's
+14.4 mW included) and excepted endpoints differ from run 020's recorded
+figures.
 
-The drc check had not ended either. Its main deck, front-end, wells and
-extra decks had run: clean but for the kit's bond pad markers, which
-sign-off does not count, 55 TopMetal1 fill spacings (TM1Fil.c) where the
+The drc check failed on 53 TopMetal1 fill spacings (TM1Fil.c) where the
 chip's TopMetal1 core strap at x 1938.16 um stands inside the partition's
 east edge, 0.82 um from the partition's own fill against 3.0 um, and one
 Metal1 fill spacing (M1Fil.c) at the partition's south-west corner. The
-density deck was still running.
+core grid needs a halo of 3 um round the partition, which is not yet made.
+The density rules over the black box stay open: the global Activ, GatPoly,
+Metal1 and Metal2 densities, Activ in 22 windows of 800 um and Metal1 to
+Metal5 in 18, 30, 15, 14 and 15. The main deck is otherwise clean; the
+kit's bond pad markers, which sign-off does not count, stand as before.
 
 The partition's whole run on the GDS with its fixed fill
 (build/signoff/pe_array, 1,721 s) ended SIGNOFF OPEN with 26 checks

@@ -211,11 +211,11 @@ of each run stands beside this table.
      - `023 <023-chip-outline-at-half-utilization.rst>`_
    * - 024
      - aukiview, 2,680 x 3,270 um
-     - Whole sign-off, extracted
+     - Whole sign-off, extracted: FAIL, 27 passed
      - +0.126
      - 0
      - +0.070 (fast)
      - 0 tiles
-     - 56 fill spacings at the partition's edge; density deck not ended
-     - not recorded
+     - 54 fill spacings at the partition's edge, black-box density
+     - 291,710
      - `024 <024-chip-half-utilization-signoff.rst>`_
