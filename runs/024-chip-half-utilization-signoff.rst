@@ -73,8 +73,8 @@ passes: the partition's scan inputs stay as the RTL has them.
 
 The lvs check stopped with an error: the partition's own run ends OPEN,
 so nothing shows its GDS clean. The configuration now gives LVS the
-partition's netlist (make pe_array-cdl); a run of lvs alone on this layout
-(build/signoff/aukiview.lvs) had not ended when this was written. The
+partition's netlist (make pe_array-cdl), and a run of lvs alone on this
+layout with it passed all 30 items (build/signoff/aukiview.lvs, 3,817 s). The
 record check failed since the run was not recorded: its die area, core
 area, cell area (291,710 um2), power (122.07 mW, the pixel array's
 14.4 mW included) and excepted endpoints differ from run 020's recorded
