@@ -361,7 +361,7 @@ each row, and matches the tile against the loaded models.
 The SAD against a model uses two passes over the pixel's bits. The first
 pass compares pixel P and model value Q with the carry alone and stores the
 sign s = (P < Q) in the mask flag. The second pass subtracts (P xor s) minus
-(Q xor s), which is |P - Q|, bit by bit with ``xor_mask``, and counts each
+(Q xor s), which is ``|P - Q|``, bit by bit with ``xor_mask``, and counts each
 difference bit with the shift of its bit position. Nothing but the sign is
 stored, so the difference needs no memory bits.
 
