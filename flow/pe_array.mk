@@ -40,7 +40,14 @@ pe_array_floorplan_settings := CORE_ROWS=176 CORE_SITES=2560 CORE_MARGIN_SITES=9
 # Power grid
 # One VDD and one VSS strap of TopMetal1 run over each PE column, a quarter
 # of the column in from its edges.
-pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=76.80 STRAP_OFFSET=19.20
+# A Metal5 strap of 3 um runs over the middle of each PE row (41.58 um),
+# centred on the row's eighth rail, 22.68 um above the row's foot, where the
+# signal wires of run 021 used a quarter of the Metal5 tracks against two
+# thirds near the row's edges. A PE holds 11 rows, so that rail is VSS in
+# one PE row and VDD in the next, and the straps take the rail's net: each
+# net's pitch is two PE rows.
+pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=76.80 STRAP_OFFSET=19.20 \
+	M5_STRAP_WIDTH=2.6 M5_STRAP_PITCH=83.16 M5_STRAP_OFFSET=19.49
 
 # Placement
 # The strip over the middle two and a half columns, where the clock gates
@@ -127,8 +134,12 @@ $(eval $(call pe_array_stage,cts,$(PE_ARRAY_DIR)/tree.odb,cts_shift.tcl,$$(pe_ar
 # the rows carry about three times the vertical demand; the placement report
 # routes with the same reserves. At 11 rows a PE, Metal3 ran over its reserve
 # of 0.15 by 1 or 2 tracks on 2 gcell edges of the logic rows, each with
-# free tracks, and 0.12 clears them (run 021).
-pe_array_routing_adjustments := Metal2 0.3 Metal3 0.12 Metal4 0.3 Metal5 0.15
+# free tracks, and 0.12 cleared them (run 021). The Metal5 supply straps
+# take 7 of the 99 Metal5 tracks of each PE row; with them Metal3 ran over
+# 0.12 by 1 track on one gcell edge, and 0.10 clears it (run 025). Lowering
+# Metal5's reserve to 0.10 instead cleared it too, but left 0.13 ns less
+# setup slack after routing.
+pe_array_routing_adjustments := Metal2 0.3 Metal3 0.10 Metal4 0.3 Metal5 0.15
 
 # Signals stay on Metal2 to Metal5, with pin access on Metal1; TopMetal1
 # holds the supply straps alone. The fillers hold no decoupling cells, whose

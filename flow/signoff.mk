@@ -158,11 +158,14 @@ signoff-checks: $(flat_inputs)
 # part runs to its end, so that one run lists every miss.
 .PHONY: signoff aukiview-signoff
 SIGNOFF_THREADS ?= 8
+# SIGNOFF_FLAGS=--record renews the chip's row of the run figures, as
+# PE_ARRAY_SIGNOFF_FLAGS does the partition's.
+SIGNOFF_FLAGS ?=
 
 aukiview-signoff: aukiview-gds pe_array-cdl
 	@mkdir -p $(aukiview_logs)
 	@echo "signoff: aukiview, whole run into build/signoff/aukiview"
-	@start=$$SECONDS; signoff run signoff/aukiview.toml --out build/signoff/aukiview -j $(SIGNOFF_THREADS) \
+	@start=$$SECONDS; signoff run signoff/aukiview.toml --out build/signoff/aukiview -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 		> $(aukiview_logs)/signoff.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures)|^ +(fail|error)" $(aukiview_logs)/signoff.log; \
 	echo "signoff: exit $$status after $$((SECONDS - start)) s"; exit $$status

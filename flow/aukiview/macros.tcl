@@ -85,6 +85,25 @@ set partition_top [expr {$partition_y + $partition_h}]
 if {$pixel_y - $partition_top < $readout_channel - 1e-6} { error "the readout channel is narrower than $readout_channel um" }
 place_at $partition $partition_x $partition_y R0
 
+# Keep the top's wires off the partition's edge strip
+# The partition's abstract leaves the strip between its edge and its core
+# open on some layers, and the router ran the top's wires there up to
+# 2.9 um in on Metal1, where the partition's own fill begins 2.5 um in
+# (run 024). The partition has no pins on Metal1, Metal2 or Metal5, which
+# are closed over the whole outline; its pins on Metal3 and Metal4 lie in a
+# 2 um strip along its edges, so those layers are closed inside that strip,
+# which keeps the top's wires more than the fill's 0.42 um clearance from
+# it.
+set partition_box [list $partition_x $partition_y [expr {$partition_x + $partition_w}] $partition_top]
+foreach layer {Metal1 Metal2 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap v $partition_box {um $v}]
+}
+lassign $partition_box bx0 by0 bx1 by1
+foreach layer {Metal3 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [um [expr {$bx0 + $partition_pin_strip}]] \
+        [um [expr {$by0 + $partition_pin_strip}]] [um [expr {$bx1 - $partition_pin_strip}]] [um [expr {$by1 - $partition_pin_strip}]]
+}
+
 # SRAM columns
 # The SRAMs' pins lie along one long edge. R90 turns that edge to the east,
 # R270 to the west.

@@ -139,6 +139,78 @@ foreach name {VDD VSS} {
 }
 puts "power: $removed core supply shapes taken out of the macro's top halo"
 
+# Take the core straps off the partition
+# The partition's abstract closes TopMetal1 only over its own straps, so the
+# grid ran a core strap over its east edge; the partition's TopMetal1 fill
+# lies under it. Every core shape of TopMetal1 within the clearance of the
+# partition's outline is cut back to the clearance, and the vias on the cut
+# parts go with them. The TopMetal2 straps cross the partition on its fill
+# lanes and keep their vias onto its pins. The Metal1 rails end 1.44 um from
+# the partition with the rows, clear of its Metal1 fill 2.5 um inside.
+set tm1 [$tech findLayer TopMetal1]
+set tm2 [$tech findLayer TopMetal2]
+set partition_inst [$block findInst $partition_instance]
+set pbox [$partition_inst getBBox]
+set clear [ord::microns_to_dbu $partition_grid_clearance]
+set zx0 [expr {[$pbox xMin] - $clear}]
+set zy0 [expr {[$pbox yMin] - $clear}]
+set zx1 [expr {[$pbox xMax] + $clear}]
+set zy1 [expr {[$pbox yMax] + $clear}]
+# The partition's own supply pins on TopMetal1, onto which the TopMetal2
+# straps drop their vias
+set partition_pins {}
+foreach iterm [$partition_inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+            set box [odb::Rect]
+            $box init [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]
+            [$partition_inst getTransform] apply $box
+            lappend partition_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+proc on_partition_pin {sbox pins} {
+    foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} { return 1 }
+    }
+    return 0
+}
+set cut_wires 0
+set cut_vias 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox xMax] <= $zx0 || [$sbox xMin] >= $zx1 || [$sbox yMax] <= $zy0 || [$sbox yMin] >= $zy1} continue
+            if {[$sbox isVia]} {
+                set kind [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[$kind getTopLayer] ne $tm1 && [$kind getBottomLayer] ne $tm1} continue
+                if {[$kind getTopLayer] eq $tm2 && [on_partition_pin $sbox $partition_pins]} continue
+                odb::dbSBox_destroy $sbox
+                incr cut_vias
+                continue
+            }
+            set layer [$sbox getTechLayer]
+            if {$layer ne $tm1} continue
+            # Keep the parts outside the clearance: below, above, west and east
+            set type [$sbox getWireShapeType]
+            set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
+            foreach part [list [list $x0 $y0 $x1 $zy0] [list $x0 $zy1 $x1 $y1] \
+                    [list $x0 [expr {max($y0, $zy0)}] $zx0 [expr {min($y1, $zy1)}]] \
+                    [list $zx1 [expr {max($y0, $zy0)}] $x1 [expr {min($y1, $zy1)}]]] {
+                lassign $part px0 py0 px1 py1
+                if {$px1 > $px0 && $py1 > $py0} {
+                    odb::dbSBox_create $swire $layer $px0 $py0 $px1 $py1 $type
+                }
+            }
+            odb::dbSBox_destroy $sbox
+            incr cut_wires
+        }
+    }
+}
+puts "power: $cut_wires core TopMetal1 shapes cut back and $cut_vias vias removed within $partition_grid_clearance um of the partition"
+
 # Feed the readout channel from the ring on both sides
 # The grid's TopMetal2 straps through the channel end at the last TopMetal1
 # strap they cross, short of the columns beside it, so that the readout

@@ -184,6 +184,13 @@ set channel_mouth 40.0
 # edge and every 80 um above.
 set partition_instance u_pe_array
 set partition_strap_lane 40.0
+# The partition's pins lie within 2 um of its edge; its metal fill keeps
+# 2.5 um off the edge, and its top metals' fill 5 um. The core grid keeps
+# 3 um off its outline on TopMetal1, the spacing that TopMetal1 fill needs
+# (TM1Fil.c): a core strap 2 um inside its east edge stood 0.82 um from
+# that fill (run 024).
+set partition_pin_strip 2.0
+set partition_grid_clearance 3.0
 
 # Clock trunk
 # A root buffer beside the CLK pad drives a trunk of double width and
