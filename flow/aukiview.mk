@@ -200,6 +200,11 @@ $(eval $(call aukiview_stage,shift_eco,$(AUKIVIEW_DIR)/final.odb,shift_eco.tcl,$
 aukiview-final: $(AUKIVIEW_DIR)/shift_eco.odb
 .PHONY: aukiview-final
 
+# The final DEF and netlist, which the GDS merge and the hand-off read, are
+# written by the shift-mode stage beside its database
+$(AUKIVIEW_DIR)/final/aukiview.def $(AUKIVIEW_DIR)/final/aukiview.v: $(AUKIVIEW_DIR)/shift_eco.odb
+	@test -s $@ || { echo "final: $@ was not written by the shift-mode stage"; exit 1; }
+
 # Report timing, utilization, overflow and cells at placement
 aukiview_reports := $(AUKIVIEW_DIR)/reports
 
