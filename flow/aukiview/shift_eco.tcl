@@ -17,6 +17,28 @@ set inserted [llength [[ord::get_db_block] getInsts]]
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Keep more hold at the partition's scan inputs
+# A path from a scan input pad into the partition does not share the clock
+# trunk, which sign-off's extraction reads slower than this flow's: SCAN_IN[0]
+# to the partition's first scan register had +0.285 ns of hold here at the
+# fast corner, +0.016 ns by sign-off's own timing and -0.017 ns flat (run
+# 025). A delay cell goes in front of each scan input pin of the partition
+# whose hold slack here is under the margin, until it is met.
+set scan_hold_cells 0
+foreach pin [get_pins $partition_instance/scan_in*] {
+    set name [get_full_name $pin]
+    for {set round 0} {$round < 3} {incr round} {
+        set slack [get_property $pin slack_min]
+        if {$slack >= $::env(PARTITION_SCAN_HOLD_MARGIN)} break
+        insert_buffer -buffer_cell $::env(PARTITION_SCAN_HOLD_CELL) -load_pins [list $pin] \
+            -buffer_name partition_scan_hold -net_name partition_scan_hold
+        incr scan_hold_cells
+        puts [format "shift eco: %s hold %.3f ns, a delay cell put in front" $name $slack]
+    }
+    puts [format "shift eco: %s hold %.3f ns" $name [get_property $pin slack_min]]
+}
+puts "shift eco: $scan_hold_cells delay cells at the partition's scan inputs"
 detailed_placement
 global_route -end_incremental -allow_congestion
 filler_placement $::env(FILL_CELLS)
