@@ -219,3 +219,13 @@ of each run stands beside this table.
      - 54 fill spacings at the partition's edge, black-box density
      - 291,710
      - `024 <024-chip-half-utilization-signoff.rst>`_
+   * - 025
+     - pe_array with Metal5 straps; aukiview kept off its edge
+     - make signoff from a clean checkout: pe_array PASS (27), aukiview OPEN (28 passed, black-box density), own flat timing FAIL
+     - +0.519 / +0.047
+     - 0
+     - +0.066 / +0.016 (fast); -0.017 flat
+     - 0 / 0 tiles
+     - clean / black-box density (pending)
+     - 605,073 / 292,282
+     - `025 <025-partition-metal5-straps-clean-signoff.rst>`_

@@ -1,28 +1,28 @@
 name,figure,value
 aukiview,bench_frame_cycles,70000
-aukiview,cell_area_um2,302252
-aukiview,core_area_um2,5.30209e+06
-aukiview,die_area_um2,9.0653e+06
-aukiview,excepted_endpoints,4937
+aukiview,cell_area_um2,292282
+aukiview,core_area_um2,5.08068e+06
+aukiview,die_area_um2,8.7636e+06
+aukiview,excepted_endpoints,4941
 aukiview,exceptions,12
-aukiview,hold_slack_ns,0.092934
+aukiview,hold_slack_ns,0.015763
 aukiview,max_delays_ns,74.284
 aukiview,period_ns,7.142
-aukiview,power_mw,107.634
+aukiview,power_mw,108.327
 aukiview,setup_slack_ns,0
-aukiview,synth_cells,11368
-aukiview,timed_endpoints,18100
-aukiview,wire_length_um,2.48426e+06
+aukiview,synth_cells,11289
+aukiview,timed_endpoints,18102
+aukiview,wire_length_um,2.46128e+06
 pe_array,bench_frame_cycles,70000
-pe_array,cell_area_um2,605877
+pe_array,cell_area_um2,605073
 pe_array,core_area_um2,817496
 pe_array,die_area_um2,832599
 pe_array,excepted_endpoints,0
 pe_array,exceptions,3
-pe_array,hold_slack_ns,0.08685
+pe_array,hold_slack_ns,0.066213
 pe_array,period_ns,7.142
-pe_array,power_mw,13.9427
-pe_array,setup_slack_ns,0.506979
+pe_array,power_mw,14.0965
+pe_array,setup_slack_ns,0.518954
 pe_array,synth_cells,29354
 pe_array,timed_endpoints,34368
-pe_array,wire_length_um,2.84683e+06
+pe_array,wire_length_um,2.84244e+06
