@@ -244,3 +244,42 @@ exist yet, the row says so.
      - Minor
      - The plan's Floorplan section and the README give the new outline.
      - This document set, with run 024.
+   * - R25
+     - The partition's Metal5 held 32.7% of its die against the kit's global
+       minimum of 35%: fill 1 um wide at 0.42 um from the wires reaches only
+       9.7% of the die on that layer, and channels kept free for fill ran
+       global routing over.
+     - Moderate
+     - A 2.6 um Metal5 supply strap over the middle of each PE row, where
+       the signal wires used a quarter of the Metal5 tracks, joined to the
+       TopMetal1 straps that it crosses; VSS and VDD take turns. Metal3's
+       global-routing reserve goes from 0.12 to 0.10 for the horizontal
+       demand that the straps move onto it.
+     - Run 025: Metal5 36.7% (29.6% drawn, 7.1% fill), 0 overflow, 0 router
+       markers; the partition's drc passes, density on.
+   * - R26
+     - The partition's abstract closes TopMetal1 only over its own straps
+       and leaves its edge strip open on Metal1, so the top's grid ran a
+       TopMetal1 strap 2 um inside its east edge and the router ran Metal1
+       wires up to 2.9 um in, where the partition's fill begins 2.5 um in:
+       53 TM1Fil.c and 1 M1Fil.c markers.
+     - Serious
+     - The top's grid cuts TopMetal1 back to 3 um off the partition; the
+       top closes Metal1, Metal2 and Metal5 over the partition's outline and
+       Metal3 and Metal4 inside its 2 um pin strip.
+     - Run 025: the chip's drc passes every rule but the black box's
+       density rules; no router marker at the partition's pins.
+   * - R27
+     - SCAN_IN[0] to the partition's first scan register held -0.017 ns
+       of hold at the fast corner in flat timing of both levels on
+       sign-off's extraction, +0.016 ns by sign-off with the partition's
+       view and +0.285 ns on the flow's extraction, which reads the clock
+       trunk to the west column about 0.28 ns faster; a path from a pad
+       does not share the trunk.
+     - Serious
+     - The shift-mode ECO puts a delay cell in front of each of the
+       partition's scan inputs whose hold on the flow's timing is under
+       0.40 ns. Why the extractions differ on the trunk is not traced.
+     - Run 025: the flat check failed on make signoff's layout; on the
+       layout rebuilt with the ECO, sign-off's slack check (+0.064 ns) and
+       the flat check (+0.064 ns) pass. Its whole run is not made.

@@ -173,7 +173,9 @@ a missing GDS reader fails the check.
        signoff/aukiview.toml names
 
 A pin of the abstract that the GDS does not label is printed as a note. On
-the layout of run 020 that is AVDD, AVSS and VRST, as described above.
+the layout of run 020 that was AVDD, AVSS and VRST; since run 024 each has a
+port on its bond pads, and the check of run 025 (142 items passed) prints no
+such note.
 
 Pad list
 --------

@@ -578,15 +578,24 @@ holds 605,877 um2 of cells, 74.1% of the core (run 021).
 The clock gates are held where the placement leaves them while the clock
 tree is built, and the placement caps the logic rows of the middle two and a
 half columns at 65%, since each gate's 16 registers span the whole row and
-draw the gates to its middle. The horizontal layers keep reserves of 0.12
+draw the gates to its middle. The horizontal layers keep reserves of 0.10
 (Metal3) and 0.15 (Metal5) in global routing, the vertical ones 0.3. The
 supply straps, the pins and the scan ports are placed from the PE pitch that
 the floorplan finds, so they follow the outline.
 
+The partition's grid is Metal1 rails, a VDD and a VSS strap of TopMetal1
+(2.2 um) over each PE column, with the supply pins on TopMetal1, and a
+Metal5 strap of 2.6 um over the middle of each PE row, between two rails,
+VSS and VDD in turn, joined to the TopMetal1 straps that it crosses. The
+Metal5 straps lie where the signal wires of run 021 used a quarter of the
+Metal5 tracks, against two thirds near the rows' edges; they take 7 of the
+99 Metal5 tracks of a PE row and carry current between the columns, and
+they lift Metal5 to the kit's global density minimum (run 025).
+
 The partition carries its own fill in its top cell, cut from the open area
 of each metal in pieces at least 1 um wide, 0.42 um apart and 0.42 um off
 drawn metal. The cells hold 38.7% Activ and 20.1% GatPoly, so no front-end
-fill is needed. With the fill, the density of the die is:
+fill is needed. With the fill, the density of the die is (run 025):
 
 .. list-table::
    :header-rows: 1
@@ -596,19 +605,19 @@ fill is needed. With the fill, the density of the die is:
      - With fill
    * - Metal1
      - 33.5%
-     - 46.9%
+     - 47.0%
    * - Metal2
-     - 9.7%
+     - 9.8%
      - 39.5%
    * - Metal3
-     - 28.3%
-     - 35.4%
+     - 28.8%
+     - 35.2%
    * - Metal4
      - 9.0%
-     - 44.9%
+     - 44.8%
    * - Metal5
-     - 24.5%
-     - 32.7%
+     - 29.6%
+     - 36.7%
    * - TopMetal1
      - 5.6%
      - 31.6%
@@ -616,16 +625,20 @@ fill is needed. With the fill, the density of the die is:
      - 0%
      - 31.2%
 
-Metal5 stays under the kit's global minimum of 35% (run 021). It carries
-the rows' horizontal wires with Metal3, and the room between them is mostly
-too narrow for fill, while channels kept free of wires for fill ran global
-routing over capacity.
+Without its supply straps, Metal5 held 24.5% drawn and 32.7% with fill, under
+the kit's global minimum of 35% (run 021): it carries the rows' horizontal
+wires with Metal3, the room between them is mostly too narrow for fill, and
+channels kept free of wires for fill ran global routing over capacity.
+Metal3, at 35.2%, is the layer with the least margin now.
 
 Fill keeps 2.5 um off the die's edge on Metal1 to Metal5 and 5 um on the top
 metals. The chip's TopMetal2 straps cross the partition east to west, so its
 TopMetal2 fill leaves a lane of 24 um centred 40 um above the partition's
 bottom edge and every 80 um up. The chip must place its straps, 10 um wide,
-on these lanes.
+on these lanes. The partition's abstract leaves its edge strip open on some
+layers, so the chip keeps its TopMetal1 grid 3 um off the partition, closes
+Metal1, Metal2 and Metal5 over its outline, and Metal3 and Metal4 inside its
+2 um pin strip (run 025).
 
 Clocks and resets
 -----------------
