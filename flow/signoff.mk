@@ -162,7 +162,7 @@ SIGNOFF_THREADS ?= 8
 # PE_ARRAY_SIGNOFF_FLAGS does the partition's.
 SIGNOFF_FLAGS ?=
 
-aukiview-signoff: aukiview-gds aukiview-views pe_array-cdl pe_array-final-views
+aukiview-signoff: aukiview-gds aukiview-views pe_array-final-views
 	@mkdir -p $(aukiview_logs)
 	@echo "signoff: aukiview, whole run into build/signoff/aukiview"
 	@start=$$SECONDS; signoff run signoff/aukiview.toml --out build/signoff/aukiview -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
