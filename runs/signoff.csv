@@ -1,18 +1,18 @@
 name,figure,value
 aukiview,bench_frame_cycles,70000
-aukiview,cell_area_um2,292282
+aukiview,cell_area_um2,292298
 aukiview,core_area_um2,5.08068e+06
 aukiview,die_area_um2,8.7636e+06
 aukiview,excepted_endpoints,4941
 aukiview,exceptions,12
-aukiview,hold_slack_ns,0.015763
+aukiview,hold_slack_ns,0.064067
 aukiview,max_delays_ns,74.284
 aukiview,period_ns,7.142
-aukiview,power_mw,108.327
+aukiview,power_mw,122.423
 aukiview,setup_slack_ns,0
 aukiview,synth_cells,11289
 aukiview,timed_endpoints,18102
-aukiview,wire_length_um,2.46128e+06
+aukiview,wire_length_um,2.4613e+06
 pe_array,bench_frame_cycles,70000
 pe_array,cell_area_um2,605073
 pe_array,core_area_um2,817496
