@@ -279,7 +279,23 @@ exist yet, the row says so.
      - Serious
      - The shift-mode ECO puts a delay cell in front of each of the
        partition's scan inputs whose hold on the flow's timing is under
-       0.40 ns. Why the extractions differ on the trunk is not traced.
-     - Run 025: the flat check failed on make signoff's layout; on the
-       layout rebuilt with the ECO, sign-off's slack check (+0.064 ns) and
-       the flat check (+0.064 ns) pass. Its whole run is not made.
+       0.40 ns. On the trunk net, sign-off's extraction sums 4,154 ohm
+       and the flow's 1,512 ohm, about what the default and the doubled
+       width of its wires give; that sign-off's extractor does not credit
+       the non-default width is inferred from these sums, not traced.
+     - Run 025: the flat check failed on make signoff's layout. Run 026,
+       make signoff from a clean checkout with the ECO: one delay cell, at
+       scan input 0; sign-off's hold +0.064 ns and the flat check's
+       +0.064 ns at the fast corner, both at another end.
+   * - R28
+     - The chip's sign-off gave 108.3 mW on the workload, 13.8 mW under run
+       024's: the configuration named the partition's netlist for LVS, an
+       entry kept from when the partition's own run was open, and sign-off
+       then took the partition as a plain macro, judged no levels and
+       counted only its timing view's power, which is none.
+     - Moderate
+     - The netlist entry is taken out, so that LVS takes the partition as
+       checked by its own passing run, levels reads that run and power adds
+       its 14.1 mW.
+     - Run 026: on its layout with that configuration, lvs (29 items),
+       levels and power passed, 122.42 mW; the release run made with it.
