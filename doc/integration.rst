@@ -6,14 +6,12 @@ Aukiview-VPU is a 128 x 128-pixel vision sensor in IHP SG13G2 that runs at
 It holds the pixel-array macro from the sensor team (``u_pixel_array``,
 1,440 x 1,600 um, placed at (620.16, 1288.16) um, orientation N), the
 hardened PE array (``u_pe_array``, 1,237.44 x 672.84 um, at (707.04, 472.50)
-um), eight SRAMs and a ring of 60 pads. Figures are from run 025, ``make
-signoff`` from a clean checkout of commit b8a049c (the partition SIGNOFF
-PASS, the chip SIGNOFF OPEN on the black box's density rules, the project's
-flat timing check failed on one scan input). The generated reports
-(doc/reports/, ``make reports``) are still those of run 020: run 025's
-build folder was lost before they were written from it. Later commits add one
-delay cell at the partition's scan input 0 (ECO of commit ac7d01b), whose
-layout has not had its whole sign-off run.
+um), eight SRAMs and a ring of 60 pads. Figures are from run 026, ``make
+signoff`` from a clean checkout of commit ac7d01b, which passed (the
+partition SIGNOFF PASS, the chip SIGNOFF OPEN on the black box's density
+rules only, every one of the project's own checks passed), and from the
+release run on its results at commit 86e0eba. The generated reports
+(doc/reports/, ``make reports``) give them in full.
 
 Carrier and pinout
 ------------------
@@ -59,7 +57,7 @@ carrier too. The IR figures below assume that every VDD and VSS pad is
 bonded, since sign-off feeds each rail at all six of its pads.
 
 Sign-off's grid check found every supply net fed and connected, and the
-project's sensor supply check passed on the DEF and the GDS (run 025). The
+project's sensor supply check passed on the DEF and the GDS (run 026). The
 static IR drop on the workload, with the pixel array's 12 mA readout draw,
 is the sum of both levels:
 
@@ -82,14 +80,13 @@ is the sum of both levels:
      - 1.26%
      - 3%
 
-Sign-off's power check gives 108.3 mW on the workload at the typical corner
-(run 025). Its macros' 17.3 mW hold the SRAMs' 2.9 mW and the pixel array's
-14.4 mW readout draw, which the chip's limits state; the partition enters
-only as far as its timing view states, and its own run gives it 14.1 mW.
-The pads take 69.0 mW, of which sign-off gives 57.2 mW to the seven analog
-pads, a share that is not explained yet. Run 024 gave 122.07 mW; the
-difference has not been traced. doc/reports/power.rst breaks run 020's
-figures down.
+Sign-off's power check gives 122.4 mW on the workload at the typical corner
+(run 026, with the configuration of commit 43475b5): the partition's 14.1
+mW from its own run, the SRAMs' 2.9 mW, the pixel array's 14.4 mW readout
+draw, which the chip's limits state, and 69.0 mW in the pads, of which
+sign-off gives 57.2 mW to the seven analog pads (8.17 mW of switching power
+each, though the workload gives their pad pins no activity), a share that
+is not explained yet. doc/reports/power.rst breaks the figures down.
 
 Merging the pixel array
 -----------------------
@@ -145,12 +142,12 @@ DOUT and DOUT_VALID change 3.57 ns after each rising DOUT_CLK edge. At the
 pins, with 10 pF on every output, they are valid from 6.4 ns before to 2.0 ns
 after the rising DOUT_CLK edge, and you sample them on that edge. The flat
 timer gives +1.395 ns of setup (DOUT[8], slow corner) and +1.357
-ns of hold (DOUT[14], fast corner) against that window (run 025). DOUT_CLK runs whenever
+ns of hold (DOUT[14], fast corner) against that window (run 026). DOUT_CLK runs whenever
 the chip is out of reset.
 
 SPI_MOSI and SPI_CS_N are valid at the pins from 0 to 20 ns (40% of the
 SCLK period) after the rising SCLK edge, and SPI_MISO is valid 20 ns before
-the next rising edge. The least SPI margins of run 025 are +3.133 ns
+the next rising edge. The least SPI margins of run 026 are +3.133 ns
 from SPI_CS_N to SPI_MISO and +0.815 ns on RST_N's gate to SPI_MISO, whose
 bound is one clk period from pin to pin.
 
@@ -161,7 +158,7 @@ from 2.9 to 10 ns after the CLK pin's edge.
 The clock tree reaches every register of both levels within 3.367 ns of the
 CLK pin with 0.490 ns of skew, the pixel array's internal clock and the
 divided clock's registers included (flat, slow corner, sign-off's
-extraction, run 025), within the limits of 3.5 and 0.6 ns.
+extraction, run 026), within the limits of 3.5 and 0.6 ns.
 
 Resets
 ------
@@ -213,7 +210,7 @@ tied low in the application.
 
 Each chain enters its partition chain straight from the SCAN_IN pad, then
 passes a lockup latch into a segment of the chip that ends on SCAN_OUT (run
-025, project's scan shift check). The tester must keep to these times at the
+026, project's scan shift check). The tester must keep to these times at the
 pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
 
 .. list-table::
@@ -221,7 +218,7 @@ pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
 
    * - Pins
      - Timing
-     - Margin, run 025
+     - Margin, run 026
    * - TEST_MODE
      - Held high for the whole test
      - Not timed (a constant)
@@ -230,8 +227,8 @@ pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
      - Setup +8.100 ns, hold +6.335 ns
    * - SCAN_IN, SPI_MOSI, SPI_CS_N
      - Change from 0 to 16 ns after the edge
-     - SCAN_IN setup +20.674 ns, hold -0.017 ns at the fast corner
-       (SCAN_IN[0]; +0.064 ns with the ECO of commit ac7d01b)
+     - SCAN_IN setup +20.674 ns, hold +0.216 ns at the fast corner
+       (SCAN_IN[0], behind one delay cell)
    * - SCAN_OUT, SPI_MISO, STROBE, IRQ, DOUT, DOUT_VALID
      - Valid from 24 ns after the edge until the next rising edge
      - SCAN_OUT setup +13.886 ns, hold +3.172 ns
@@ -287,20 +284,20 @@ Each row of signoff/pending, with its figure:
      - The kit's global density rules: the pixel array is a black box whose
        GDS holds its pins and outline only, 2.3 mm2 of the 8.8 mm2 die
        without Activ, GatPoly or metal, so Activ and GatPoly stay under
-       their global minimums of 35% and 15% (runs 024 and 025, AFil.g and
+       their global minimums of 35% and 15% (runs 024 to 026, AFil.g and
        GFil.g)
    * - ``aukiview:drc:rule/*.j``
      - The same black box leaves Metal1 and Metal2 under their global
-       minimum of 35% (runs 024 and 025, M1.j and M2.j)
+       minimum of 35% (runs 024 to 026, M1.j and M2.j)
    * - ``aukiview:drc:rule/*Fil.h``
      - The 800 um windows that lie over the black box stay under 25% on
        Metal1 to Metal5, for the same reason: 18, 29, 15, 14 and 15 windows
-       (run 025; 18, 30, 15, 14 and 15 in run 024)
+       (runs 025 and 026; 18, 30, 15, 14 and 15 in run 024)
    * - ``aukiview:drc:rule/AFil.g2``
      - The same for Activ in 22 windows of 800 um over the black box (runs
-       024 and 025)
+       024 to 026)
 
 The pixel array is a black box in this GDS, drawn as its pins and outline,
 so the density rules over its 2.3 mm2 are judged only once its own GDS is
 merged in its place. The partition passes every density rule on its own
-die, its Metal5 with supply straps over its PE rows (36.7%, run 025).
+die, its Metal5 with supply straps over its PE rows (36.7%, runs 025 and 026).
