@@ -58,8 +58,9 @@ bonded, since sign-off feeds each rail at all six of its pads.
 
 Sign-off's grid check found every supply net fed and connected, and the
 project's sensor supply check passed on the DEF and the GDS (run 026). The
-static IR drop on the workload, with the pixel array's 12 mA readout draw,
-is the sum of both levels:
+static IR drop on the workload, with the pixel array's 12 mA readout draw
+and the partition's current drawn at its pins, is the sum of both levels
+(release run on run 026's layout):
 
 .. list-table::
    :header-rows: 1
@@ -70,14 +71,14 @@ is the sum of both levels:
      - Sum
      - Limit
    * - VDD
-     - 1.03%
+     - 1.11%
      - 0.062%
-     - 1.09%
+     - 1.18%
      - 3%
    * - VSS
-     - 1.21%
+     - 1.29%
      - 0.055%
-     - 1.26%
+     - 1.34%
      - 3%
 
 Sign-off's power check gives 122.4 mW on the workload at the typical corner

@@ -229,3 +229,13 @@ of each run stands beside this table.
      - clean / black-box density (pending)
      - 605,073 / 292,282
      - `025 <025-partition-metal5-straps-clean-signoff.rst>`_
+   * - 026
+     - pe_array; aukiview with the scan input ECO
+     - make signoff from a clean checkout, passed: pe_array PASS (27), aukiview OPEN (28 passed, black-box density), own checks all PASS; then the release run
+     - +0.519 / +0.047
+     - 0
+     - +0.066 / +0.064 (fast); +0.064 flat
+     - 0 / 0 tiles
+     - clean / black-box density (pending)
+     - 605,073 / 292,298
+     - `026 <026-clean-signoff-scan-input-eco-release.rst>`_
