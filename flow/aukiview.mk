@@ -41,8 +41,13 @@ aukiview_fast_libs := $(LIBERTY_FAST) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/
 	macro/pixel_array/pixel_array_fast.lib $(PARTITION_LIB_FAST)
 
 # Synthesis reads the pads' Liberty from a copy without the analog pad's
-# self arc, which it refuses
-aukiview_synth_io_lib := $(AUKIVIEW_DIR)/views/sg13g2_io_slow.lib
+# self arc, which it refuses. Its padres pin stays as the kit has it there:
+# the direction changes nothing that synthesis maps, but it reorders the
+# mapping (11,340 cells against 11,326), and release 1.0's netlist stays.
+aukiview_synth_io_lib := $(AUKIVIEW_DIR)/views/sg13g2_io_synth.lib
+$(aukiview_synth_io_lib): $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(AUKIVIEW_FLOW)/io_liberty.py
+	@mkdir -p $(@D)
+	@python3 $(AUKIVIEW_FLOW)/io_liberty.py $< $@ --synthesis
 
 aukiview_io_kit_lib_slow := sg13g2_io_slow_1p08V_3p0V_125C.lib
 aukiview_io_kit_lib_typ := sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -54,8 +59,8 @@ $(AUKIVIEW_DIR)/views/sg13g2_io_%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
 	@python3 $(AUKIVIEW_FLOW)/io_liberty.py $< $@
 
 # Views that sign-off reads from build/: the pads' Liberty of each corner,
-# without the analog pad's arc and function on its own pin, and the pads'
-# and bond pad's joined LEF and GDS
+# without the analog pad's arc and function on its own pin and with its
+# padres pin an input, and the pads' and bond pad's joined LEF and GDS
 aukiview_pad_views := $(AUKIVIEW_DIR)/views/sg13g2_pads.lef $(AUKIVIEW_DIR)/views/sg13g2_pads.gds
 aukiview_signoff_views := $(foreach corner,slow typ fast,$(AUKIVIEW_DIR)/views/sg13g2_io_$(corner).lib) $(aukiview_pad_views)
 .PHONY: aukiview-views

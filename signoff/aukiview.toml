@@ -25,7 +25,9 @@ sdc = ["constraints/aukiview_shift.sdc"]
 # Liberty of each corner is added, from a copy that the flow writes (make
 # aukiview-views): there the analog pad's pad pin has no arc to itself and
 # no function of itself, which the gate-level simulation built as a wire
-# driving itself.
+# driving itself. Its open padres pin is an input there: as an inout pin it
+# drove its own 15 pF at the power analysis's default activity, 8.17 mW a
+# pad at the typical corner (run 026).
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["build/aukiview/views/sg13g2_io_slow.lib"]

@@ -38,15 +38,32 @@ def drop_analog_function(text):
     return text[:line] + text[line + len('function : "(pad)";'):]
 
 
+def analog_padres_input(text):
+    # The padres pin stays open on this chip. As an inout pin it drives its
+    # own 15 pF, and power analysis gives an open driver the default input
+    # activity, 8.2 mW a pad at 3.3 V, so the copy declares it an input.
+    cell = text.find("cell (sg13g2_IOPadAnalog)")
+    pin = text.find("pin (padres)", cell)
+    line = text.find("direction : inout;", pin)
+    if min(cell, pin, line) < 0 or text.find("pin (", pin + 1, line) != -1:
+        raise SystemExit("io_liberty: no direction on the analog pad's padres pin")
+    return text[:line] + "direction : input;" + text[line + len("direction : inout;"):]
+
+
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: io_liberty.py KIT_LIBERTY OUT")
-    source, out = sys.argv[1:]
+    if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["--synthesis"]):
+        raise SystemExit("usage: io_liberty.py KIT_LIBERTY OUT [--synthesis]")
+    source, out = sys.argv[1:3]
     with open(source) as handle:
         copy = drop_analog_function(drop_analog_arc(handle.read()))
+    if sys.argv[3:]:
+        note = ""
+    else:
+        copy = analog_padres_input(copy)
+        note = ", its padres pin an input"
     with open(out, "w") as handle:
         handle.write(copy)
-    print(f"io_liberty: wrote {out} without the analog pad's pad-to-pad arc and function")
+    print(f"io_liberty: wrote {out} without the analog pad's pad-to-pad arc and function{note}")
 
 
 if __name__ == "__main__":
