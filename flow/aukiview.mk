@@ -120,10 +120,15 @@ aukiview_shift_settings := LIBERTY_FAST="$(aukiview_fast_libs)" SETUP_MARGIN=0.0
 # Routing
 # Detailed routing starts only from global routes without overflow; a trial
 # on congested routes has to be asked for with ROUTE_CONGESTED=1.
+# The rows are filled with decap cells down to 1.92 um gaps, and with plain
+# fillers below that. Every filling comes ahead of a detailed route, since a
+# decap cell's Metal1 placed beside routed wires breaks the kit's M1.b.
+# Besides decoupling, the decap cells bring the rows' Activ and GatPoly
+# towards the kit's global densities.
 aukiview_route_settings := LIBERTY_FAST="$(aukiview_fast_libs)" CLOCK_TREE_BUILT=1 \
 	ROUTING_ADJUSTMENTS="$(aukiview_global_route_adjustments)" \
 	SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 REPORT_DIR=$(AUKIVIEW_DIR)/reports DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 BLOCK_ANTENNA_MARGIN=15 \
-	FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+	FILL_CELLS="sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1"
 
 # Reports
 aukiview_report_settings := ROUTING_ADJUSTMENT=0.3 REPORT_HOOK=$(REPORT_HOOK)
@@ -194,7 +199,7 @@ $(eval $(call aukiview_stage,route,$(AUKIVIEW_DIR)/groute.odb,route.tcl,$(aukivi
 # a diode's pin.
 aukiview_final_settings := $(aukiview_route_settings) RCX_RULES=$(PLATFORM)/IHP_rcx_patterns.rules \
 	SPEF_DIR=$(AUKIVIEW_DIR)/spef SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 ANTENNA_BUFFER=sg13g2_buf_2 \
-	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner"
+	PHYSICAL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8 bondpad_70x70 sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner"
 
 $(eval $(call aukiview_stage,final,$(AUKIVIEW_DIR)/route.odb,final.tcl,$(aukiview_final_settings),$(AUKIVIEW_FLOW)/extract.tcl))
 
