@@ -62,5 +62,6 @@ print(f"seal_ring: {shapes} shapes, ring metal within {reach:.1f} um of the die 
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(os.environ["GDS_OUT"], options)
 print(f"seal_ring: wrote {os.environ['GDS_OUT']} in {time.time() - start:.0f} s")

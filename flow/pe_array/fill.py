@@ -159,6 +159,7 @@ print(f"fill: Activ {density(ACTIV):.1%} and GatPoly {density(GATPOLY):.1%} "
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(os.environ["GDS_OUT"], options)
 print(f"fill: wrote {total_shapes} shapes into {os.environ['TOP']} of {os.environ['GDS_OUT']} "
       f"in {time.time() - start:.0f} s")

@@ -38,5 +38,8 @@ for info in layout.layer_infos():
         labels += sum(1 for shape in shapes.each() if shape.is_text())
 print(f"gds: {pins} pin shapes and {labels} labels on the top")
 
-layout.write(os.environ["GDS"])
+# Write without a date, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], options)
 print(f"gds: wrote {os.environ['GDS']}")
