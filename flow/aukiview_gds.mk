@@ -40,10 +40,10 @@ $(aukiview_gds_sealed): $(aukiview_gds_merged) $(aukiview_gds_flow)/seal_ring.py
 	echo "seal_ring: took $$((SECONDS - start)) s"
 
 # Fill the metals, Activ and GatPoly
-# Fill keeps 50 um from the die edge, clear of the seal ring, and 30 um
+# Fill keeps 42 um from the die edge, 5.6 um inside the seal ring, and 30 um
 # from the pixel array, whose halo holds only the sensor supplies.
 $(AUKIVIEW_GDS): $(aukiview_gds_sealed) $(aukiview_gds_flow)/fill.py
-	@start=$$SECONDS; TOP=aukiview GDS_IN=$< GDS_OUT=$@ HALO_CELLS=pixel_array HALO=30 EDGE_CLEARANCE=50 \
+	@start=$$SECONDS; TOP=aukiview GDS_IN=$< GDS_OUT=$@ HALO_CELLS=pixel_array HALO=30 EDGE_CLEARANCE=42 \
 		$(PYTHON_EXE) $(aukiview_gds_flow)/fill.py > $(AUKIVIEW_GDS_LOGS)/gds_fill.log 2>&1 \
 		|| { tail -20 $(AUKIVIEW_GDS_LOGS)/gds_fill.log; rm -f $@; exit 1; }; \
 	grep "^fill:" $(AUKIVIEW_GDS_LOGS)/gds_fill.log; echo "fill: took $$((SECONDS - start)) s"

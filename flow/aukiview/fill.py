@@ -22,18 +22,25 @@ def um(value):
 FILL_DATATYPE = 22
 CORE_CELL_HEIGHT = 10.0
 
-# Fill squares by layer: GDS layer, then (size, space) of each pass, and the clearance to drawn shapes, in um
+# Fill shapes by layer: GDS layer, then (width, height, space) of each pass,
+# the clearance to drawn shapes, in um, and whether slabs follow
 # A second pass of smaller squares fills what the first leaves, such as the
-# strips between the rails of Metal1.
+# strips between the rails of Metal1. Metal2 runs upright between the rows'
+# pins, and squares on a fixed lattice miss most of the gaps that its wires
+# leave, so those gaps get slabs cut to their own outline instead.
 METAL_FILL = [
-    ("Metal1", 8, [(4.0, 0.6), (1.2, 0.6)], 0.5),
-    ("Metal2", 10, [(4.0, 0.6), (1.2, 0.6)], 0.5),
-    ("Metal3", 30, [(4.0, 0.6), (1.2, 0.6)], 0.5),
-    ("Metal4", 50, [(4.0, 0.6), (1.2, 0.6)], 0.5),
-    ("Metal5", 67, [(4.0, 0.6), (1.2, 0.6)], 0.5),
-    ("TopMetal1", 126, [(9.5, 3.2), (5.0, 3.2)], 3.5),
-    ("TopMetal2", 134, [(9.5, 3.2), (5.0, 3.2)], 3.5),
+    ("Metal1", 8, [(4.0, 4.0, 0.6), (1.2, 1.2, 0.6)], 0.5, False),
+    ("Metal2", 10, [(4.0, 4.0, 0.6)], 0.45, True),
+    ("Metal3", 30, [(4.0, 4.0, 0.6), (1.2, 1.2, 0.6)], 0.5, False),
+    ("Metal4", 50, [(4.0, 4.0, 0.6), (1.2, 1.2, 0.6)], 0.5, False),
+    ("Metal5", 67, [(4.0, 4.0, 0.6), (1.2, 1.2, 0.6)], 0.5, False),
+    ("TopMetal1", 126, [(9.5, 9.5, 3.2), (5.0, 5.0, 3.2)], 3.5, False),
+    ("TopMetal2", 134, [(9.5, 9.5, 3.2), (5.0, 5.0, 3.2)], 3.5, False),
 ]
+SLAB_WIDTH = (1.0, 5.0)
+SLAB_SPACE = 0.45
+GRID = 0.005
+PAD_SPACERS = ("sg13g2_Filler", "sg13g2_Corner")
 ACTIV, GATPOLY = 1, 5
 
 # Take the die from the DEF's DIEAREA shape
@@ -48,6 +55,7 @@ blocks = db.Region()
 halo_cells = set(os.environ.get("HALO_CELLS", "").split())
 halo = um(float(os.environ.get("HALO", "0")))
 halos = db.Region()
+spacers = {}
 for instance in top.each_inst():
     for placement in instance.cell_inst.each_cplx_trans():
         box = instance.cell.bbox().transformed(placement)
@@ -57,6 +65,8 @@ for instance in top.each_inst():
             core_cells.insert(box)
         else:
             blocks.insert(box)
+            if instance.cell.name.startswith(PAD_SPACERS):
+                spacers.setdefault(instance.cell_index, db.Region()).insert(box)
 core_cells.merge()
 blocks.merge()
 if halo_cells and halos.is_empty():
@@ -100,6 +110,42 @@ def fill(region, passes):
         left = db.Region()
         top.fill_region(remaining, cell.cell_index(), footprint, db.Point(0, 0), left, db.Vector(), None)
         remaining = left
+    return remaining
+
+
+# Fill what the lattice left with slabs cut to the gaps
+# Each upright trapezoid of the gaps comes back in by half the fill spacing
+# on every side, onto the grid, and is split into pieces no wider or taller
+# than the kit's largest fill shape.
+def fill_slabs(name, number, region):
+    cell = layout.create_cell(f"aukiview_fill_{name}_slabs")
+    shapes = cell.shapes(layout.layer(number, FILL_DATATYPE))
+    grid = um(GRID)
+    inset = um(SLAB_SPACE / 2)
+    least, most = um(SLAB_WIDTH[0]), um(SLAB_WIDTH[1])
+    space = um(SLAB_SPACE)
+
+    def pieces(low, high):
+        count = -(-(high - low + space) // (most + space))
+        step = (high - low + space) // count // grid * grid
+        return [(low + at * step, low + at * step + step - space) for at in range(count)]
+
+    for trapezoid in region.decompose_trapezoids(db.Polygon.TD_vtrapezoids).each():
+        box = trapezoid.bbox()
+        if not trapezoid.polygon.is_box():
+            continue
+        left = -(-(box.left + inset) // grid) * grid
+        bottom = -(-(box.bottom + inset) // grid) * grid
+        right = (box.right - inset) // grid * grid
+        top_edge = (box.top - inset) // grid * grid
+        if right - left < least or top_edge - bottom < least:
+            continue
+        for x0, x1 in pieces(left, right):
+            for y0, y1 in pieces(bottom, top_edge):
+                if x1 - x0 >= least and y1 - y0 >= least:
+                    shapes.insert(db.Box(x0, y0, x1, y1))
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    return cell
 
 
 # Take off the fill squares that come within the clearance of drawn shapes
@@ -129,36 +175,61 @@ def filled(number):
 
 # Fill each metal around its own shapes
 # The macros' and pads' shapes are left out of the reading, since no fill
-# comes near them.
-unselected = sorted({instance.cell_index for instance in top.each_inst() if instance.cell.bbox().height() * dbu >= CORE_CELL_HEIGHT})
-for name, number, passes, clearance in METAL_FILL:
+# comes near them. A pad filler or corner that draws nothing on a layer is
+# open to that layer's fill, which keeps its clearance from the pads beside
+# it: the pad ring's fillers and corners have no Metal2.
+unselected = {instance.cell_index for instance in top.each_inst() if instance.cell.bbox().height() * dbu >= CORE_CELL_HEIGHT}
+for name, number, passes, clearance, slabs in METAL_FILL:
     layer_start = time.time()
-    shapes = top.begin_shapes_rec(layout.layer(number, 0))
-    shapes.unselect_cells(unselected)
+    index = layout.layer(number, 0)
+    open_spacers = [cell for cell in spacers if layout.cell(cell).bbox_per_layer(index).empty()]
+    closed = db.Region()
+    for instance in top.each_inst():
+        if instance.cell_index not in open_spacers and instance.cell_index in unselected:
+            for placement in instance.cell_inst.each_cplx_trans():
+                closed.insert(instance.cell.bbox().transformed(placement))
+    closed.merge()
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_cells(sorted(unselected))
     drawn = db.Region(shapes)
     cells = []
-    for at, (size, space) in enumerate(passes):
+    for at, (width, height, space) in enumerate(passes):
         inset = um(space / 2)
-        cell = fill_cell(f"aukiview_fill_{name}_{at}", [(number, db.Box(inset, inset, inset + um(size), inset + um(size)))])
-        cells.append((cell, db.Box(0, 0, um(size + space), um(size + space))))
+        cell = fill_cell(f"aukiview_fill_{name}_{at}", [(number, db.Box(inset, inset, inset + um(width), inset + um(height)))])
+        cells.append((cell, db.Box(0, 0, um(width + space), um(height + space))))
     keep_out = drawn.sized(um(clearance))
-    fill(allowed - blocks.sized(um(clearance)) - keep_out, cells)
-    removed = drop_fill_near(name, number, [cell for cell, footprint in cells], keep_out)
-    print(f"fill: {name} fill over {filled(number) / die_area:.1%} of the die, in {time.time() - layer_start:.0f} s"
-          f"{f', {removed} squares taken off the drawn shapes' if removed else ''}")
+    region = allowed - closed.sized(um(clearance)) - keep_out
+    remaining = fill(region, cells)
+    filled_cells = [cell for cell, footprint in cells]
+    if slabs:
+        filled_cells.append(fill_slabs(name, number, remaining & region))
+    removed = drop_fill_near(name, number, filled_cells, keep_out)
+    print(f"fill: {name} fill over {filled(number) / die_area:.1%} of the die, {len(open_spacers)} pad spacer types open, "
+          f"in {time.time() - layer_start:.0f} s{f', {removed} shapes taken off the drawn shapes' if removed else ''}")
 
 # Fill Activ and GatPoly outside every cell
-# One shape of each sits in a 6 x 5 um footprint, apart by more than any fill
-# spacing, so that poly never crosses Activ and no device is formed.
+# Each layer has a lattice of its own, as in the kit's own fill, so GatPoly
+# strips may cross Activ squares; neither is a device layer, and no rule
+# spaces one fill layer from the other. GatPoly is the denser, since the
+# pads and macros bring Activ and almost no GatPoly. Both keep the kit's
+# 4.9 um from the seal ring's Activ, with margin.
 layer_start = time.time()
 feol_clearance = um(float(os.environ.get("FEOL_CLEARANCE", "1.5")))
-cell = fill_cell("aukiview_fill_feol", [(ACTIV, db.Box(um(0.4), um(0.4), um(3.4), um(4.6))),
-                                        (GATPOLY, db.Box(um(4.0), um(0.5), um(5.6), um(4.5)))])
-fill(allowed - blocks.sized(feol_clearance) - core_cells.sized(feol_clearance), [(cell, db.Box(0, 0, um(6.0), um(5.0)))])
+seal_layer = layout.find_layer(39, 0)
+seal = db.Region(top.shapes(seal_layer)) if seal_layer is not None else db.Region()
+if seal.is_empty():
+    sys.exit("fill: no seal ring on 39/0 in the top cell")
+feol_region = allowed - blocks.sized(feol_clearance) - core_cells.sized(feol_clearance) - seal.sized(um(5.5))
+activ_cell = fill_cell("aukiview_fill_activ", [(ACTIV, db.Box(um(0.8), um(0.8), um(4.2), um(4.2)))])
+fill(feol_region, [(activ_cell, db.Box(0, 0, um(5.0), um(5.0)))])
+poly_cell = fill_cell("aukiview_fill_gatpoly", [(GATPOLY, db.Box(um(0.5), um(0.55), um(5.5), um(1.95)))])
+poly_small_cell = fill_cell("aukiview_fill_gatpoly_small", [(GATPOLY, db.Box(um(0.4), um(0.4), um(2.4), um(1.2)))])
+fill(feol_region, [(poly_cell, db.Box(0, 0, um(6.0), um(2.5))), (poly_small_cell, db.Box(0, 0, um(2.8), um(1.6)))])
 print(f"fill: Activ fill over {filled(ACTIV) / die_area:.1%} and GatPoly over {filled(GATPOLY) / die_area:.1%} "
       f"of the die, in {time.time() - layer_start:.0f} s")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(os.environ["GDS_OUT"], options)
 print(f"fill: wrote {os.environ['GDS_OUT']} in {time.time() - start:.0f} s")
