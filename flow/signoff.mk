@@ -120,11 +120,12 @@ macro_interface_check = scripts/check_macro_interface.sh $(chip_netlist) $(chip_
 clock_check = scripts/check_clock.sh $(chip_netlist) $(chip_spef_slow) $(partition_netlist) $(partition_spef_slow) \
 	constraints/aukiview_func.sdc $(CHECKS_INSERTION_NS) $(CHECKS_SKEW_NS) $(estimate_flag)
 flat_timing_check = scripts/check_flat_timing.sh $(flat_inputs) constraints/aukiview_func.sdc constraints/aukiview_shift.sdc $(estimate_flag)
-checks_all := utilization halo sensor_supplies four_state scan_shift macro_interface clock flat_timing
+density_check = scripts/check_density.sh build/aukiview/final/aukiview.gds
+checks_all := utilization halo sensor_supplies four_state scan_shift macro_interface clock flat_timing density
 
 .PHONY: signoff-checks $(addprefix check-,$(subst _,-,$(checks_all)))
 
-check-utilization check-halo check-sensor-supplies:
+check-utilization check-halo check-sensor-supplies check-density:
 	$(checks_layouts)
 	@$(check_settings) $($(subst -,_,$(@:check-%=%))_check)
 
