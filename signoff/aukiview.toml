@@ -146,6 +146,11 @@ stage = "layout"
 reason = "scan is added after synthesis: flops swapped after the floorplan, chains stitched by location after placement"
 
 [[allow]]
+what = "undriven"
+names = ["u_pad_*.padres"]
+reason = "the analog pads' padres terminals stay open: the sensor supplies reach the pixel array from the pad pins, and the pads' Liberty copy declares padres an input so that power analysis gives the open pin no activity"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses a clock domain, a clock edge or the partition's boundary"
