@@ -640,6 +640,102 @@ layers, so the chip keeps its TopMetal1 grid 3 um off the partition, closes
 Metal1, Metal2 and Metal5 over its outline, and Metal3 and Metal4 inside its
 2 um pin strip (run 025).
 
+The chip's own fill and the rows' decap cells bring every layer to the kit's
+global density range over the die less the pixel array and its 30 um halo,
+which is the area that the chip draws. The black box holds no Activ,
+GatPoly or metal, so over the whole die the global rules are met only once
+the pixel array's own layout is merged. Three things set the short layers
+of release 1.0 (run 026):
+
+- The pad ring holds 2.1 mm2 of that area with 1.5% GatPoly and 22% Metal2,
+  since the kit's pad fillers and corners draw no Metal2 at all.
+- Metal2 runs upright between the rows' pins, and the 4 um fill squares on
+  a fixed lattice fitted almost none of the gaps that its wires leave (0.4%
+  of a sample of the east rows).
+- The front-end fill put 21% GatPoly into its footprint, and the rows'
+  plain fillers carry 36% GatPoly at most.
+
+So the rows are filled with decap cells (sg13g2_decap_8 and
+sg13g2_decap_4, 45,836 cells over 0.56 mm2, run 027) ahead of detailed
+routing, down to gaps of 1.92 um. Metal2 fill also covers the pad fillers
+and corners, which draw no Metal2, and the gaps that the lattice leaves get
+slabs cut to their outline, at least 1 um wide and 0.45 um apart. The
+front-end fill has a lattice of each layer, Activ squares of 3.4 um at a
+5 um pitch and GatPoly strips of 5 x 1.4 um at 6 x 2.5 um, which may cross
+one another as in the kit's own fill. Fill starts 42 um from the die's edge,
+5.6 um inside the seal ring. scripts/check_density.py measures the final
+GDS, drawn and fill datatypes together, and fails on any layer outside its
+global range over the chip's own area, or any 800 um window (at a 400 um
+step) clear of the pixel array outside its window range:
+
+.. list-table:: Density over the die less the pixel array and its halo (scripts/check_density.py)
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.0 (run 026)
+     - Release 1.0.1 (run 027)
+     - Whole die (run 027)
+     - Kit's global range
+     - Clear windows (run 027)
+   * - Activ
+     - 37.6%
+     - 39.8%
+     - 28.7%
+     - 35 to 55%
+     - 33.4 to 39.0%
+   * - GatPoly
+     - 12.0%
+     - 16.9%
+     - 12.2%
+     - 15% at least
+     - 15.5 to 21.9%
+   * - Metal1
+     - 44.0%
+     - 47.5%
+     - 34.2%
+     - 35 to 60%
+     - 40.0 to 46.6%
+   * - Metal2
+     - 33.0%
+     - 46.2%
+     - 33.1%
+     - 35 to 60%
+     - 35.3 to 46.9%
+   * - Metal3
+     - 54.2%
+     - 55.1%
+     - 39.7%
+     - 35 to 60%
+     - 33.6 to 57.8%
+   * - Metal4
+     - 55.7%
+     - 56.5%
+     - 40.5%
+     - 35 to 60%
+     - 39.5 to 58.5%
+   * - Metal5
+     - 52.7%
+     - 53.6%
+     - 38.5%
+     - 35 to 60%
+     - 31.8 to 56.0%
+   * - TopMetal1
+     - 49.6%
+     - 49.8%
+     - 36.0%
+     - 25 to 70%
+     - 26.2 to 50.4%
+   * - TopMetal2
+     - 42.7%
+     - 43.0%
+     - 30.9%
+     - 25 to 70%
+     - 32.0 to 48.6%
+
+Only 12 of the 48 windows are clear of the pixel array. Their window limits
+are 25 to 65% on Activ and 25 to 75% on the metals. The GDS without fill
+fails the check on six limits.
+
 Clocks and resets
 -----------------
 
