@@ -5,7 +5,11 @@ The plan was reviewed before design work by reading and arithmetic against
 the statement of work, by reviewers who had no part in it. Each finding below
 was shown with a failing case, and the plan was changed as stated. The last
 column names the test or run that covers the finding; where it does not
-exist yet, the row says so.
+exist yet, the row says so. Rows R29 to R38 come from the same kind of
+review of release 1.1's lost-row recovery, against the plan and the
+interface specification. Their bench cases are in the release 1.1 bench
+patch and pass on the patched RTL in the simulator, outside sign-off; the
+ECO's sign-off has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +303,155 @@ exist yet, the row says so.
        its 14.1 mW.
      - Run 026: on its layout with that configuration, lvs (29 items),
        levels and power passed, 122.42 mW; the release run made with it.
+   * - R29
+     - ROW_PERIOD 544, a lost row, and CONTROL.SOFT_RESET written during
+       the wait: the plan starts the soft reset in the cycle in which
+       ``row_busy`` first falls, and ``read_start`` could take slot r + 1
+       in that cycle, so ROW_READ would rise inside the soft reset and the
+       macro would start a conversion at edge 544. A held slot at a lower
+       row period does the same.
+     - Moderate
+     - No strobe while a soft reset is pending or active. The RTL of
+       release 1.0 already has both terms (``slot_hold`` holds a due slot
+       while the reset is pending, and the soft-reset branch of
+       ``sensor_if`` wins over ``read_start`` while it is active), so the
+       fix adds no cell. The plan now requires both, and the interface
+       specification adds the collision.
+     - Release 1.1 bench, run ``row_lost``, cases ``soft_reset`` (request
+       300 cycles into row 31's wait) and ``late_reset`` (the request while
+       the given-up row still sends), with ROW_READ and ROW_RESET checked
+       low from the request to the restart. Both pass on the patched RTL
+       and fail on release 1.0.
+   * - R30
+     - ROW_PERIOD 544, row r's beats 20 cycles late (edges 532 to 547):
+       beats 0 to 10 are taken and the row is given up at edge 543, but
+       row r + 1's strobe at 544 comes while the macro still sends, so the
+       macro ignores it and row r + 1 is lost at 1,087. A row 543 cycles
+       late (beats at 1,055 to 1,070) fills row r + 1's window, and row
+       r + 1 completes with row r's pixels and no flag.
+     - Moderate
+     - The next strobe waits until DATA_VALID has been low at the edge two
+       before it (edge 550 in the first case). ``row_busy`` stays high
+       while ``data_valid_q`` holds a beat other than the row's 16th, which
+       takes two cells and no register. A row that starts sending only
+       after that check makes the macro ignore the next strobe, and the
+       next row is then lost and flagged, unless the late row's beats fill
+       its window. This last case is stated as a limitation, since no check
+       at the chip can tell it from a good row.
+     - Release 1.1 bench, run ``row_lost``, case ``late``: row 15 sends on
+       edges 532 to 547 at ROW_PERIOD 544, row 16 strobes at edge 550 and
+       band 1 is exact. Rows 40 and 543 cycles late are not tested, the
+       second being the stated limitation.
+   * - R31
+     - Triggered mode, ROW_PERIOD 544 and a program of about 2,886 cycles a
+       tile, so bands wait for buffers. Band 0's row 15 is lost while the
+       sequencer waits for band 0, so band 0 completes at edge 543 in place
+       of 528, its buffer is released 15 cycles later, and band 3 and every
+       read and ROW_RESET after it move by 15 cycles. Rows reset before and
+       read after the shift get 15 more cycles of exposure, so bands 3 to 7
+       differ from the run without the loss and carry no flag. A late 16th
+       beat inside the window does the same.
+     - Moderate
+     - Accepted as a limitation. The statement that later bands and frames
+       are computed as with no loss is limited to frames in which no band
+       waits for a buffer, and the specification states that such a wait
+       can grow by up to 15 cycles.
+     - Release 1.1 bench, run ``row_lost``, case ``buffer_wait``: bands
+       that wait for a buffer while a row is lost, with FRAME_LATE and the
+       flags checked. The 15-cycle shift of the later slots is the stated
+       limitation and is not tested.
+   * - R32
+     - ROW_PERIOD 530, row r's 16th beat at edge 540: the row is complete,
+       but ``row_busy`` stays high until edge 541 and holds slot r + 1,
+       a hold that the specification defines only after a lost row. A late
+       but complete last beat of row 127 also breaks the 70,000 cycles
+       between frame completions.
+     - Moderate
+     - One rule for every row, in Frames of the interface specification:
+       the next strobe comes no earlier than two edges after the 16th beat
+       is taken or one edge after the row is given up, because
+       ``row_busy`` falls in the cycle in which a row ends either way. Slot
+       r + 1 above strobes at edge 542. The 70,000-cycle spacing is stated
+       for beats at the edges 512 to 527.
+     - Release 1.1 bench, run ``row_lost``: case ``late`` (16th beats at
+       edges 540 and 542 at ROW_PERIOD 530, next strobes at 542 and 544)
+       and case ``rows`` (beats at 528 to 543 at ROW_PERIOD 544, next
+       strobe at 546).
+   * - R33
+     - ROW_PERIOD 530, every buffer free, row 15 lost: slot 16 is held 14
+       cycles through ``slot_hold``, the signal that also holds a band that
+       waits for a buffer, and the specification does not say whether
+       FRAME_LATE is set.
+     - Moderate
+     - A hold for a row never sets FRAME_LATE. The new term goes into
+       ``slot_hold`` only, and FRAME_LATE stays formed from ``band_wait``
+       alone, as in release 1.0.
+     - Release 1.1 bench, run ``row_lost``, cases ``frame_edge`` (row 3
+       lost at ROW_PERIOD 530, not row 15) and ``late``, with FRAME_LATE
+       checked at 0.
+   * - R34
+     - STROBE_LENGTH 4, ROW_PERIOD 530, row 1 lost and slot 2 held 14
+       cycles: Frames gives STROBE 2,134 cycles (four slots) and Lost rows
+       2,120 (its length in cycles).
+     - Moderate
+     - STROBE is defined once, in Frames, as STROBE_LENGTH times the row
+       period in effect from the start of slot 0, whatever holds occur
+       (2,120 cycles here). The strobe timer of release 1.0 already counts
+       this way.
+     - Release 1.1 bench, run ``row_lost``, cases ``frame_edge`` (5 x 530
+       = 2,650 cycles over a hold) and ``late`` (STROBE_LENGTH 18, 9,792
+       cycles over a hold). Both pass on release 1.0 too, whose timer
+       already counts this way; both fail on a scratch copy of the RTL
+       whose strobe timer pauses in a held slot.
+   * - R35
+     - ROW_PERIOD written as 100 acts as 530, so a lost row holds the next
+       slot 14 cycles, but "544 - ROW_PERIOD" gives 444.
+     - Minor
+     - The hold is 544 minus the row period in effect.
+     - Release 1.1 bench, run ``row_lost``, case ``frame_edge``, with
+       ROW_PERIOD written as 100.
+   * - R36
+     - The nine flops were to join the top's scan segments "which the
+       stitching orders by location". Stitching a routed database again
+       reorders and reroutes whole chains, which is not a functional ECO. The
+       45-net estimate left out the chain splices, the new sinks on the
+       routed clock tree (skew, and hold at the fast corner), the new loads
+       on ``rst_n`` and SCAN_EN, and the chain lengths that the scan shift
+       check expects.
+     - Moderate
+     - The ECO splices each flop into the chain directly after its nearest
+       existing flop and puts it on that flop's clock leaf, so no lockup
+       latch is needed. The ECO's sign-off configuration states each
+       chain's new length. The plan's estimate now counts the splices,
+       the clock sinks, the reset and scan enable loads and the nets.
+     - Not run yet. The ECO's sign-off will cover it: the scan shift check
+       at the new chain lengths, hold at the fast corner in both modes, the
+       clock check's insertion and skew, and the [frozen] check.
+   * - R37
+     - ``slot_hold`` also enables the slot timer, the row counter, the
+       ROW_ADDR and ROW_RESET registers and the STROBE count, so the new
+       path from the row timer ends at all of them. The new
+       ``row_timer[9]`` term sits in the TRB write enable, which also drives
+       the address select of all three buffers, ``u_trb2`` on the east
+       corridor included. Registering the compare "if synthesis finds it
+       long" does not apply to an ECO on a routed chip.
+     - Minor
+     - The timeout is a register from the start, set from a compare
+       against 542 (10 flops in all). ``row_timer`` is cleared when its
+       row ends, so ``beat_write`` is ``data_valid_q & row_timer[9]`` and
+       the write enable keeps the depth of release 1.0. The plan lists the
+       endpoints of the new path.
+     - Not run yet. The ECO's timing sign-off: setup at the slow corner and
+       hold at the fast corner, in both modes, at these endpoints.
+   * - R38
+     - The plan indexed ``band_lost`` by ``next_buffer``, which in
+       ``sensor_if`` is the buffer that the next band takes. Read that way,
+       tile ``8 b`` would take the flag of the band being filled.
+     - Minor
+     - The plan now names the sequencer's own ``next_buffer``, the buffer
+       of the tile that WAIT_TILE takes. Indexing by ``load_buffer``, as
+       first proposed, would give tile ``8 b`` the flag of band ``b - 1``,
+       because ``load_buffer`` changes only at that same edge.
+     - Release 1.1 bench: every case of ``row_lost`` and ``row_timeout``
+       checks bit 7 of word 7 on every record, set on exactly the lost
+       row's band.

@@ -3,8 +3,9 @@ Aukiview-VPU interface specification
 
 This page specifies what you see at the chip's pins: the pads, the SPI
 target with its registers and memories, the result port, the trigger,
-strobe and interrupt pins, and the pixel-array macro's own pins. All times
-are in cycles of ``clk`` (140 MHz, 7.142 ns) unless a unit is given.
+strobe and interrupt pins, and the pixel-array macro's own pins, for
+release 1.1 of the chip. All times are in cycles of ``clk`` (140 MHz,
+7.142 ns) unless a unit is given.
 
 Pins
 ----
@@ -207,13 +208,13 @@ Registers
      - R, W1C
      - 0
      - [0] FRAME_DONE, [1] FRAME_LATE, [2] SPI_OVERFLOW, [3]
-       PROGRAM_REJECTED, [4] SEQ_HALTED; read only: [8] SEQ_RUNNING,
-       [9] SOFT_RESET_BUSY, [10] FRAME_ACTIVE
+       PROGRAM_REJECTED, [4] SEQ_HALTED, [5] ROW_LOST; read only: [8]
+       SEQ_RUNNING, [9] SOFT_RESET_BUSY, [10] FRAME_ACTIVE
    * - 3
      - IRQ_ENABLE
      - RW
      - 0
-     - [4:0] enable for STATUS[4:0]
+     - [5:0] enable for STATUS[5:0]
    * - 4
      - FRAME_COUNT
      - R
@@ -281,9 +282,11 @@ no effect. CONTROL.SOFT_RESET and STATUS.SOFT_RESET_BUSY read 1 while a soft
 reset is pending or active. When HALT and a CONTROL write meet in one cycle,
 HALT wins and SEQ_RUN reads 0.
 
-IRQ is high while any STATUS bit from 0 to 4 is set with its IRQ_ENABLE bit.
-A STATUS event bit is set by its event and cleared by writing 1 to it. An
-event in the same cycle as the write that clears it leaves the bit set.
+IRQ is high while any STATUS bit from 0 to 5 is set with its IRQ_ENABLE bit.
+It is registered, so it follows a change of STATUS or IRQ_ENABLE one cycle
+later. A STATUS event bit is set by its event and cleared by writing 1 to
+it. An event in the same cycle as the write that clears it leaves the bit
+set.
 
 Program and model memories
 --------------------------
@@ -300,7 +303,8 @@ with column ``c`` in bits ``8 (c mod 8) + 7`` to ``8 (c mod 8)``.
 Frames
 ------
 
-A frame is 128 row slots of ROW_PERIOD cycles. In slot ``s`` the chip reads
+A frame is 128 row slots, each as long as the row period in effect
+(ROW_PERIOD, see Registers). In slot ``s`` the chip reads
 row ``s`` (ROW_READ in the slot's first cycle) and resets row
 ``(s + EXPOSURE) mod 128`` (ROW_RESET in its second cycle), so every row is
 exposed for EXPOSURE x ROW_PERIOD - 1 cycles, plus the blanking between two
@@ -315,14 +319,38 @@ reset rows 0 to EXPOSURE - 1 ahead of the 128 read slots. A trigger that
 arrives while a frame is being read, during the 544 cycles after a reset or
 while a soft reset is pending is ignored.
 
-STROBE is high from the start of slot 0 of a frame for STROBE_LENGTH slots.
+A read slot's strobe is due at the start of its slot, but it is held while
+the macro may still be busy with the previous row. Counting CLK edges from
+the previous row's strobe (edge 0), the strobe comes at the first edge S,
+from the due edge on, at which both of these hold:
+
+- The previous row has ended: its 16th beat was taken at edge S - 2 or
+  earlier, or it was given up at edge S - 1 or earlier (see Lost rows).
+- DATA_VALID was low at edge S - 2, or high with that 16th beat.
+
+The slot's ROW_RESET and every later slot of the frame move with the hold,
+so the frame becomes longer by the hold, and rows exposed across it get
+those cycles of exposure in addition. A row whose beats come at the edges
+512 to 527 after its strobe, as the macro sends them, holds no slot at any
+row period. A row whose 16th beat comes later can hold the next slot at a
+short row period (at ROW_PERIOD 530, a 16th beat at edge 540 puts the next
+strobe at edge 542). A hold does not set STATUS.FRAME_LATE. A pending soft
+reset holds a slot as well (see Collisions).
+
+STROBE rises at the start of slot 0 of a frame, with ROW_READ for row 0,
+and stays high for STROBE_LENGTH times the row period in effect, in cycles.
+A hold does not lengthen it.
 
 When no tile-row buffer is free for the first row of a band, reading waits
 until one is released, the frame's slots are extended and STATUS.FRAME_LATE
-is set. A frame is complete when the record of its tile 63 has been written
-into the results ring. This sets STATUS.FRAME_DONE and increments
-FRAME_COUNT. In free-running mode with the reset register values,
-consecutive frame completions are exactly 70,000 cycles apart.
+is set. A band is complete at the edge at which the 16th beat of its last
+row is written into its buffer, one edge after the beat is taken, or at
+which that row is given up. A frame is complete when the record of its
+tile 63 has been written into the results ring. This sets
+STATUS.FRAME_DONE and increments FRAME_COUNT. In free-running mode with the
+reset register values, consecutive frame completions are exactly 70,000
+cycles apart while every row's beats come at the edges 512 to 527 after its
+strobe.
 
 Result port
 -----------
@@ -358,7 +386,8 @@ Each tile gives a record of eight 64-bit words:
      - SAD slots 13 and 12
    * - 7
      - [47:32] best SAD, [59:56] best model
-     - [5:0] tile, [15:8] frame modulo 256, [20:16] models matched
+     - [5:0] tile, [7] row lost, [15:8] frame modulo 256, [20:16] models
+       matched
 
 SAD slots are 16 bits, slot ``n`` in bits ``16 (n mod 4) + 15`` to
 ``16 (n mod 4)`` of its word. Unused slots and bits are 0. The best model is
@@ -421,17 +450,77 @@ The timing views state every figure at the CLK pin: clock to output at most
 3.7 ns and at least 2.8 ns, input setup 2.6 ns and hold 1.2 ns, and an
 internal clock insertion of 0.9 ns.
 
-If the macro misses a strobe, so that the row's 16 beats have not all
-arrived 544 cycles after it (the longest conversion plus 16 beats, as after a
-reset), the sensor interface gives the row up. The row's words in its
-tile-row buffer keep older pixels, so the records of the row's band are not
-defined, and no STATUS bit or count marks the loss. The interface strobes no
-row while it waits. A slot that starts at most 544 cycles after the missed
-strobe therefore reads no row but still resets its row, and at the reset
-ROW_PERIOD of 544 that is the next slot. Later slots, bands and frames are
-read as usual, unless the lost row is the last of its band (row 15, 31 and
-so on). That band is then never complete, and the records that follow are
-not defined until the next soft reset or RST_N.
+Lost rows
+---------
+
+The macro sends every row that it is strobed for, but the chip does not
+depend on it. The sensor interface takes the beats of a row only at the CLK
+edges 511 to 542 after its strobe and ignores DATA_VALID at every other
+edge. A row whose 16th beat has not come by edge 542 is lost. The interface
+gives it up at edge 543 and carries on as if the row were complete, with
+these differences:
+
+- STATUS.ROW_LOST is set by the CLK edge 544 after the strobe.
+- If the lost row is the last of its band (row 15, 31 and so on), the band
+  is complete at edge 543, 15 cycles later than its 16th beat would have
+  made it, so its records can come up to 15 cycles late. Its tiles are
+  loaded and computed, and its buffer is released, as for any other band.
+- The eight records of the band that holds the lost row (band ``b`` for row
+  ``r``, with ``b`` = ``r`` / 16 rounded down, tiles ``8 b`` to ``8 b + 7``
+  of that frame) have the row-lost bit of word 7 set to 1. All other records
+  have it at 0. You should discard the records that have it set.
+- In the tile-row buffer, the words of the beats that came within the
+  window are written as usual. Every other word of the row keeps the value
+  last written to it: the same beat of the same row position in the band
+  that used the buffer before (normally row ``r - 48`` modulo 128, three
+  bands earlier), or an undefined value if the word has not been written
+  since power-up. The flagged records are computed from these words, so
+  only their tile, frame, models matched and row-lost bit are defined.
+
+The interface strobes no row while it waits for one, so by the hold rule
+in Frames the next strobe comes at edge 544 at the earliest. Below a row
+period of 544 the next read slot is therefore held by 544 minus the row
+period in effect, 14 cycles at most. If the macro is still sending the lost
+row, the rule's DATA_VALID condition holds the strobe further, until two
+edges after DATA_VALID is first low, because the macro would ignore a
+strobe that comes while it sends. At ROW_PERIOD 544 this applies to a row
+whose beats are still coming at edge 542, and the next strobe then comes
+at edge 560 at the latest. At ROW_PERIOD 544 and above a lost row holds no
+slot unless it is still being sent two edges before the next strobe is
+due. In a frame in which no band waits for a tile-row buffer, every later
+row, band and frame is then read and computed exactly as with no loss.
+
+When bands wait for tile-row buffers (STATUS.FRAME_LATE set), a loss can
+move later bands. A lost last row completes its band up to 15 cycles late.
+If the sequencer is waiting for that band, the band's buffer is released up
+to 15 cycles later, so a later band that waits for that buffer, and every
+read slot and ROW_RESET after it, start up to 15 cycles later. Rows reset
+before this shift and read after it get up to 15 cycles more exposure, and
+their records do not carry the row-lost bit. A 16th beat that comes late
+but inside the window has the same effect with no loss.
+
+Detection assumes that a row given up either never arrives or has started
+sending by the edge two before the next strobe is due (edge 542 when that
+strobe is due at 544). A row that starts sending later is still being
+converted, or has only just started sending, when the next strobe comes,
+and the macro ignores that strobe. The next row then gets no beats of its
+own and is lost and flagged as well, unless all 16 beats of the late row
+fall inside its window. In that case the next row is completed with the
+late row's pixels and is not flagged. At ROW_PERIOD 544 this happens to a
+row 543 to 559 cycles late, whose beats fall between the edges 1,055 and
+1,086 after its own strobe. No check at the chip can tell such a row from
+a good one.
+
+Release 1.0 gives a lost row up at the same edge but has no ROW_LOST bit
+(bit 5 of STATUS and of IRQ_ENABLE reads 0 and ignores writes), leaves the
+row-lost bit of every record at 0 and holds no slot. It also takes every
+beat that comes while it waits for a row, a late beat of an earlier row
+included. At a ROW_PERIOD of 544 or less the slot after a lost row reads no
+row, though it still resets its row, so that row keeps older pixels too. A
+band whose last row is lost, or left unread in this way, is never complete,
+and the records that follow are not defined until the next soft reset or
+RST_N. Otherwise only the records of the band with the lost or unread row
+are undefined, and later slots, bands and frames are read as usual.
 
 Resets
 ------
@@ -493,13 +582,23 @@ Collisions
      - Ignored.
    * - Soft reset request while a row is converted or a record is sent
      - The reset waits until the row's last beat, or until the row is given
-       up (see Pixel-array macro), and until the record's last beat.
+       up (see Lost rows) and DATA_VALID is low, and until the record's last
+       beat. A row given up still sets STATUS.ROW_LOST, which the soft reset
+       leaves set, and the reset then discards its band with every band not
+       yet computed.
+   * - Soft reset request while a read slot is due or held, for example
+       the slot after a lost row
+     - ROW_READ and ROW_RESET stay low in every cycle that follows a cycle
+       in which STATUS.SOFT_RESET_BUSY is 1. A slot that comes due in that
+       time is held and is never read, since the reset ends the frame.
    * - Second soft reset request while one is pending
      - No effect.
    * - SEQ_RUN cleared during a load
      - The load completes, then the sequencer stops.
-   * - STATUS event and its W1C write in the same cycle
-     - The bit stays set.
+   * - STATUS event and its W1C write in the same cycle, for example a row
+       given up and a write of 1 to ROW_LOST that takes effect at the edge
+       that sets the bit
+     - The bit stays set, and so does IRQ if the bit is enabled.
    * - SPI_CS_N rising just after a word's last bit
      - The word is written exactly once.
    * - RST_N during an SPI transfer
@@ -507,5 +606,34 @@ Collisions
    * - RST_N during a record
      - The record is cut at a beat boundary and not resent. The next record
        after the release starts with word 0.
-   * - RST_N during a row
-     - The row's beats are dropped (see Resets).
+   * - RST_N during a row, including a lost row's wait
+     - The row's beats are dropped (see Resets) and the row is not given
+       up, so ROW_LOST stays at its reset value. No record after the
+       release carries a row-lost bit from before the reset.
+   * - Lost row while the next band waits for a free tile-row buffer
+     - The lost row's band completes and is flagged as above. The next
+       band's first read slot starts once a buffer has been released and
+       the hold rule in Frames allows it, whichever comes later, and
+       STATUS.FRAME_LATE is set as for any band that waits. Only the lost
+       row's band is flagged: the band that waits for a buffer never takes
+       the bit of the band that used that buffer before, and a complete
+       band that waits to be computed keeps its bit. A band whose first row
+       is lost still takes the next buffer in turn.
+   * - Two or more lost rows in one band
+     - Each sets ROW_LOST (clearing the bit in between shows each). The
+       band completes once, and its records carry one row-lost bit, so
+       nothing tells you how many rows were lost.
+   * - Lost row 127 and the next frame
+     - Band 7 completes as for any lost last row, its records carry the
+       row-lost bit, and the frame completes with the record of tile 63.
+       The frame ends with slot 127, not with the wait, so FRAME_ACTIVE
+       falls and a trigger is taken as usual. A read slot of the next frame
+       that would start during the wait is held like any other, and none of
+       the next frame's records carries the row-lost bit for row 127.
+   * - Late beat of a row that has been given up
+     - The beat is not written. A beat at or after the edge two before the
+       next strobe is due holds that strobe (see Frames). A beat that comes
+       after that strobe falls before the next row's window, since the
+       strobe comes at edge 544 at the earliest, so a beat up to 1,054
+       cycles after its own strobe is never written. A later one can be
+       taken as a beat of the next row (see Lost rows).

@@ -55,7 +55,8 @@ Units
      - Drives ROW_ADDR, ROW_READ and ROW_RESET, captures each beat in a
        register under the macro's data pins and writes it into the tile-row
        buffer one cycle later. It accepts beats only for a row that it
-       strobed.
+       strobed, inside that row's beat window, gives up a row whose beats do
+       not all come and keeps a lost-row flag for each buffer.
    * - Tile-row buffers
      - ``sram_256x64`` (``u_trb0`` to ``u_trb2``)
      - One band each, at word ``16 * (row mod 16) + beat``.
@@ -915,6 +916,219 @@ moment_acc
    output record_written,                                                  // pulse after word 7 of a record is written
    output frame_done                                                       // pulse when the record of tile 63 is written
 
+
+Lost rows (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps the row timer of release 1.0, which already gives a row
+up when ``row_timer`` reaches 543, and adds a lost-row flag for each
+tile-row buffer that travels with the tile to its record (see Lost rows in
+the interface specification). It also holds a read slot while the macro
+may still be busy with the previous row, by the hold rule in Frames of the
+interface specification. The changes are in ``sensor_if``,
+``frame_ctrl``, ``register_file``, ``sequencer`` and ``moment_acc``.
+``pe_array`` does not change, so the partition's views stand.
+
+In ``sensor_if``:
+
+- ``row_timer`` is cleared when its row ends and by the soft reset, so it
+  is 0 whenever no row is pending. ``read_start`` no longer needs to clear
+  it, which keeps the timer's ten registers off the hold path below.
+- ``row_timeout`` is a register, set at the end of the cycle in which
+  ``row_timer`` is 542 unless beat 15 is written in that cycle, and cleared
+  by the soft reset. It is high in the cycle in which ``row_timer`` is 543,
+  as the compare of release 1.0 was.
+  ``row_done`` is the write of beat 15, and ``row_end`` is ``row_done`` or
+  ``row_timeout``. A ``row_timeout`` without ``row_done`` gives the row up.
+- ``beat_write`` is ``data_valid_q & row_timer[9]`` in place of
+  ``data_valid_q & row_pending``. This opens the beat window at edge 511,
+  closes it when the row ends, and keeps the write enables of the three
+  buffers as deep as in release 1.0.
+- ``band_ready_q`` is set by ``row_end`` on row line 15, so a band whose
+  last row is given up completes.
+- ``row_busy`` is ``(row_pending & ~row_end) | (data_valid_q & ~row_done)``.
+  It is low in the cycle in which a row ends, so the next strobe can come at
+  the next edge, for a row given up as for a complete one. It stays high
+  while ``data_valid_q`` holds a beat other than the row's 16th, which
+  after a give-up is a beat that the macro is still sending.
+  ``read_start`` takes a request only while ``row_busy`` is low.
+- ``row_lost_q`` is a one-cycle pulse after a row is given up.
+- ``band_lost[2:0]`` holds one flag for each buffer. A row given up sets
+  the flag of its ``row_buffer``, and a band start clears the flag of the
+  buffer that the band takes (the ``next_buffer`` of ``sensor_if``). RST_N
+  and the soft reset clear all three.
+
+``frame_ctrl`` adds ``slot_begin & ~exposing & row_busy`` to ``slot_hold``
+and needs no register. The term does not go into ``band_wait``, which
+alone sets FRAME_LATE, so a held slot never sets it. The slot's ROW_RESET
+and the later slots follow the held ``slot_timer``. STROBE's timer counts
+on ``slot_last`` and not on ``slot_hold``, so STROBE already keeps its
+length in cycles through a hold, as the interface specification states.
+
+The soft reset waits on the same ``row_busy``. When it is pending at a
+give-up and DATA_VALID was low at edge 542, it starts at edge 543, one
+cycle sooner than in release 1.0, and otherwise once DATA_VALID has fallen.
+Either way ``register_file``, which the soft reset does not reset, takes
+``row_lost_q``. Two terms of release 1.0 keep the strobe out of the soft
+reset, and both must stay. ``slot_hold`` holds a due slot while
+``soft_pending`` is set, so ``read_now`` is low in the cycle in which the
+reset starts, and the soft-reset branch of ``sensor_if`` wins over
+``read_start`` while ``soft_reset`` is high.
+
+The sequencer copies the flag of the tile that WAIT_TILE takes into
+``tile_lost``, together with ``tile`` and ``frame``. It indexes
+``band_lost`` by its own ``next_buffer``, which becomes ``buffer``
+(``load_buffer``) at the same edge. ``load_buffer`` itself would still
+point at the previous tile's buffer at that edge and give tile ``8 b`` the
+flag of band ``b - 1``. ``tile_lost`` is sent as ``sum_lost`` beside
+``sum_tile``. A buffer's flag does not change from its band's
+``band_ready`` until the buffer is started again, which only follows the
+release at the load of column 7, so the eight tiles of a band take the
+same flag. ``moment_acc`` holds it in ``issued_lost`` and ``record_lost``,
+beside ``issued_tile`` and ``record_tile``, and drives bit 7 of word 7 from
+``record_lost``. ``register_file`` widens ``status`` and ``irq_enable`` to
+6 bits, with ``row_lost`` as event 5, reads both back in bit 5 and forms
+``irq_q`` from all six bits. The top connects the new ports:
+
+.. code-block:: verilog
+
+   sensor_if:     output row_lost, output [2:0] band_lost
+   sequencer:     input  [2:0] band_lost, output sum_lost
+   moment_acc:    input  sum_lost
+   register_file: input  row_lost
+
+The hold adds a path of about eight gate levels (an estimate) from the
+``row_timeout``, ``row_pending``, ``data_valid_q``, ``beat`` and
+``row_timer[9]`` registers of ``sensor_if`` through ``row_busy``,
+``slot_hold`` and ``read_now`` into ``read_start``. It ends at these
+registers:
+
+- In ``frame_ctrl``, through ``slot_hold``: ``slot_timer``, ``slot``,
+  ``frame_on`` and ``exposing``, and through ``read_now`` at slot 0 the
+  STROBE count (``strobe_q``, ``strobe_left``, ``strobe_timer``).
+- In ``frame_ctrl``, through ``row_busy`` alone: the soft reset's
+  ``soft_pending``, ``soft_active`` and ``soft_count``.
+- In ``sensor_if``, through ``read_start``: ``row_read_q``, ``row_reset_q``
+  (by way of ``reset_start``), ``row_addr_q``, ``row_pending``,
+  ``row_line``, ``row_buffer`` and ``beat``, and through ``band_start``
+  ``fill_buffer``, ``next_buffer``, ``buffers_used`` and ``band_lost``.
+
+The TRB write enable, which drives the enable, write and address select of
+``u_trb0`` to ``u_trb2`` (``u_trb2`` on its east corridor included), keeps
+one two-input term with ``row_timer[9]`` in place of ``row_pending``. The
+ECO's timing sign-off checks every one of these ends for setup at the slow
+corner and for hold at the fast corner, in both modes. None of these
+checks has been run yet.
+
+.. list-table:: Estimate of the additions, counted by hand from the RTL
+   :header-rows: 1
+
+   * - Module
+     - Registers added
+     - Flops
+     - Logic cells
+   * - ``sensor_if``
+     - ``row_lost_q``, ``band_lost[2:0]``, ``row_timeout``
+     - 5
+     - 22
+   * - ``frame_ctrl``
+     - None
+     - 0
+     - 2
+   * - ``sequencer``
+     - ``tile_lost``
+     - 1
+     - 4
+   * - ``moment_acc``
+     - ``issued_lost``, ``record_lost``
+     - 2
+     - 4
+   * - ``register_file``
+     - ``status[5]``, ``irq_enable[5]``
+     - 2
+     - 7
+   * - Total
+     -
+     - 10
+     - 39
+
+The count takes one cell for each gate term of two or three inputs and a
+``sg13g2_mux2_1`` for each register with an enable, since the library's
+flops have none. It shares the compares and decodes that the RTL already
+has (``row_timer``, now compared against 542 in place of 543, beat 15, row
+line 15 and the ``row_buffer`` decode of the write enables) and adds no
+buffers. In ``sensor_if`` the three flags take 12 cells (a set, a clear, a
+soft-reset and a hold term each), the give-up and its pulse 3,
+``row_timeout`` 2 (its term with ``row_done`` and a soft-reset clear),
+``row_busy`` 2, and the timer's clear, ``read_start`` and ``band_ready_q``
+one each. ``beat_write`` only changes an input. The sequencer's 4 are the
+three-way select of ``band_lost``, the enable and the soft-reset clear.
+``moment_acc`` takes two enables and two cells in the word-7 select of
+bit 7. ``register_file`` takes 2 for the set and clear of status bit 5, one
+enable, 2 for the IRQ term and 2 for the read-back of bit 5. The patch thus
+adds about 49 cells, 10 of them flops, which is 0.4% of the 11,368 cells of
+the top's synthesis. Merged terms and repair buffers can move the count, so
+expect between 40 and 65 cells.
+
+The ECO is a script on the routed database, so it neither stitches the
+scan chains nor builds the clock tree again. Every new flop is a scan flop,
+and the script splices it into the chain of its nearest existing flop,
+directly after that flop. The new flop's scan input joins that flop's
+output net, and the scan input that followed it moves to the new flop's
+output. The new flop also takes that flop's clock net, as one more sink on
+a routed leaf, and its ``rst_n`` and SCAN_EN nets. Both flops of a splice
+then share a leaf, so the splice needs no lockup latch and adds little
+skew to its scan link. The chains of run 026 hold 3,614 and 3,611 flops,
+and they grow by 10 flops in all. The ECO's sign-off configuration states
+each chain's new length, which the scan shift check must trace and shift.
+
+.. list-table:: ECO connections in the routed database, counted by hand (estimate)
+   :header-rows: 1
+
+   * - Connection
+     - Count
+     - Note
+   * - New nets
+     - 49
+     - One for each new cell output, among them the five nets between the
+       units (``row_lost``, ``band_lost[2:0]``, ``sum_lost``)
+   * - Existing nets with a new load
+     - About 30
+     - Inputs of the new terms, such as ``data_valid_q``, ``row_timer[9]``,
+       the buffer decodes, ``slot_begin``, ``take_tile`` and the register
+       write decode
+   * - Clock sinks
+     - 10
+     - Each on the leaf net of the nearest existing flop
+   * - Loads on ``rst_n`` and on SCAN_EN
+     - 10 each
+     - On the nets that serve the nearest existing flop
+   * - Scan splices
+     - 10
+     - Each adds one scan input to an existing net and moves one, so two
+       nets are routed again for each
+
+The ECO script compares the patched netlist with the frozen one at every
+input pin of a register, block or pad. Both netlists are simulated on the
+same 8,192 random patterns of the registers, blocks and pads, and every pin
+that the patterns do not tell apart is decided by an SMT solver over the
+two cones, as is every frozen net that the script reuses in place of a new
+gate. For this patch the comparison finds 104 pins whose function changed,
+among them the address, enable and write pins of the three tile-row
+buffers, and 10 new registers. Synthesis restructures the changed logic, so
+the script copies 351 gates into the layout, reuses 240 frozen nets and
+sweeps 312 frozen gates that drive nothing afterwards. Before any repair
+the layout thus gains 361 cells and loses 312, a net gain of 49 cells, as
+the hand count above has it (cones.py on the netlist of the patched RTL;
+an estimate of the layout's figures). The ECO's sign-off goals are set from
+these counts with room for repair buffers on the new wires: at most 700
+cells added and 1,000 nets routed again.
+
+The ECO's sign-off run, which has not been made yet, is to check the
+rest: hold of every new scan link and functional path at the fast corner
+in both modes, the clock check's insertion and skew with the new sinks
+against the clock budget (skew 0.490 ns in run 026), slew, capacitance and
+fanout of the loaded nets, and its [frozen] table.
 
 TRB and results SRAM sharing (in the top, aukiview)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

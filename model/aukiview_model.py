@@ -24,6 +24,9 @@ CYCLES_TAKEN_BRANCH = 2
 TILE_BUDGET = 1093
 TILE_LOAD_BUDGET = 64
 
+# Word 7 bit of every record whose band lost a row
+RECORD_ROW_LOST = 1 << 7
+
 CLASS_NONE, CLASS_SUM, CLASS_SEQUENCER, CLASS_LOAD = range(4)
 KIND_ALL, KIND_ROW, KIND_SAD, KIND_CONTROL = range(4)
 CONTROL_CLEAR, CONTROL_STORE, CONTROL_RECORD = range(3)
@@ -250,11 +253,13 @@ class Accumulators:
         self.matched = self.matched + 1 & 0x1F
         self.sad = 0
 
-    def record(self, tile, frame):
+    def record(self, tile, frame, row_lost=False):
         slot_words = [sum(self.slots[4 * word + n] << 16 * n for n in range(4))
                       for word in range(4)]
         last = (tile & 0x3F | (frame & 0xFF) << 8 | self.matched << 16
                 | self.best_sad << 32 | self.best_model << 56)
+        if row_lost:
+            last |= RECORD_ROW_LOST
         return [self.m00 | self.m10 << 32, self.m01 | self.m20 << 32,
                 self.m11 | self.m02 << 32, *slot_words, last]
 
@@ -284,8 +289,10 @@ class Chip:
     """Sequencer, loader, PE array and accumulators of one chip."""
 
     def __init__(self, program, mem_depth=16, models=None, thresholds=(128, 128, 128, 128),
-                 program_start=0):
+                 program_start=0, release_1_0=False):
         self.program = [decode(word) for word in program]
+        self.release_1_0 = release_1_0
+        self.lost_bands = set()
         self.array = PeArray(mem_depth)
         self.accumulators = Accumulators()
         self.thresholds = tuple(thresholds)
@@ -300,10 +307,17 @@ class Chip:
     def set_models(self, models):
         self.model_planes = [bit_planes(model) for model in models]
 
-    def run_frame(self, image, thresholds=None, tiles=TILES, cycle_limit=200_000):
-        """Run one frame; returns the records written and each tile's cycles."""
+    def run_frame(self, image, thresholds=None, tiles=TILES, cycle_limit=200_000, lost_rows=()):
+        """Run one frame; returns the records written and each tile's cycles.
+
+        lost_rows are the rows given up in this frame. The records of their bands
+        carry the row-lost bit, except in release 1.0, which has none.
+        """
         if len(image) != 128 or any(len(row) != 128 for row in image):
             raise ModelError("an image is 128 rows of 128 pixels")
+        if any(not 0 <= row < 128 for row in lost_rows):
+            raise ModelError(f"lost rows {list(lost_rows)} are not all rows of a frame")
+        self.lost_bands = set() if self.release_1_0 else {row // SIZE for row in lost_rows}
         if thresholds is not None:
             self.thresholds = tuple(thresholds)
         tile_planes = [bit_planes(tile_pixels(image, tile)) for tile in range(TILES)]
@@ -367,7 +381,8 @@ class Chip:
                 elif instruction.shift == CONTROL_STORE:
                     self.accumulators.store(instruction.row)
                 elif instruction.shift == CONTROL_RECORD:
-                    records.append(self.accumulators.record(self.tile, self.frame))
+                    row_lost = self.tile // TILE_COLUMNS in self.lost_bands
+                    records.append(self.accumulators.record(self.tile, self.frame, row_lost))
             else:
                 rows = ROW_BITS[instruction.row] if kind == KIND_ROW else FULL
                 self.accumulators.add(kind, instruction.shift, instruction.row,
@@ -397,7 +412,7 @@ class Chip:
 
 
 def run_frame(program, image, models, thresholds=(128, 128, 128, 128), mem_depth=16,
-              tiles=TILES):
+              tiles=TILES, lost_rows=(), release_1_0=False):
     """Run one frame from reset; returns a FrameResult."""
-    chip = Chip(program, mem_depth, models, thresholds)
-    return chip.run_frame(image, tiles=tiles)
+    chip = Chip(program, mem_depth, models, thresholds, release_1_0=release_1_0)
+    return chip.run_frame(image, tiles=tiles, lost_rows=lost_rows)

@@ -81,7 +81,7 @@ def make_models(rng):
 
 # Direct computation
 
-def expected_record(image, tile, frame, models, count, threshold):
+def expected_record(image, tile, frame, models, count, threshold, row_lost=False):
     band, column = divmod(tile, 8)
     pixels = [image[16 * band + y][16 * column:16 * column + 16] for y in range(16)]
     binary = [[int(pixels[y][x] >= threshold) for x in range(16)] for y in range(16)]
@@ -102,17 +102,17 @@ def expected_record(image, tile, frame, models, count, threshold):
              moment["m11"] + (moment["m02"] << 32)]
     for word in range(4):
         words.append(sum(slots[4 * word + n] << 16 * n for n in range(4)))
-    words.append(tile + (frame % 256 << 8) + (count << 16) + (best_sad << 32)
+    words.append(tile + (row_lost << 7) + (frame % 256 << 8) + (count << 16) + (best_sad << 32)
                  + (best_model << 56))
     return words
 
 
-def compare_frame(result, image, frame, models, count, threshold):
+def compare_frame(result, image, frame, models, count, threshold, flagged=()):
     problems = []
     if len(result.records) != model.TILES:
         return [f"{len(result.records)} records, expected {model.TILES}"]
     for tile, record in enumerate(result.records):
-        expected = expected_record(image, tile, frame, models, count, threshold)
+        expected = expected_record(image, tile, frame, models, count, threshold, tile in flagged)
         for word in range(8):
             if record[word] != expected[word]:
                 problems.append(f"tile {tile} word {word}: model {record[word]:016x}, "
@@ -222,6 +222,49 @@ def budgets(image_file, depth):
     if load > model.TILE_LOAD_BUDGET:
         problems.append(f"a tile load takes {load} cycles, over {model.TILE_LOAD_BUDGET}")
     return problems
+
+
+# (e) rows lost
+
+def band_tiles(rows):
+    return {8 * (row // 16) + column for row in rows for column in range(8)}
+
+
+def lost_rows(rows, release_1_0):
+    rng = random.Random(11)
+    models = make_models(rng)
+    image = make_image("random", rng, models)
+    program = model.read_image(os.path.join(CASES, "program_d16_m4.hex"))
+    result = model.run_frame(program, image, models, THRESHOLDS, mem_depth=16, lost_rows=rows,
+                             release_1_0=release_1_0)
+    flagged = set() if release_1_0 else band_tiles(rows)
+    problems = compare_frame(result, image, 0, models, 4, THRESHOLDS[0], flagged)
+    marked = sum(record[7] >> 7 & 1 for record in result.records)
+    print(f"     rows {list(rows)}{' in release 1.0' if release_1_0 else ''}: {marked} records flagged")
+    return problems
+
+
+def lost_row_next_frame():
+    rng = random.Random(12)
+    models = make_models(rng)
+    program = model.read_image(os.path.join(CASES, "program_d16_m4.hex"))
+    chip = model.Chip(program, 16, models, THRESHOLDS)
+    problems = []
+    for frame, rows in enumerate(((127,), ())):
+        image = make_image("random", rng, models)
+        result = chip.run_frame(image, lost_rows=rows)
+        problems += compare_frame(result, image, frame, models, 4, THRESHOLDS[0], band_tiles(rows))
+    return problems
+
+
+def lost_row_outside_frame():
+    words, _ = assemble.assemble_text("wait_tile\nload tile base=0\nhalt\n")
+    image = [[0] * 128 for _ in range(128)]
+    try:
+        model.run_frame(words, image, [], THRESHOLDS, mem_depth=12, lost_rows=(128,))
+    except model.ModelError as error:
+        return [] if "lost rows" in str(error) else [str(error)]
+    return ["a lost row 128 was taken"]
 
 
 # PE operations
@@ -342,6 +385,14 @@ def main():
     for image_file, depth in (("program_d12_m2.hex", 12), ("program_d16_m16.hex", 16),
                               ("program_d20_m16.hex", 20)):
         check(f"budgets {image_file} depth {depth}", budgets, image_file, depth)
+
+    print("(e) rows lost")
+    check("lost row 20", lost_rows, (20,), False)
+    check("lost rows 15, 16 and 127", lost_rows, (15, 16, 127), False)
+    check("two lost rows in band 3", lost_rows, (48, 63), False)
+    check("lost row 20 in release 1.0", lost_rows, (20,), True)
+    check("lost row 127, then a whole frame", lost_row_next_frame)
+    check("lost row outside the frame", lost_row_outside_frame)
 
     if failures:
         print("failed: " + ", ".join(failures))
