@@ -1,0 +1,452 @@
+# Functional ECO on the frozen chip
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/extract.tcl
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(ECO_EDITS)
+
+proc eco_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name in the layout" }
+    return $inst
+}
+
+proc eco_iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+    return $iterm
+}
+
+proc iterm_xy {iterm} {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "NONE"} { return {} }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { return [$inst getLocation] }
+    return [list $x $y]
+}
+
+# Note the frozen cells and their placement, which the ECO keeps
+set frozen_status [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+    }
+}
+puts "eco: [dict size $frozen_status] frozen cells besides the fillers"
+
+# Start incremental global routing from the frozen routes
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Make the registers and gates of the patch
+set created {}
+foreach item $eco_registers {
+    lassign $item name master connections
+    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$cell eq "NULL"} { error "eco: cannot make $name of $master" }
+    lappend created $cell
+}
+foreach item $eco_copies {
+    lassign $item name master connections
+    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$cell eq "NULL"} { error "eco: cannot make $name of $master" }
+    lappend created $cell
+}
+puts "eco: [llength $eco_registers] registers and [llength $eco_copies] gates made"
+
+# Give each new cell's output a net of its own
+proc output_net {cell pin} {
+    set iterm [eco_iterm [eco_inst $cell] $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "eco_net_${cell}_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Collect the pins that each new cell reaches, for its place
+set touched [dict create]
+set pending {}
+foreach item [concat $eco_registers $eco_copies] {
+    lassign $item name master connections
+    foreach connection $connections {
+        lassign $connection pin ref
+        lappend pending [list $name $pin $ref]
+    }
+}
+
+# Place each new cell at the middle of the placed pins that it reaches
+# Gates of the patch reach one another too, so the middles are taken again
+# until they settle.
+proc ref_points {ref} {
+    lassign $ref kind inst pin loads
+    set points {}
+    if {$kind eq "reuse"} {
+        set driver [eco_iterm [eco_inst $inst] $pin]
+        set point [iterm_xy $driver]
+        if {$point ne ""} { lappend points $point }
+        foreach load [lrange $loads 0 20] {
+            set point [iterm_xy [eco_iterm [eco_inst [lindex $load 0]] [lindex $load 1]]]
+            if {$point ne ""} { lappend points $point }
+        }
+    } elseif {$kind eq "cell"} {
+        set cell [eco_inst $inst]
+        if {[$cell getPlacementStatus] ne "NONE"} { lappend points [$cell getLocation] }
+    }
+    return $points
+}
+set endpoints [dict create]
+foreach item $eco_rewires {
+    lassign $item inst pin ref
+    lassign $ref kind cell
+    if {$kind eq "cell"} {
+        set point [iterm_xy [eco_iterm [eco_inst $inst] $pin]]
+        if {$point ne ""} { dict lappend endpoints $cell $point }
+    }
+}
+foreach item $pending {
+    lassign $item name pin ref
+    lassign $ref kind cell
+    if {$kind eq "cell"} { dict lappend endpoints $cell "loads $name" }
+}
+for {set round 0} {$round < 6} {incr round} {
+    foreach item [concat $eco_registers $eco_copies] {
+        lassign $item name master connections
+        set points {}
+        foreach connection $connections { set points [concat $points [ref_points [lindex $connection 1]]] }
+        if {[dict exists $endpoints $name]} {
+            foreach point [dict get $endpoints $name] {
+                if {[lindex $point 0] eq "loads"} {
+                    set other [eco_inst [lindex $point 1]]
+                    if {[$other getPlacementStatus] ne "NONE"} { lappend points [$other getLocation] }
+                } else {
+                    lappend points $point
+                }
+            }
+        }
+        if {![llength $points]} continue
+        set sx 0; set sy 0
+        foreach point $points { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
+        set cell [eco_inst $name]
+        $cell setLocation [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]
+        $cell setPlacementStatus PLACED
+    }
+}
+set unplaced [llength [lmap cell $created { expr {[$cell getPlacementStatus] eq "NONE" ? $cell : [continue]} }]]
+if {$unplaced} { error "eco: $unplaced new cells reach no placed pin" }
+
+# Take out the fillers under and beside each new cell, so that it finds room
+# there; every other filler stays where it is
+proc clear_fillers {cells reach} {
+    set removed 0
+    set margin [ord::microns_to_dbu $reach]
+    set rows [ord::microns_to_dbu 3.78]
+    foreach cell $cells {
+        lassign [$cell getLocation] x y
+        set width [[$cell getMaster] getWidth]
+        set x0 [expr {$x - $margin}]
+        set x1 [expr {$x + $width + $margin}]
+        set y0 [expr {$y - $rows}]
+        set y1 [expr {$y + 2 * $rows}]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+            set box [$inst getBBox]
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Find the net of a reference for a pin at a place
+# A reused net with many loads, such as a clock or a reset, is joined at
+# the nearest of its frozen loads, so that the new pin hangs on the same
+# leaf of its tree as its neighbours.
+set ties 0
+proc ref_net {ref point} {
+    lassign $ref kind inst pin loads
+    switch $kind {
+        cell { return [output_net $inst $pin] }
+        reuse {
+            set driver [eco_iterm [eco_inst $inst] $pin]
+            set best [$driver getNet]
+            if {$best eq "NULL"} { error "eco: $inst/$pin drives no net in the layout" }
+            set best_distance Inf
+            foreach load $loads {
+                set iterm [eco_iterm [eco_inst [lindex $load 0]] [lindex $load 1]]
+                set xy [iterm_xy $iterm]
+                if {$xy eq "" || [$iterm getNet] eq "NULL"} continue
+                set distance [expr {abs([lindex $xy 0] - [lindex $point 0]) + abs([lindex $xy 1] - [lindex $point 1])}]
+                if {$distance < $best_distance} { set best_distance $distance; set best [$iterm getNet] }
+            }
+            return $best
+        }
+        tie {
+            incr ::ties
+            set master [expr {$inst ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set tie [odb::dbInst_create $::block [$::db findMaster $master] eco_tie_$::ties]
+            $tie setLocation {*}$point
+            $tie setPlacementStatus PLACED
+            lappend ::created $tie
+            set net [odb::dbNet_create $::block eco_tie_net_$::ties]
+            [eco_iterm $tie [expr {$inst ? "L_HI" : "L_LO"}]] connect $net
+            return $net
+        }
+        port {
+            set bterm [$::block findBTerm $inst]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco: no port $inst" }
+            return [$bterm getNet]
+        }
+    }
+    error "eco: unknown reference $ref"
+}
+
+# Connect the new cells' inputs
+set nets_touched [dict create]
+foreach item $pending {
+    lassign $item name pin ref
+    set cell [eco_inst $name]
+    set net [ref_net $ref [$cell getLocation]]
+    [eco_iterm $cell $pin] connect $net
+    dict set nets_touched [$net getName] 1
+}
+
+# Move the changed endpoints onto their new cones
+set rewired 0
+foreach item $eco_rewires {
+    lassign $item inst pin ref
+    set iterm [eco_iterm [eco_inst $inst] $pin]
+    set old [$iterm getNet]
+    set net [ref_net $ref [iterm_xy $iterm]]
+    if {$old ne "NULL"} {
+        if {[$old getName] eq [$net getName]} continue
+        dict set nets_touched [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set nets_touched [$net getName] 1
+    incr rewired
+}
+puts "eco: $rewired endpoint pins moved to their new cones, $ties tie cells"
+
+# Put each new register on a scan chain, after its nearest register on the same clock leaf
+# The new register takes the link from that register to the next one on
+# its chain, through any delay cells on the link, and the same shift enable.
+proc next_on_chain {q_net} {
+    set net $q_net
+    for {set hop 0} {$hop < 8} {incr hop} {
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set name [[$iterm getMTerm] getName]
+            set master [[$iterm getInst] getMaster]
+            if {$name eq "SCD" || ([$master isSequential] && $name eq "D") || [$master isBlock]} { return $iterm }
+            if {[llength [[$iterm getInst] getITerms]] <= 4 && [string match *sg13g2_buf* [$master getName]] \
+                    || [string match *sg13g2_dlygate* [$master getName]]} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} break
+        set net $next
+    }
+    return ""
+}
+set spliced 0
+foreach item $eco_registers {
+    lassign $item name master connections
+    set flop [eco_inst $name]
+    if {[$flop findITerm SCD] eq "NULL"} continue
+    set clock [[eco_iterm $flop CLK] getNet]
+    set here [$flop getLocation]
+    set best ""
+    set best_distance Inf
+    foreach iterm [$clock getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $flop || [[$iterm getMTerm] getName] ne "CLK" || [$other findITerm SCD] eq "NULL"} continue
+        if {![dict exists $frozen_status [$other getName]]} continue
+        set link [next_on_chain [[eco_iterm $other Q] getNet]]
+        if {$link eq ""} continue
+        set xy [$other getLocation]
+        set distance [expr {abs([lindex $xy 0] - [lindex $here 0]) + abs([lindex $xy 1] - [lindex $here 1])}]
+        if {$distance < $best_distance} { set best_distance $distance; set best [list $other $link] }
+    }
+    if {$best eq ""} { error "eco: no register on $name's clock leaf to splice its scan link after" }
+    lassign $best other link
+    set link_net [$link getNet]
+    [eco_iterm $flop SCE] connect [[eco_iterm $other SCE] getNet]
+    $link disconnect
+    [eco_iterm $flop SCD] connect $link_net
+    $link connect [output_net $name Q]
+    foreach net [list $link_net [[eco_iterm $other SCE] getNet] [[eco_iterm $flop Q] getNet]] { dict set nets_touched [$net getName] 1 }
+    puts [format "eco: %s on the scan chain after %s, %.1f um away" $name [$other getName] [ord::dbu_to_microns $best_distance]]
+    incr spliced
+}
+
+# Sweep the gates that now drive nothing
+set swept 0
+for {set round 0} {$round < 50} {incr round} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad] || [$master isSequential] || [$master getType] ne "CORE"} continue
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set loaded 1 }
+        }
+        if {$outputs && !$loaded} { lappend dead $inst }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets_touched [$net getName] 1 }
+        }
+        odb::dbInst_destroy $inst
+        incr swept
+    }
+}
+set emptied 0
+foreach name [dict keys $nets_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        dict unset nets_touched $name
+        odb::dbNet_destroy $net
+        incr emptied
+    }
+}
+puts "eco: $spliced registers spliced into the scan chains, $swept dead cells swept, $emptied empty nets removed"
+
+# Legalize the new cells with every frozen cell and filler locked
+set fresh [lmap inst $created { expr {[$block findInst [$inst getName]] ne "NULL" ? $inst : [continue]} }]
+puts "eco: [clear_fillers $fresh 4.0] fillers taken out beside [llength $fresh] new cells"
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_status $name]} {
+        $inst setPlacementStatus [dict get $frozen_status $name]
+    } elseif {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+# Route the touched nets again from their global routes
+foreach name [dict keys $nets_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+puts "eco: [dict size $nets_touched] nets routed again"
+set channel [open $report_dir/eco_nets.txt w]
+puts $channel [join [lsort [dict keys $nets_touched]] \n]
+close $channel
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+# Cure the antenna violations of the new wires
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    puts "eco: round $round, $antennas antenna violations"
+    if {!$antennas} break
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    set diodes [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
+    puts "eco: [clear_fillers $diodes 2.0] fillers taken out beside [llength $diodes] diodes"
+    foreach inst [$block getInsts] {
+        if {[dict exists $frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $frozen_status $name]} {
+            $inst setPlacementStatus [dict get $frozen_status $name]
+        } elseif {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+}
+
+# Time the new wires, then size and buffer the new cells and repair the
+# touched nets, with every frozen cell and every untouched net held
+extract_corners
+report_corners "eco: routed"
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+global_route -start_incremental
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $created {
+    if {[$block findInst [$inst getName]] ne "NULL"} { unset_dont_touch [get_cells [$inst getName]] }
+}
+foreach name [dict keys $nets_touched] {
+    if {[$block findNet $name] ne "NULL"} { unset_dont_touch [get_nets $name] }
+}
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set repairs [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
+puts "eco: [llength $repairs] cells added by the repair, [clear_fillers $repairs 4.0] fillers taken out beside them"
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_status $name]} {
+        $inst setPlacementStatus [dict get $frozen_status $name]
+    } elseif {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+extract_corners
+report_corners "eco: repaired"
+lassign [router_markers $report_dir/eco_drc.rpt] markers nets
+set antennas [check_antennas -report_file $report_dir/antennas_eco.rpt]
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen_status [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} { incr added }
+}
+puts "eco: $markers router markers, $antennas antenna violations, $added cells beside the frozen ones and fillers"
+
+# Save the database and the files that sign-off and the checks read
+source $::env(FLOW_DIR)/save.tcl
+set final_dir [file dirname $::env(STAGE_OUTPUT)]/final
+file mkdir $final_dir
+write_def $final_dir/aukiview.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final_dir/aukiview.v
+puts "eco: wrote $final_dir/aukiview.def and its netlist"
