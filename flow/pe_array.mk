@@ -61,7 +61,7 @@ pe_array_session = FLOW_DIR=$(PE_ARRAY_FLOW) LEF_FILES="$(TECH_LEF) $(CELL_LEF)"
 	LIBERTY_SLOW="$(LIBERTY_SLOW)" SDC_FILE=$(PE_ARRAY_SDC) RC_FILE=$(RC_FILE) SIGNAL_LAYERS=Metal2-Metal5 THREADS=$(THREADS)
 
 .PHONY: pe_array-synth pe_array-floorplan pe_array-scan pe_array-pdn pe_array-place pe_array-reports \
-	pe_array-eqcheck pe_array-eqcheck-place pe_array-checks pe_array-picture pe_array-views ci-pe_array \
+	pe_array-proof pe_array-proof-place pe_array-checks pe_array-picture pe_array-views ci-pe_array \
 	pe_array-cts pe_array-route pe_array-gds pe_array-final-views pe_array-signoff pe_array-checks-final
 
 pe_array-synth: $(pe_array_netlist)
@@ -242,26 +242,26 @@ pe_array-cdl: $(pe_array_final)/pe_array.cdl
 # Prove the synthesized and the placed netlist against the RTL
 # The scan outputs leave the reference, since the chains exist only in the
 # layout, and the scan enable is held low.
-pe_array_reference := $(PE_ARRAY_DIR)/eqcheck/reference.v
+pe_array_reference := $(PE_ARRAY_DIR)/proof/reference.v
 
 $(PE_ARRAY_DIR)/reference.key: $(PE_ARRAY_SOURCES) tools/flow.mk FORCE
 	$(call refresh_key,$^,$(LIBERTY_SLOW))
 
 $(pe_array_reference): $(PE_ARRAY_DIR)/reference.key
 	@mkdir -p $(@D) $(pe_array_logs)
-	@echo "eqcheck: reference of the RTL"
+	@echo "proof: reference of the RTL"
 	@$(call write_reference,pe_array,$(LIBERTY_SLOW),$@,$(PE_ARRAY_SOURCES),scan_out,$(pe_array_logs)/reference.log) \
 		|| { tail -20 $(pe_array_logs)/reference.log; exit 1; }
 
-pe_array-eqcheck: $(pe_array_netlist) $(pe_array_reference)
-	@$(call prove,$(PE_ARRAY_DIR)/eqcheck/synth,pe_array,$(pe_array_reference),$(pe_array_netlist),$(PE_ARRAY_DIR)/synth/hints,$(LIBERTY_SLOW),scan_out,scan_en=0)
+pe_array-proof: $(pe_array_netlist) $(pe_array_reference)
+	@$(call prove,$(PE_ARRAY_DIR)/proof/synth,pe_array,$(pe_array_reference),$(pe_array_netlist),$(PE_ARRAY_DIR)/synth/hints,$(LIBERTY_SLOW),scan_out,scan_en=0)
 
 $(PE_ARRAY_DIR)/place.v: $(PE_ARRAY_DIR)/place.odb $(PE_ARRAY_FLOW)/netlist.tcl
 	@STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(call lay_out,$(PE_ARRAY_FLOW)/netlist.tcl,$(pe_array_logs)/netlist.log) \
 		|| { tail -20 $(pe_array_logs)/netlist.log; exit 1; }
 
-pe_array-eqcheck-place: $(PE_ARRAY_DIR)/place.v $(pe_array_reference)
-	@$(call prove,$(PE_ARRAY_DIR)/eqcheck/place,pe_array,$(pe_array_reference),$<,$(PE_ARRAY_DIR)/synth/hints,$(LIBERTY_SLOW),scan_out,scan_en=0)
+pe_array-proof-place: $(PE_ARRAY_DIR)/place.v $(pe_array_reference)
+	@$(call prove,$(PE_ARRAY_DIR)/proof/place,pe_array,$(pe_array_reference),$<,$(PE_ARRAY_DIR)/synth/hints,$(LIBERTY_SLOW),scan_out,scan_en=0)
 
 # Check constraints, placement and supplies of the placed database in both modes
 pe_array_checks := $(PE_ARRAY_DIR)/checks
@@ -334,7 +334,7 @@ pe_array-signoff: pe_array-gds pe_array-final-views
 # equivalence of the synthesized netlist and the early sign-off checks
 ci-pe_array:
 	@start=$$SECONDS; \
-	$(MAKE) --no-print-directory pe_array-reports pe_array-checks pe_array-eqcheck && \
+	$(MAKE) --no-print-directory pe_array-reports pe_array-checks pe_array-proof && \
 	echo "ci-pe_array: early sign-off checks" && \
 	signoff run signoff/pe_array.toml --early $(PE_ARRAY_DIR)/place.def --out build/signoff/pe_array.early \
 		> $(pe_array_logs)/signoff_early.log 2>&1; \
