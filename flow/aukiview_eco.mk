@@ -13,7 +13,6 @@ aukiview_eco_liberty := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 aukiview-eco-edits: $(aukiview_eco_edits)
 aukiview-eco: $(AUKIVIEW_ECO_DIR)/eco.odb
-aukiview-eco-gds: $(AUKIVIEW_ECO_DIR)/final/aukiview.gds
 
 # Find the changed cones
 # The patched netlist is compared with the netlist that the frozen layout
@@ -34,9 +33,9 @@ $(aukiview_eco_edits): $(AUKIVIEW_ECO_DIR)/edits.key
 
 # Apply the edits to the frozen database, place, route and extract
 aukiview_eco_settings := $(aukiview_final_settings) REPORT_DIR=$(AUKIVIEW_ECO_DIR)/reports \
-	SPEF_DIR=$(AUKIVIEW_ECO_DIR)/spef ECO_EDITS=$(aukiview_eco_edits)
+	SPEF_DIR=$(AUKIVIEW_ECO_DIR)/spef ECO_EDITS=$(aukiview_eco_edits) FROZEN_SPEF_DIR=$(AUKIVIEW_DIR)/spef ECO_SLACK_RESERVE=0.3
 
-$(AUKIVIEW_ECO_DIR)/eco.key: $(aukiview_eco_frozen) $(aukiview_eco_edits) $(AUKIVIEW_ECO_FLOW)/eco.tcl $(AUKIVIEW_FLOW)/extract.tcl \
+$(AUKIVIEW_ECO_DIR)/eco.key: $(aukiview_eco_frozen) $(AUKIVIEW_DIR)/spef/slow.spef $(AUKIVIEW_DIR)/spef/fast.spef $(aukiview_eco_edits) $(AUKIVIEW_ECO_FLOW)/eco.tcl $(AUKIVIEW_FLOW)/extract.tcl \
 		$(aukiview_common_scripts) $(AUKIVIEW_SDC) $(PIXEL_LEF) $(aukiview_own_libs) $(aukiview_sram_fast_libs) FORCE
 	$(call refresh_key,$^ $(aukiview_partition_views),$(aukiview_eco_settings) $(aukiview_session))
 
@@ -53,5 +52,5 @@ $(AUKIVIEW_ECO_DIR)/final/aukiview.def $(AUKIVIEW_ECO_DIR)/final/aukiview.v: $(A
 	@test -s $@ || { echo "eco: $@ was not written by the ECO stage"; exit 1; }
 
 # Stream the ECO's GDS with the chip's own merge, seal ring and fill
-$(AUKIVIEW_ECO_DIR)/final/aukiview.gds: $(AUKIVIEW_ECO_DIR)/final/aukiview.def
-	@$(MAKE) --no-print-directory aukiview-gds AUKIVIEW_GDS_DEF=$< AUKIVIEW_GDS=$@
+aukiview-eco-gds: $(AUKIVIEW_ECO_DIR)/final/aukiview.def
+	@$(MAKE) --no-print-directory aukiview-gds AUKIVIEW_GDS_DEF=$< AUKIVIEW_GDS=$(AUKIVIEW_ECO_DIR)/final/aukiview.gds

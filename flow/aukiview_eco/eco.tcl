@@ -28,6 +28,22 @@ proc iterm_xy {iterm} {
     return [list $x $y]
 }
 
+# Time the frozen layout on its own parasitics, to keep new loads off its
+# critical nets
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FROZEN_SPEF_DIR)/$corner.spef
+}
+
+proc driver_slack {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return Inf }
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { return Inf }
+    set slack [get_property $pin slack_max]
+    return [expr {[string is double -strict $slack] ? $slack : Inf}]
+}
+
 # Note the frozen cells and their placement, which the ECO keeps
 set frozen_status [dict create]
 foreach inst [$block getInsts] {
@@ -168,7 +184,9 @@ proc clear_fillers {cells reach} {
 # Find the net of a reference for a pin at a place
 # A reused net with many loads, such as a clock or a reset, is joined at
 # the nearest of its frozen loads, so that the new pin hangs on the same
-# leaf of its tree as its neighbours.
+# leaf of its tree as its neighbours. Of the nets that carry the signal,
+# those whose driver has less than the setup reserve are taken only where
+# no other does: a new load there slowed a frozen path past its margin.
 set ties 0
 proc ref_net {ref point} {
     lassign $ref kind inst pin loads
@@ -176,17 +194,30 @@ proc ref_net {ref point} {
         cell { return [output_net $inst $pin] }
         reuse {
             set driver [eco_iterm [eco_inst $inst] $pin]
-            set best [$driver getNet]
-            if {$best eq "NULL"} { error "eco: $inst/$pin drives no net in the layout" }
-            set best_distance Inf
+            set root [$driver getNet]
+            if {$root eq "NULL"} { error "eco: $inst/$pin drives no net in the layout" }
+            set candidates [list [list $root [iterm_xy $driver]]]
             foreach load $loads {
                 set iterm [eco_iterm [eco_inst [lindex $load 0]] [lindex $load 1]]
                 set xy [iterm_xy $iterm]
                 if {$xy eq "" || [$iterm getNet] eq "NULL"} continue
-                set distance [expr {abs([lindex $xy 0] - [lindex $point 0]) + abs([lindex $xy 1] - [lindex $point 1])}]
-                if {$distance < $best_distance} { set best_distance $distance; set best [$iterm getNet] }
+                lappend candidates [list [$iterm getNet] $xy]
             }
-            return $best
+            set best ""
+            set best_key {}
+            foreach candidate $candidates {
+                lassign $candidate net xy
+                if {$xy eq ""} continue
+                set distance [expr {abs([lindex $xy 0] - [lindex $point 0]) + abs([lindex $xy 1] - [lindex $point 1])}]
+                set critical [expr {[driver_slack $net] < $::env(ECO_SLACK_RESERVE)}]
+                set key [list $critical $distance]
+                if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] \
+                        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+                    set best $net
+                    set best_key $key
+                }
+            }
+            return [expr {$best eq "" ? $root : $best}]
         }
         tie {
             incr ::ties
@@ -216,6 +247,10 @@ foreach item $pending {
     set net [ref_net $ref [$cell getLocation]]
     [eco_iterm $cell $pin] connect $net
     dict set nets_touched [$net getName] 1
+}
+
+proc sta_name {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
 }
 
 # Move the changed endpoints onto their new cones
@@ -402,13 +437,14 @@ global_route -start_incremental
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach inst $created {
-    if {[$block findInst [$inst getName]] ne "NULL"} { unset_dont_touch [get_cells [$inst getName]] }
+    set name [$inst getName]
+    if {[$block findInst $name] ne "NULL"} { unset_dont_touch [get_cells [sta_name $name]] }
 }
 foreach name [dict keys $nets_touched] {
-    if {[$block findNet $name] ne "NULL"} { unset_dont_touch [get_nets $name] }
+    if {[$block findNet $name] ne "NULL"} { unset_dont_touch [get_nets [sta_name $name]] }
 }
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
