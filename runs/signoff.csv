@@ -8,7 +8,7 @@ aukiview,exceptions,12
 aukiview,hold_slack_ns,0.064067
 aukiview,max_delays_ns,74.284
 aukiview,period_ns,7.142
-aukiview,power_mw,122.423
+aukiview,power_mw,65.3545
 aukiview,setup_slack_ns,0
 aukiview,synth_cells,11289
 aukiview,timed_endpoints,18102

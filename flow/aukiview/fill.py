@@ -208,11 +208,14 @@ for name, number, passes, clearance, slabs in METAL_FILL:
           f"in {time.time() - layer_start:.0f} s{f', {removed} shapes taken off the drawn shapes' if removed else ''}")
 
 # Fill Activ and GatPoly outside every cell
-# Each layer has a lattice of its own, as in the kit's own fill, so GatPoly
-# strips may cross Activ squares; neither is a device layer, and no rule
-# spaces one fill layer from the other. GatPoly is the denser, since the
-# pads and macros bring Activ and almost no GatPoly. Both keep the kit's
-# 4.9 um from the seal ring's Activ, with margin.
+# Each 5 um footprint holds a 3.4 um Activ square, as the kit's own fill
+# does, and three GatPoly strips of 0.85 um, 0.8 um apart, that cross it
+# from edge to edge of the footprint. Strips of neighbouring footprints
+# join, every strip runs 0.8 um past the square's sides, and the square's
+# other two edges lie at least 0.35 um inside a strip, over the kit's
+# 0.18 um end cap (GFil.j); strips that ended over a square broke that rule.
+# Neither layer is a device layer. Both keep the kit's 4.9 um from the seal
+# ring's Activ, with margin.
 layer_start = time.time()
 feol_clearance = um(float(os.environ.get("FEOL_CLEARANCE", "1.5")))
 seal_layer = layout.find_layer(39, 0)
@@ -220,11 +223,11 @@ seal = db.Region(top.shapes(seal_layer)) if seal_layer is not None else db.Regio
 if seal.is_empty():
     sys.exit("fill: no seal ring on 39/0 in the top cell")
 feol_region = allowed - blocks.sized(feol_clearance) - core_cells.sized(feol_clearance) - seal.sized(um(5.5))
-activ_cell = fill_cell("aukiview_fill_activ", [(ACTIV, db.Box(um(0.8), um(0.8), um(4.2), um(4.2)))])
-fill(feol_region, [(activ_cell, db.Box(0, 0, um(5.0), um(5.0)))])
-poly_cell = fill_cell("aukiview_fill_gatpoly", [(GATPOLY, db.Box(um(0.5), um(0.55), um(5.5), um(1.95)))])
-poly_small_cell = fill_cell("aukiview_fill_gatpoly_small", [(GATPOLY, db.Box(um(0.4), um(0.4), um(2.4), um(1.2)))])
-fill(feol_region, [(poly_cell, db.Box(0, 0, um(6.0), um(2.5))), (poly_small_cell, db.Box(0, 0, um(2.8), um(1.6)))])
+cell = fill_cell("aukiview_fill_feol", [(ACTIV, db.Box(um(0.8), um(0.8), um(4.2), um(4.2))),
+                                        (GATPOLY, db.Box(0, um(0.4), um(5.0), um(1.25))),
+                                        (GATPOLY, db.Box(0, um(2.05), um(5.0), um(2.9))),
+                                        (GATPOLY, db.Box(0, um(3.7), um(5.0), um(4.55)))])
+fill(feol_region, [(cell, db.Box(0, 0, um(5.0), um(5.0)))])
 print(f"fill: Activ fill over {filled(ACTIV) / die_area:.1%} and GatPoly over {filled(GATPOLY) / die_area:.1%} "
       f"of the die, in {time.time() - layer_start:.0f} s")
 
