@@ -187,8 +187,13 @@ proc clear_fillers {cells reach} {
 # leaf of its tree as its neighbours. Of the nets that carry the signal,
 # those whose driver has less than the setup reserve are taken only where
 # no other does: a new load there slowed a frozen path past its margin.
+# So are nets whose driver has no fanout to spare, such as a clock leaf that
+# already drives eight registers, the kit's fanout limit. A signal with more
+# loads than that limit is a tree, which is joined at a leaf, never at its
+# root, and at a load of the same pin where there is one, so that a new
+# register's clock comes from a register's leaf, not from an SRAM's.
 set ties 0
-proc ref_net {ref point} {
+proc ref_net {ref point {for_pin ""}} {
     lassign $ref kind inst pin loads
     switch $kind {
         cell { return [output_net $inst $pin] }
@@ -196,7 +201,10 @@ proc ref_net {ref point} {
             set driver [eco_iterm [eco_inst $inst] $pin]
             set root [$driver getNet]
             if {$root eq "NULL"} { error "eco: $inst/$pin drives no net in the layout" }
-            set candidates [list [list $root [iterm_xy $driver]]]
+            set candidates {}
+            if {[llength $loads] <= $::env(ECO_MAX_FANOUT)} { lappend candidates [list $root [iterm_xy $driver]] }
+            set alike [lmap load $loads { expr {[lindex $load 1] eq $for_pin ? $load : [continue]} }]
+            if {[llength $alike]} { set loads $alike }
             foreach load $loads {
                 set iterm [eco_iterm [eco_inst [lindex $load 0]] [lindex $load 1]]
                 set xy [iterm_xy $iterm]
@@ -210,7 +218,8 @@ proc ref_net {ref point} {
                 if {$xy eq ""} continue
                 set distance [expr {abs([lindex $xy 0] - [lindex $point 0]) + abs([lindex $xy 1] - [lindex $point 1])}]
                 set critical [expr {[driver_slack $net] < $::env(ECO_SLACK_RESERVE)}]
-                set key [list $critical $distance]
+                set full [expr {[llength [$net getITerms]] > $::env(ECO_MAX_FANOUT)}]
+                set key [list [expr {$full + $critical}] $distance]
                 if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] \
                         || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
                     set best $net
@@ -244,7 +253,7 @@ set nets_touched [dict create]
 foreach item $pending {
     lassign $item name pin ref
     set cell [eco_inst $name]
-    set net [ref_net $ref [$cell getLocation]]
+    set net [ref_net $ref [$cell getLocation] $pin]
     [eco_iterm $cell $pin] connect $net
     dict set nets_touched [$net getName] 1
 }
@@ -259,7 +268,7 @@ foreach item $eco_rewires {
     lassign $item inst pin ref
     set iterm [eco_iterm [eco_inst $inst] $pin]
     set old [$iterm getNet]
-    set net [ref_net $ref [iterm_xy $iterm]]
+    set net [ref_net $ref [iterm_xy $iterm] $pin]
     if {$old ne "NULL"} {
         if {[$old getName] eq [$net getName]} continue
         dict set nets_touched [$old getName] 1
@@ -326,6 +335,7 @@ foreach item $eco_registers {
 
 # Sweep the gates that now drive nothing
 set swept 0
+set swept_names {}
 for {set round 0} {$round < 50} {incr round} {
     set dead {}
     foreach inst [$block getInsts] {
@@ -348,6 +358,7 @@ for {set round 0} {$round < 50} {incr round} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets_touched [$net getName] 1 }
         }
+        lappend swept_names [$inst getName]
         odb::dbInst_destroy $inst
         incr swept
     }
@@ -362,10 +373,13 @@ foreach name [dict keys $nets_touched] {
     }
 }
 puts "eco: $spliced registers spliced into the scan chains, $swept dead cells swept, $emptied empty nets removed"
+set channel [open $report_dir/eco_swept.txt w]
+puts $channel [join [lsort $swept_names] \n]
+close $channel
 
 # Legalize the new cells with every frozen cell and filler locked
 set fresh [lmap inst $created { expr {[$block findInst [$inst getName]] ne "NULL" ? $inst : [continue]} }]
-puts "eco: [clear_fillers $fresh 4.0] fillers taken out beside [llength $fresh] new cells"
+puts "eco: [clear_fillers $fresh 6.0] fillers taken out beside [llength $fresh] new cells"
 foreach inst [$block getInsts] {
     if {[dict exists $frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         $inst setPlacementStatus LOCKED
@@ -443,13 +457,13 @@ foreach inst $created {
 foreach name [dict keys $nets_touched] {
     if {[$block findNet $name] ne "NULL"} { unset_dont_touch [get_nets [sta_name $name]] }
 }
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set repairs [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
-puts "eco: [llength $repairs] cells added by the repair, [clear_fillers $repairs 4.0] fillers taken out beside them"
+puts "eco: [llength $repairs] cells added by the repair, [clear_fillers $repairs 8.0] fillers taken out beside them"
 foreach inst [$block getInsts] {
     if {[dict exists $frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         $inst setPlacementStatus LOCKED
