@@ -33,7 +33,7 @@ $(aukiview_eco_edits): $(AUKIVIEW_ECO_DIR)/edits.key
 
 # Apply the edits to the frozen database, place, route and extract
 aukiview_eco_settings := $(aukiview_final_settings) REPORT_DIR=$(AUKIVIEW_ECO_DIR)/reports \
-	SPEF_DIR=$(AUKIVIEW_ECO_DIR)/spef ECO_EDITS=$(aukiview_eco_edits) FROZEN_SPEF_DIR=$(AUKIVIEW_DIR)/spef ECO_SLACK_RESERVE=0.3 ECO_MAX_FANOUT=8
+	SPEF_DIR=$(AUKIVIEW_ECO_DIR)/spef ECO_EDITS=$(aukiview_eco_edits) FROZEN_SPEF_DIR=$(AUKIVIEW_DIR)/spef ECO_SLACK_RESERVE=0.3 ECO_MAX_FANOUT=8 ECO_LEAF_REACH=60
 
 $(AUKIVIEW_ECO_DIR)/eco.key: $(aukiview_eco_frozen) $(AUKIVIEW_DIR)/spef/slow.spef $(AUKIVIEW_DIR)/spef/fast.spef $(aukiview_eco_edits) $(AUKIVIEW_ECO_FLOW)/eco.tcl $(AUKIVIEW_FLOW)/extract.tcl \
 		$(aukiview_common_scripts) $(AUKIVIEW_SDC) $(PIXEL_LEF) $(aukiview_own_libs) $(aukiview_sram_fast_libs) FORCE

@@ -188,7 +188,10 @@ proc clear_fillers {cells reach} {
 # those whose driver has less than the setup reserve are taken only where
 # no other does: a new load there slowed a frozen path past its margin.
 # So are nets whose driver has no fanout to spare, such as a clock leaf that
-# already drives eight registers, the kit's fanout limit. A signal with more
+# already drives eight registers, the kit's fanout limit, unless every leaf
+# with room lies farther than the reach, where the clock's slew would suffer
+# more. A pin that the ECO moves to a new cone no longer carries the frozen
+# signal, so it is never a place to join. A signal with more
 # loads than that limit is a tree, which is joined at a leaf, never at its
 # root, and at a load of the same pin where there is one, so that a new
 # register's clock comes from a register's leaf, not from an SRAM's.
@@ -206,6 +209,7 @@ proc ref_net {ref point {for_pin ""}} {
             set alike [lmap load $loads { expr {[lindex $load 1] eq $for_pin ? $load : [continue]} }]
             if {[llength $alike]} { set loads $alike }
             foreach load $loads {
+                if {[dict exists $::rewired_pins [join $load /]]} continue
                 set iterm [eco_iterm [eco_inst [lindex $load 0]] [lindex $load 1]]
                 set xy [iterm_xy $iterm]
                 if {$xy eq "" || [$iterm getNet] eq "NULL"} continue
@@ -219,7 +223,8 @@ proc ref_net {ref point {for_pin ""}} {
                 set distance [expr {abs([lindex $xy 0] - [lindex $point 0]) + abs([lindex $xy 1] - [lindex $point 1])}]
                 set critical [expr {[driver_slack $net] < $::env(ECO_SLACK_RESERVE)}]
                 set full [expr {[llength [$net getITerms]] > $::env(ECO_MAX_FANOUT)}]
-                set key [list [expr {$full + $critical}] $distance]
+                set far [expr {$distance > [ord::microns_to_dbu $::env(ECO_LEAF_REACH)]}]
+                set key [list [expr {$full + $far + $critical}] $distance]
                 if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] \
                         || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
                     set best $net
@@ -250,6 +255,8 @@ proc ref_net {ref point {for_pin ""}} {
 
 # Connect the new cells' inputs
 set nets_touched [dict create]
+set rewired_pins [dict create]
+foreach item $eco_rewires { dict set rewired_pins "[lindex $item 0]/[lindex $item 1]" 1 }
 foreach item $pending {
     lassign $item name pin ref
     set cell [eco_inst $name]
@@ -283,6 +290,8 @@ puts "eco: $rewired endpoint pins moved to their new cones, $ties tie cells"
 # Put each new register on a scan chain, after its nearest register on the same clock leaf
 # The new register takes the link from that register to the next one on
 # its chain, through any delay cells on the link, and the same shift enable.
+# A link ends at a scan input, a lockup latch or the partition's scan
+# input; any other load of the register's output is functional.
 proc next_on_chain {q_net} {
     set net $q_net
     for {set hop 0} {$hop < 8} {incr hop} {
@@ -291,7 +300,8 @@ proc next_on_chain {q_net} {
             if {[$iterm isOutputSignal]} continue
             set name [[$iterm getMTerm] getName]
             set master [[$iterm getInst] getMaster]
-            if {$name eq "SCD" || ([$master isSequential] && $name eq "D") || [$master isBlock]} { return $iterm }
+            if {$name eq "SCD" || ([$master getName] eq $::lockup_master && $name eq "D") \
+                    || ([$master isBlock] && [string match scan_in* $name])} { return $iterm }
             if {[llength [[$iterm getInst] getITerms]] <= 4 && [string match *sg13g2_buf* [$master getName]] \
                     || [string match *sg13g2_dlygate* [$master getName]]} {
                 set next [[[$iterm getInst] findITerm X] getNet]
@@ -463,7 +473,16 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set repairs [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
-puts "eco: [llength $repairs] cells added by the repair, [clear_fillers $repairs 8.0] fillers taken out beside them"
+
+# Rename repair cells that took the name of a swept cell, so that no new
+# cell reads as a frozen one moved
+set renamed 0
+foreach inst $repairs {
+    if {[lsearch -exact $swept_names [$inst getName]] >= 0} {
+        $inst rename "eco_repair_[incr renamed]"
+    }
+}
+puts "eco: [llength $repairs] cells added by the repair, $renamed renamed, [clear_fillers $repairs 8.0] fillers taken out beside them"
 foreach inst [$block getInsts] {
     if {[dict exists $frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         $inst setPlacementStatus LOCKED
