@@ -6,12 +6,13 @@ Aukiview-VPU is a 128 x 128-pixel vision sensor in IHP SG13G2 that runs at
 It holds the pixel-array macro from the sensor team (``u_pixel_array``,
 1,440 x 1,600 um, placed at (620.16, 1288.16) um, orientation N), the
 hardened PE array (``u_pe_array``, 1,237.44 x 672.84 um, at (707.04, 472.50)
-um), eight SRAMs and a ring of 60 pads. Figures are from run 026, ``make
-signoff`` from a clean checkout of commit ac7d01b, which passed (the
-partition SIGNOFF PASS, the chip SIGNOFF OPEN on the black box's density
-rules only, every one of the project's own checks passed), and from the
-release run on its results at commit 86e0eba. The generated reports
-(doc/reports/, ``make reports``) give them in full.
+um), eight SRAMs and a ring of 60 pads. This page describes release 1.0.1.
+Figures are from run 027 on its layout: the partition's sign-off (SIGNOFF
+PASS), the chip's whole sign-off run, every one of the project's own checks
+(all passed) and the release run at commit 0db5fab. The generated reports
+(doc/reports/, ``make reports``) give them in full. Release 1.1 adds a
+STATUS bit and a record flag for lost rows (doc/interface.rst, Lost rows),
+as an ECO that is not finished; everything below holds for release 1.0.1.
 
 Carrier and pinout
 ------------------
@@ -57,10 +58,10 @@ carrier too. The IR figures below assume that every VDD and VSS pad is
 bonded, since sign-off feeds each rail at all six of its pads.
 
 Sign-off's grid check found every supply net fed and connected, and the
-project's sensor supply check passed on the DEF and the GDS (run 026). The
+project's sensor supply check passed on the DEF and the GDS (run 027). The
 static IR drop on the workload, with the pixel array's 12 mA readout draw
 and the partition's current drawn at its pins, is the sum of both levels
-(release run on run 026's layout):
+(run 027):
 
 .. list-table::
    :header-rows: 1
@@ -71,23 +72,28 @@ and the partition's current drawn at its pins, is the sum of both levels
      - Sum
      - Limit
    * - VDD
-     - 1.11%
+     - 1.14%
      - 0.062%
-     - 1.18%
+     - 1.20%
      - 3%
    * - VSS
-     - 1.29%
+     - 1.25%
      - 0.055%
-     - 1.34%
+     - 1.30%
      - 3%
 
-Sign-off's power check gives 122.4 mW on the workload at the typical corner
-(run 026, with the configuration of commit 43475b5): the partition's 14.1
-mW from its own run, the SRAMs' 2.9 mW, the pixel array's 14.4 mW readout
-draw, which the chip's limits state, and 69.0 mW in the pads, of which
-sign-off gives 57.2 mW to the seven analog pads (8.17 mW of switching power
-each, though the workload gives their pad pins no activity), a share that
-is not explained yet. doc/reports/power.rst breaks the figures down.
+The chip's rows carry 45,836 decap cells (sg13g2_decap_8 and
+sg13g2_decap_4, 0.56 mm2) in their free sites, which add on-die
+decoupling and 0.04 mW of leakage at the typical corner.
+
+Sign-off's power check gives 65.4 mW on the workload at the typical corner
+(run 027): the partition's 14.1 mW from its own run, the SRAMs' 2.9 mW, the
+pixel array's 14.4 mW readout draw, which the chip's limits state, and
+11.8 mW in the pads. Release 1.0's figure of 122.4 mW held 57.2 mW that the
+power analysis gave the seven analog pads' open padres pins: as inout pins
+in the kit's Liberty they counted as drivers of their own 15 pF at the
+analysis's default activity. The pads' Liberty that sign-off reads now
+declares them inputs. doc/reports/power.rst breaks the figures down.
 
 Merging the pixel array
 -----------------------
@@ -274,31 +280,37 @@ the partition's GDS and the black box described above.
 Open items
 ----------
 
-Each row of signoff/pending, with its figure:
+Each row of signoff/pending, with its figure. Over the die less the pixel
+array and its 30 um halo, which is the area the chip draws, every layer is
+within the kit's global range and every 800 um window clear of the pixel
+array within its window range (scripts/check_density.py, run 027). The
+rules below fail over the whole die only because the black box holds no
+Activ, GatPoly or metal.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``aukiview:drc:rule/*.g``
-     - The kit's global density rules: the pixel array is a black box whose
-       GDS holds its pins and outline only, 2.3 mm2 of the 8.8 mm2 die
-       without Activ, GatPoly or metal, so Activ and GatPoly stay under
-       their global minimums of 35% and 15% (runs 024 to 026, AFil.g and
-       GFil.g)
-   * - ``aukiview:drc:rule/*.j``
-     - The same black box leaves Metal1 and Metal2 under their global
-       minimum of 35% (runs 024 to 026, M1.j and M2.j)
-   * - ``aukiview:drc:rule/*Fil.h``
-     - The 800 um windows that lie over the black box stay under 25% on
-       Metal1 to Metal5, for the same reason: 18, 29, 15, 14 and 15 windows
-       (runs 025 and 026; 18, 30, 15, 14 and 15 in run 024)
+   * - ``aukiview:drc:rule/AFil.g``
+     - Activ 39.8% over the chip's own area, 28.7% over the whole die,
+       against 35%
+   * - ``aukiview:drc:rule/GFil.g``
+     - GatPoly 16.6% over the chip's own area, 12.0% over the whole die,
+       against 15%
+   * - ``aukiview:drc:rule/M1.j``
+     - Metal1 47.5% over the chip's own area, 34.2% over the whole die,
+       against 35%
+   * - ``aukiview:drc:rule/M2.j``
+     - Metal2 46.2% over the chip's own area, 33.1% over the whole die,
+       against 35%
    * - ``aukiview:drc:rule/AFil.g2``
-     - The same for Activ in 22 windows of 800 um over the black box (runs
-       024 to 026)
+     - Activ under 25% in 20 windows of 800 um, each over the black box
+   * - ``aukiview:drc:rule/M*Fil.h``
+     - Metal1 to Metal5 under 25% in 16, 19, 15, 14 and 15 windows of
+       800 um, each over the black box
 
 The pixel array is a black box in this GDS, drawn as its pins and outline,
 so the density rules over its 2.3 mm2 are judged only once its own GDS is
 merged in its place. The partition passes every density rule on its own
-die, its Metal5 with supply straps over its PE rows (36.7%, runs 025 and 026).
+die, its Metal5 with supply straps over its PE rows (36.7%, runs 025 to 027).

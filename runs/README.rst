@@ -239,3 +239,13 @@ of each run stands beside this table.
      - clean / black-box density (pending)
      - 605,073 / 292,298
      - `026 <026-clean-signoff-scan-input-eco-release.rst>`_
+   * - 027
+     - pe_array rebuilt GDS; aukiview with decap cells and new fill
+     - Sign-off: pe_array PASS (28); aukiview 29 passed, drc open on black-box density and GFil.j of the first fill, record failed on the power fix; own checks all PASS; the release run on the redrawn fill
+     - +0.519 / 0 (latches)
+     - 0
+     - +0.066 / +0.074 (fast); +0.066 flat
+     - 0 / 0 tiles
+     - clean / black-box density (pending)
+     - 605,073 / 292,224
+     - `027 <027-density-decaps-pad-power.rst>`_
