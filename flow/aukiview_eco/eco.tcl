@@ -196,6 +196,44 @@ proc clear_fillers {cells reach} {
 # root, and at a load of the same pin where there is one, so that a new
 # register's clock comes from a register's leaf, not from an SRAM's.
 set ties 0
+
+# Collect the nets that carry a driver's signal through its buffers and
+# inverter pairs
+# A frozen load's own pin can't be trusted for the signal: the repair swaps
+# like pins of a gate, so a load's pin may carry another input's net.
+set signal_trees [dict create]
+proc signal_tree {root} {
+    set key [$root getName]
+    if {[dict exists $::signal_trees $key]} { return [dict get $::signal_trees $key] }
+    set tree [dict create $key 0]
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net parity
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set name [$master getName]
+            if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+                set flip 0
+            } elseif {[string match sg13g2_inv_* $name]} {
+                set flip 1
+            } else {
+                continue
+            }
+            foreach out [[$iterm getInst] getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                set next [$out getNet]
+                if {[dict exists $tree [$next getName]]} continue
+                dict set tree [$next getName] [expr {$parity ^ $flip}]
+                lappend queue [list $next [expr {$parity ^ $flip}]]
+            }
+        }
+    }
+    dict set ::signal_trees $key $tree
+    return $tree
+}
+
 proc ref_net {ref point {for_pin ""}} {
     lassign $ref kind inst pin loads
     switch $kind {
@@ -208,12 +246,15 @@ proc ref_net {ref point {for_pin ""}} {
             if {[llength $loads] <= $::env(ECO_MAX_FANOUT)} { lappend candidates [list $root [iterm_xy $driver]] }
             set alike [lmap load $loads { expr {[lindex $load 1] eq $for_pin ? $load : [continue]} }]
             if {[llength $alike]} { set loads $alike }
+            set tree [signal_tree $root]
             foreach load $loads {
                 if {[dict exists $::rewired_pins [join $load /]]} continue
                 set iterm [eco_iterm [eco_inst [lindex $load 0]] [lindex $load 1]]
                 set xy [iterm_xy $iterm]
-                if {$xy eq "" || [$iterm getNet] eq "NULL"} continue
-                lappend candidates [list [$iterm getNet] $xy]
+                set net [$iterm getNet]
+                if {$xy eq "" || $net eq "NULL"} continue
+                if {![dict exists $tree [$net getName]] || [dict get $tree [$net getName]]} continue
+                lappend candidates [list $net $xy]
             }
             set best ""
             set best_key {}
@@ -458,6 +499,9 @@ report_corners "eco: routed"
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach inst $created {
