@@ -328,7 +328,7 @@ foreach item $eco_rewires {
 }
 puts "eco: $rewired endpoint pins moved to their new cones, $ties tie cells"
 
-# Put each new register on a scan chain, after its nearest register on the same clock leaf
+# Put each new register on a scan chain, after its nearest register on the same clock
 # The new register takes the link from that register to the next one on
 # its chain, through any delay cells on the link, and the same shift enable.
 # A link ends at a scan input, a lockup latch or the partition's scan
@@ -353,26 +353,77 @@ proc next_on_chain {q_net} {
     }
     return ""
 }
+# Give each new register a clock leaf buffer of its own beside it
+# Every leaf near the new registers already drives the kit's fanout limit
+# of eight, so each takes a buffer like its nearest leaf's, fed from that
+# leaf's branch net where the branch has room; the branch lies one buffer
+# above the leaves, so the new register arrives with its neighbours.
+set leaf_buffers [lmap inst [$block getInsts] {
+    expr {[string match clkbuf_leaf* [$inst getName]] && [dict exists $frozen_status [$inst getName]] ? $inst : [continue]}
+}]
+set scan_flops [lmap inst [$block getInsts] {
+    expr {[dict exists $frozen_status [$inst getName]] && [$inst findITerm SCD] ne "NULL" ? $inst : [continue]}
+}]
+set clock_leaves 0
+set clock_trees [dict create]
+foreach item $eco_registers {
+    lassign $item name master connections
+    set flop [eco_inst $name]
+    set clock_ref ""
+    foreach connection $connections {
+        if {[lindex $connection 0] eq "CLK"} { set clock_ref [lindex $connection 1] }
+    }
+    if {[lindex $clock_ref 0] ne "reuse"} { error "eco: $name has no clock of the frozen layout" }
+    set tree [signal_tree [[eco_iterm [eco_inst [lindex $clock_ref 1]] [lindex $clock_ref 2]] getNet]]
+    dict set clock_trees $name $tree
+    set here [$flop getLocation]
+    set best ""
+    set best_distance Inf
+    foreach buffer $leaf_buffers {
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL" || ![dict exists $tree [$input getName]] || [dict get $tree [$input getName]]} continue
+        if {[llength [$input getITerms]] > $::env(ECO_MAX_FANOUT)} continue
+        set xy [$buffer getLocation]
+        set distance [expr {abs([lindex $xy 0] - [lindex $here 0]) + abs([lindex $xy 1] - [lindex $here 1])}]
+        if {$distance < $best_distance} { set best_distance $distance; set best $buffer }
+    }
+    if {$best eq ""} { error "eco: no clock branch with room for $name" }
+    set leaf [odb::dbInst_create $block [$best getMaster] eco_clock_leaf_[incr clock_leaves]]
+    $leaf setLocation {*}$here
+    $leaf setPlacementStatus PLACED
+    lappend created $leaf
+    set branch [[$best findITerm A] getNet]
+    [$leaf findITerm A] connect $branch
+    set net [odb::dbNet_create $block eco_clock_net_$clock_leaves]
+    $net setSigType CLOCK
+    [$leaf findITerm X] connect $net
+    set old [[eco_iterm $flop CLK] getNet]
+    [eco_iterm $flop CLK] disconnect
+    [eco_iterm $flop CLK] connect $net
+    foreach touched [list $branch $net $old] { dict set nets_touched [$touched getName] 1 }
+    puts [format "eco: %s on a clock leaf of its own, fed from %s's branch %.1f um away" $name [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+
 set spliced 0
 foreach item $eco_registers {
     lassign $item name master connections
     set flop [eco_inst $name]
     if {[$flop findITerm SCD] eq "NULL"} continue
-    set clock [[eco_iterm $flop CLK] getNet]
+    set tree [dict get $clock_trees $name]
     set here [$flop getLocation]
     set best ""
     set best_distance Inf
-    foreach iterm [$clock getITerms] {
-        set other [$iterm getInst]
-        if {$other eq $flop || [[$iterm getMTerm] getName] ne "CLK" || [$other findITerm SCD] eq "NULL"} continue
-        if {![dict exists $frozen_status [$other getName]]} continue
+    foreach other $scan_flops {
+        set clock [[$other findITerm CLK] getNet]
+        if {$clock eq "NULL" || ![dict exists $tree [$clock getName]] || [dict get $tree [$clock getName]]} continue
         set link [next_on_chain [[eco_iterm $other Q] getNet]]
         if {$link eq ""} continue
         set xy [$other getLocation]
         set distance [expr {abs([lindex $xy 0] - [lindex $here 0]) + abs([lindex $xy 1] - [lindex $here 1])}]
         if {$distance < $best_distance} { set best_distance $distance; set best [list $other $link] }
     }
-    if {$best eq ""} { error "eco: no register on $name's clock leaf to splice its scan link after" }
+    if {$best eq ""} { error "eco: no register on $name's clock to splice its scan link after" }
     lassign $best other link
     set link_net [$link getNet]
     [eco_iterm $flop SCE] connect [[eco_iterm $other SCE] getNet]
