@@ -1075,10 +1075,12 @@ scan chains nor builds the clock tree again. Every new flop is a scan flop,
 and the script splices it into the chain of its nearest existing flop,
 directly after that flop. The new flop's scan input joins that flop's
 output net, and the scan input that followed it moves to the new flop's
-output. The new flop also takes that flop's clock net, as one more sink on
-a routed leaf, and its ``rst_n`` and SCAN_EN nets. Both flops of a splice
-then share a leaf, so the splice needs no lockup latch and adds little
-skew to its scan link. The chains of run 026 hold 3,614 and 3,611 flops,
+output; both flops are on the same clock, so the splice needs no lockup
+latch. The routed clock tree's leaves already drive the kit's fanout limit
+of eight or one less (127 leaves at eight and 144 at seven in release
+1.0.1), so each new flop gets a leaf buffer of its own, like the nearest
+leaf's and fed from that leaf's branch net where the branch has room. Its
+``rst_n`` and SCAN_EN come from the nets of the nearest existing loads. The chains of run 026 hold 3,614 and 3,611 flops,
 and they grow by 10 flops in all. The ECO's sign-off configuration states
 each chain's new length, which the scan shift check must trace and shift.
 
