@@ -148,24 +148,24 @@ Clocks
 DOUT and DOUT_VALID change 3.57 ns after each rising DOUT_CLK edge. At the
 pins, with 10 pF on every output, they are valid from 6.4 ns before to 2.0 ns
 after the rising DOUT_CLK edge, and you sample them on that edge. The flat
-timer gives +1.395 ns of setup (DOUT[8], slow corner) and +1.357
-ns of hold (DOUT[14], fast corner) against that window (run 026). DOUT_CLK runs whenever
+timer gives +1.362 ns of setup (DOUT[8], slow corner) and +1.358
+ns of hold (DOUT[14], fast corner) against that window (run 027). DOUT_CLK runs whenever
 the chip is out of reset.
 
 SPI_MOSI and SPI_CS_N are valid at the pins from 0 to 20 ns (40% of the
 SCLK period) after the rising SCLK edge, and SPI_MISO is valid 20 ns before
-the next rising edge. The least SPI margins of run 026 are +3.133 ns
-from SPI_CS_N to SPI_MISO and +0.815 ns on RST_N's gate to SPI_MISO, whose
+the next rising edge. The least SPI margins of run 027 are +3.169 ns
+from SPI_CS_N to SPI_MISO and +0.819 ns on RST_N's gate to SPI_MISO, whose
 bound is one clk period from pin to pin.
 
 TRIGGER is asynchronous and enters clk through a two-register synchronizer,
 so it has no setup or hold at the pin. STROBE and IRQ are levels that change
 from 2.9 to 10 ns after the CLK pin's edge.
 
-The clock tree reaches every register of both levels within 3.367 ns of the
-CLK pin with 0.490 ns of skew, the pixel array's internal clock and the
+The clock tree reaches every register of both levels within 3.358 ns of the
+CLK pin with 0.477 ns of skew, the pixel array's internal clock and the
 divided clock's registers included (flat, slow corner, sign-off's
-extraction, run 026), within the limits of 3.5 and 0.6 ns.
+extraction, run 027), within the limits of 3.5 and 0.6 ns.
 
 Resets
 ------
@@ -217,7 +217,7 @@ tied low in the application.
 
 Each chain enters its partition chain straight from the SCAN_IN pad, then
 passes a lockup latch into a segment of the chip that ends on SCAN_OUT (run
-026, project's scan shift check). The tester must keep to these times at the
+027, project's scan shift check). The tester must keep to these times at the
 pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
 
 .. list-table::
@@ -225,23 +225,23 @@ pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
 
    * - Pins
      - Timing
-     - Margin, run 026
+     - Margin, run 027
    * - TEST_MODE
      - Held high for the whole test
      - Not timed (a constant)
    * - SCAN_EN
      - Changes exactly 8 ns (20%) after the rising edge
-     - Setup +8.100 ns, hold +6.335 ns
+     - Setup +8.102 ns, hold +6.394 ns
    * - SCAN_IN, SPI_MOSI, SPI_CS_N
      - Change from 0 to 16 ns after the edge
-     - SCAN_IN setup +20.674 ns, hold +0.216 ns at the fast corner
+     - SCAN_IN setup +20.655 ns, hold +0.243 ns at the fast corner
        (SCAN_IN[0], behind one delay cell)
    * - SCAN_OUT, SPI_MISO, STROBE, IRQ, DOUT, DOUT_VALID
      - Valid from 24 ns after the edge until the next rising edge
-     - SCAN_OUT setup +13.886 ns, hold +3.172 ns
+     - SCAN_OUT setup +13.939 ns, hold +3.163 ns
    * - DOUT_CLK
      - As the outputs, counted from the falling edge
-     - Setup +14.391 ns, hold +3.417 ns
+     - Setup +14.402 ns, hold +3.410 ns
    * - RST_N
      - Changed only between patterns, with CLK stopped
      - Not timed

@@ -181,3 +181,39 @@ IR drop VDD / VSS               1.11% / 1.29%    1.14% / 1.25%
 Hold, fast corner               +0.064 ns        +0.074 ns
 Clock insertion / skew          3.367 / 0.490    3.358 / 0.477 ns
 ==============================  ===============  ===============
+
+Release run
+-----------
+
+``signoff run signoff/aukiview.toml --release`` at commit 0db5fab, on the
+same layout with the redrawn fill and the renewed power figure (4,551 s, 8
+threads)::
+
+    SIGNOFF FAIL aukiview (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+drc failed on the ten density rules over the black box and on nothing
+else; record passed its 16 items and levels passed. The release run leaves
+out the kit's extra rules on a die of over 10,000 cells, GFil.j among them::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+A drc run with the extra rules (``--only drc``) on the same GDS had not
+finished when this record was written.
+
+Reports and hand-off
+--------------------
+
+``make reports`` wrote doc/reports/ from the release run's folder and the
+partition's run. Port margins (flat, sign-off's extraction): DOUT setup
++1.362 ns and hold +1.358 ns, SPI_CS_N to SPI_MISO +3.169 ns, RST_N to
+SPI_MISO +0.819 ns, SCAN_IN hold +0.243 ns at the fast corner, SCAN_EN
++8.102 / +6.394 ns, SCAN_OUT +13.939 / +3.163 ns, DOUT_CLK +14.402 /
++3.410 ns. ``make handoff`` passed its 142 items on the new GDS; doc/pads.rst
+is unchanged.
+
+Not run
+-------
+
+The stricter antenna deck on the new GDS; ``make signoff`` from a clean
+checkout of the release commit (the layout stages were rebuilt in the
+working build, and the partition's GDS rebuilt from its database).
