@@ -197,8 +197,22 @@ out the kit's extra rules on a die of over 10,000 cells, GFil.j among them::
 
     note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
-A drc run with the extra rules (``--only drc``) on the same GDS had not
-finished when this record was written.
+A drc run with the extra rules (``signoff run signoff/aukiview.toml --only
+drc``, 6 threads) on the same GDS had finished its extra rules, and was
+still in its density rules, when this record was written. Its log of the
+front-end filler rules reads::
+
+    Rule GFil.a: 0 error(s)
+    Rule GFil.b: 0 error(s)
+    Rule GFil.c: 0 error(s)
+    Rule GFil.f: 0 error(s)
+    Rule GFil.j: 0 error(s)
+
+So the redrawn fill clears the end cap that the first fill broke in 285
+places. Its raw marker files also hold Metal2 width and space markers and
+Metal2 to Metal5 area markers, all inside the partition's outline, where
+sign-off counts no marker of the top since the partition passed drc on its
+own; the release run counted none. The run's verdict is not recorded.
 
 Reports and hand-off
 --------------------
