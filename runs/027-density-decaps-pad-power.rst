@@ -209,10 +209,12 @@ front-end filler rules reads::
     Rule GFil.j: 0 error(s)
 
 So the redrawn fill clears the end cap that the first fill broke in 285
-places. Its raw marker files also hold Metal2 width and space markers and
-Metal2 to Metal5 area markers, all inside the partition's outline, where
-sign-off counts no marker of the top since the partition passed drc on its
-own; the release run counted none. The run's verdict is not recorded.
+places. Its raw marker files also hold nine Metal2 width and space
+markers, on edges 5 to 65 nm long, and 317 Metal2 to Metal5 area markers,
+all inside the partition's outline; whether sign-off counts them is not
+known until the run ends. The release run on the same GDS, run with 8
+threads where this one has 6, reported no such marker among its main
+rules. The run's verdict is not recorded.
 
 Reports and hand-off
 --------------------
