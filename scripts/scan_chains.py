@@ -197,7 +197,8 @@ def latch_output(time, open_high):
     return math.floor(time) + (1.0 if open_high else 0.5)
 
 
-def trace(module, net, ends, time, clock_inverted=0, partition=None, partition_module=None, lockup="sg13g2_dllrq_1"):
+def trace(module, net, ends, time, clock_inverted=0, partition=None, partition_module=None, lockup="sg13g2_dllrq_1",
+          members=None):
     """Follow a chain from a net; give its flops, lockup latches, inversions,
     end and the time at which a bit sent at the given time gets there.
 
@@ -248,6 +249,8 @@ def trace(module, net, ends, time, clock_inverted=0, partition=None, partition_m
         if pin == "SCD":
             flops += 1
             time = next_capture(time, falling)
+            if members is not None:
+                members.append(name)
         else:
             lockups += 1
             time = latch_output(time, falling == (clock_pin == "GATE_N"))
@@ -261,6 +264,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--chains", type=int, default=2)
     parser.add_argument("--instance", default="u_pe_array")
+    parser.add_argument("--members", help="file to list each chain's flops of the top in")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.liberty)
@@ -276,14 +280,17 @@ def main():
         if cell.startswith("sg13g2_IOPad") and "pad" in pins:
             pads[pins["pad"]] = (name, pins)
     failed = False
+    listing = []
     for chain in range(arguments.chains):
+        members = []
         scan_in = f"SCAN_IN[{chain}]"
         scan_out = f"SCAN_OUT[{chain}]"
         try:
             start = pads[scan_in][1]["p2c"]
             end_pad = pads[scan_out][0]
             flops, lockups, inversions, end, time = trace(chip, start, {(end_pad, "c2p")}, 0.5,
-                                                          partition=arguments.instance, partition_module=partition)
+                                                          partition=arguments.instance, partition_module=partition,
+                                                          members=members)
         except (KeyError, ValueError) as error:
             print(f"scan: chain {chain} breaks: {error}")
             failed = True
@@ -292,6 +299,11 @@ def main():
         print(f"chain {chain} {shift} {inversions}")
         print(f"scan: chain {chain} runs from {scan_in} to {scan_out} through {flops} flops "
               f"and {lockups} lockup latches, {inversions} inversions, {shift} cycles from pin to pin")
+        listing.append(f"length {chain} {flops}")
+        listing += [f"flop {chain} {name}" for name in members]
+    if arguments.members and not failed:
+        with open(arguments.members, "w") as out:
+            out.write("\n".join(listing) + "\n")
     sys.exit(1 if failed else 0)
 
 
