@@ -9,7 +9,7 @@ aukiview_eco_lefs := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_i
 	$(foreach sram,$(aukiview_sram_views),$(PLATFORM)/lef/$(sram).lef) $(PIXEL_LEF) $(PARTITION_LEF)
 aukiview_eco_liberty := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: aukiview-eco aukiview-eco-edits aukiview-eco-gds
+.PHONY: aukiview-eco aukiview-eco-edits aukiview-eco-gds aukiview-eco-signoff aukiview-eco-checks aukiview-eco-picture
 
 aukiview-eco-edits: $(aukiview_eco_edits)
 aukiview-eco: $(AUKIVIEW_ECO_DIR)/eco.odb
@@ -31,11 +31,23 @@ $(aukiview_eco_edits): $(AUKIVIEW_ECO_DIR)/edits.key
 		--edits $@ > $(aukiview_eco_logs)/cones.log 2>&1 || { tail -20 $(aukiview_eco_logs)/cones.log; exit 1; }
 	@grep -vE "^cones: (changed|round)" $(aukiview_eco_logs)/cones.log
 
+# List the frozen chains' flops, so that the new registers keep the chains
+# even
+$(AUKIVIEW_ECO_DIR)/chains.txt: $(AUKIVIEW_DIR)/final/aukiview.v build/pe_array/final/pe_array.v scripts/scan_chains.py
+	@mkdir -p $(aukiview_eco_logs)
+	@python3 scripts/scan_chains.py $(AUKIVIEW_DIR)/final/aukiview.v build/pe_array/final/pe_array.v \
+		--liberty $(aukiview_eco_liberty) $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib --members $@ \
+		> $(aukiview_eco_logs)/chains.log 2>&1 || { cat $(aukiview_eco_logs)/chains.log; exit 1; }
+	@grep "^scan:" $(aukiview_eco_logs)/chains.log
+
 # Apply the edits to the frozen database, place, route and extract
 aukiview_eco_settings := $(aukiview_final_settings) REPORT_DIR=$(AUKIVIEW_ECO_DIR)/reports \
-	SPEF_DIR=$(AUKIVIEW_ECO_DIR)/spef ECO_EDITS=$(aukiview_eco_edits) FROZEN_SPEF_DIR=$(AUKIVIEW_DIR)/spef ECO_SLACK_RESERVE=0.3 ECO_MAX_FANOUT=8 ECO_LEAF_REACH=60
+	SPEF_DIR=$(AUKIVIEW_ECO_DIR)/spef ECO_EDITS=$(aukiview_eco_edits) FROZEN_SPEF_DIR=$(AUKIVIEW_DIR)/spef ECO_SLACK_RESERVE=0.3 ECO_MAX_FANOUT=8 ECO_LEAF_REACH=60 \
+	ECO_SHIELD_REACH=20 ECO_SHIELD_SLACK=1.0 ECO_SHIELD_CELL=sg13g2_buf_2 ECO_LEAF_CELL=sg13g2_buf_8 \
+	ECO_CHAINS=$(AUKIVIEW_ECO_DIR)/chains.txt
 
 $(AUKIVIEW_ECO_DIR)/eco.key: $(aukiview_eco_frozen) $(AUKIVIEW_DIR)/spef/slow.spef $(AUKIVIEW_DIR)/spef/fast.spef $(aukiview_eco_edits) $(AUKIVIEW_ECO_FLOW)/eco.tcl $(AUKIVIEW_FLOW)/extract.tcl \
+		$(AUKIVIEW_ECO_DIR)/chains.txt \
 		$(aukiview_common_scripts) $(AUKIVIEW_SDC) $(PIXEL_LEF) $(aukiview_own_libs) $(aukiview_sram_fast_libs) FORCE
 	$(call refresh_key,$^ $(aukiview_partition_views),$(aukiview_eco_settings) $(aukiview_session))
 
@@ -54,3 +66,31 @@ $(AUKIVIEW_ECO_DIR)/final/aukiview.def $(AUKIVIEW_ECO_DIR)/final/aukiview.v: $(A
 # Stream the ECO's GDS with the chip's own merge, seal ring and fill
 aukiview-eco-gds: $(AUKIVIEW_ECO_DIR)/final/aukiview.def
 	@$(MAKE) --no-print-directory aukiview-gds AUKIVIEW_GDS_DEF=$< AUKIVIEW_GDS=$(AUKIVIEW_ECO_DIR)/final/aukiview.gds
+
+# Sign off the ECO'd chip, a whole run
+aukiview-eco-signoff: aukiview-eco-gds aukiview-views pe_array-final-views
+	@mkdir -p $(aukiview_eco_logs)
+	@echo "signoff: aukiview_eco, whole run into build/signoff/aukiview_eco"
+	@start=$$SECONDS; signoff run signoff/aukiview_eco.toml --out build/signoff/aukiview_eco -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		> $(aukiview_eco_logs)/signoff.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures)|^ +(fail|error)" $(aukiview_eco_logs)/signoff.log; \
+	echo "signoff: exit $$status after $$((SECONDS - start)) s"; exit $$status
+
+# The project's own checks on the ECO's layout
+aukiview-eco-checks: $(AUKIVIEW_ECO_DIR)/final/aukiview.def
+	@$(MAKE) --no-print-directory signoff-checks CHIP_BUILD=$(AUKIVIEW_ECO_DIR) CHIP_SIGNOFF=aukiview_eco CHECKS_DIR=build/checks_eco
+
+# Pictures of the ECO'd chip with its new cells marked: the whole die and
+# the sensor interface's corner, where most of them are
+AUKIVIEW_ECO_ZOOM ?= 560 880 1280 1400
+aukiview-eco-picture: $(AUKIVIEW_ECO_DIR)/final/aukiview.def
+	@mkdir -p $(aukiview_eco_logs)
+	@for view in route zoom; do \
+		area=$$([ $$view = zoom ] && echo "PICTURE_AREA=$(AUKIVIEW_ECO_ZOOM)"); \
+		env $$area PICTURE_DEF=$< PICTURE=doc/images/aukiview_eco_$$view.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+			PICTURE_HIGHLIGHT=$(AUKIVIEW_ECO_DIR)/reports/eco_added.txt \
+			PIXEL_LEF=$(PIXEL_LEF) PARTITION_LEF=$(PARTITION_LEF) FLOW_HOME=$(FLOW_HOME) \
+			QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(AUKIVIEW_FLOW)/picture.tcl \
+			> $(aukiview_eco_logs)/picture_$$view.log 2>&1 || { tail -20 $(aukiview_eco_logs)/picture_$$view.log; exit 1; }; \
+		grep "^picture:" $(aukiview_eco_logs)/picture_$$view.log; \
+	done

@@ -3,6 +3,9 @@
 CHECKS_DIR ?= build/checks
 checks_logs := $(CHECKS_DIR)/logs
 SIGNOFF_PARTITION_LEF ?= $(or $(PARTITION_LEF),build/pe_array/views/pe_array.lef)
+# CHIP_BUILD=build/aukiview_eco CHIP_SIGNOFF=aukiview_eco check the ECO's layout
+CHIP_BUILD ?= build/aukiview
+CHIP_SIGNOFF ?= aukiview
 
 # Limits of the specification
 # The utilization limit binds from RTL freeze on, which is declared.
@@ -20,7 +23,7 @@ CHECKS_INPUT_LEAD_NS := 3.5
 latest_stage = $(shell last=""; for stage in $(2); do def=$(1)/$$stage.def; \
 	[ -s $$def ] || continue; [ -z "$$last" ] || [ ! $$def -ot $$last ] || break; last=$$def; done; echo $$last)
 ifndef CHIP_DEF
-CHIP_DEF := $(if $(wildcard build/aukiview/final/aukiview.def),build/aukiview/final/aukiview.def,$(call latest_stage,build/aukiview,place cts groute route))
+CHIP_DEF := $(if $(wildcard $(CHIP_BUILD)/final/aukiview.def),$(CHIP_BUILD)/final/aukiview.def,$(call latest_stage,build/aukiview,place cts groute route))
 endif
 ifndef PARTITION_DEF
 PARTITION_DEF := $(if $(wildcard build/pe_array/final/pe_array.def),build/pe_array/final/pe_array.def,$(call latest_stage,build/pe_array,place tree cts route))
@@ -47,10 +50,10 @@ partition_spef_slow := $(partition_views).slow.spef
 partition_spef_fast := $(partition_views).fast.spef
 partition_source = $$(cat $(partition_views).source)
 endif
-ifeq ($(chip_stage)$(wildcard build/aukiview/spef/slow.spef),finalbuild/aukiview/spef/slow.spef)
-chip_netlist := build/aukiview/final/aukiview.v
-chip_spef_slow := build/aukiview/spef/slow.spef
-chip_spef_fast := build/aukiview/spef/fast.spef
+ifeq ($(chip_stage)$(wildcard $(CHIP_BUILD)/spef/slow.spef),final$(CHIP_BUILD)/spef/slow.spef)
+chip_netlist := $(CHIP_BUILD)/final/aukiview.v
+chip_spef_slow := $(CHIP_BUILD)/spef/slow.spef
+chip_spef_fast := $(CHIP_BUILD)/spef/fast.spef
 chip_source = extracted by the chip's flow
 else
 chip_netlist := $(chip_views).v
@@ -82,10 +85,10 @@ SIGNOFF_PARASITICS ?= 1
 signoff_spef = $(shell f=build/signoff/$(1)/parasitics/$(2).spef; \
 	[ "$(SIGNOFF_PARASITICS)" = 1 ] && [ -s $$f ] && [ $$f -nt $(3) ] && echo $$f)
 ifeq ($(chip_stage),final)
-ifneq ($(call signoff_spef,aukiview,slow_1p08V_125C,$(CHIP_DEF)),)
-chip_spef_slow := $(call signoff_spef,aukiview,slow_1p08V_125C,$(CHIP_DEF))
-chip_spef_fast := $(call signoff_spef,aukiview,fast_1p32V_m40C,$(CHIP_DEF))
-chip_source = extracted by sign-off (build/signoff/aukiview)
+ifneq ($(call signoff_spef,$(CHIP_SIGNOFF),slow_1p08V_125C,$(CHIP_DEF)),)
+chip_spef_slow := $(call signoff_spef,$(CHIP_SIGNOFF),slow_1p08V_125C,$(CHIP_DEF))
+chip_spef_fast := $(call signoff_spef,$(CHIP_SIGNOFF),fast_1p32V_m40C,$(CHIP_DEF))
+chip_source = extracted by sign-off (build/signoff/$(CHIP_SIGNOFF))
 endif
 endif
 ifeq ($(partition_stage),final)
@@ -110,8 +113,8 @@ check_settings = CHECK_LOG_DIR=$(checks_logs) TREE_BUILT=$(trees_built)
 # Commands of the checks
 utilization_check = scripts/check_utilization.sh $(CHIP_DEF) $(PARTITION_DEF) $(SIGNOFF_PARTITION_LEF) \
 	$(CHECKS_UTILIZATION_PCT) $(if $(filter 1,$(CHECKS_RTL_FROZEN)),frozen)
-halo_check = scripts/check_halo.sh $(CHIP_DEF) $(SIGNOFF_PARTITION_LEF) $(wildcard build/aukiview/final/aukiview.gds)
-sensor_supplies_check = scripts/check_sensor_supplies.sh $(CHIP_DEF) $(SIGNOFF_PARTITION_LEF) $(wildcard build/aukiview/final/aukiview.gds)
+halo_check = scripts/check_halo.sh $(CHIP_DEF) $(SIGNOFF_PARTITION_LEF) $(wildcard $(CHIP_BUILD)/final/aukiview.gds)
+sensor_supplies_check = scripts/check_sensor_supplies.sh $(CHIP_DEF) $(SIGNOFF_PARTITION_LEF) $(wildcard $(CHIP_BUILD)/final/aukiview.gds)
 four_state_check = FOUR_STATE_SIMULATION=$(FOUR_STATE_SIMULATION) \
 	scripts/check_four_state.sh $(chip_netlist) $(partition_netlist) $(CHECKS_DIR)/four_state
 scan_shift_check = scripts/check_scan_shift.sh $(chip_netlist) $(partition_netlist) $(CHECKS_DIR)/scan
@@ -120,7 +123,7 @@ macro_interface_check = scripts/check_macro_interface.sh $(chip_netlist) $(chip_
 clock_check = scripts/check_clock.sh $(chip_netlist) $(chip_spef_slow) $(partition_netlist) $(partition_spef_slow) \
 	constraints/aukiview_func.sdc $(CHECKS_INSERTION_NS) $(CHECKS_SKEW_NS) $(estimate_flag)
 flat_timing_check = scripts/check_flat_timing.sh $(flat_inputs) constraints/aukiview_func.sdc constraints/aukiview_shift.sdc $(estimate_flag)
-density_check = scripts/check_density.sh build/aukiview/final/aukiview.gds
+density_check = scripts/check_density.sh $(CHIP_BUILD)/final/aukiview.gds
 checks_all := utilization halo sensor_supplies four_state scan_shift macro_interface clock flat_timing density
 
 .PHONY: signoff-checks $(addprefix check-,$(subst _,-,$(checks_all)))
@@ -171,10 +174,14 @@ aukiview-signoff: aukiview-gds aukiview-views pe_array-final-views
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures)|^ +(fail|error)" $(aukiview_logs)/signoff.log; \
 	echo "signoff: exit $$status after $$((SECONDS - start)) s"; exit $$status
 
+# The release's chip is the ECO's; SIGNOFF_TARGETS="pe_array-signoff
+# aukiview-signoff signoff-checks" signs off the frozen release 1.0.1.
+SIGNOFF_TARGETS ?= pe_array-signoff aukiview-eco-signoff aukiview-eco-checks
+
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/summary.txt
-	@for target in pe_array-signoff aukiview-signoff signoff-checks; do \
+	@for target in $(SIGNOFF_TARGETS); do \
 		start=$$SECONDS; $(MAKE) --no-print-directory $$target; status=$$?; \
 		echo "$$([ $$status -eq 0 ] && echo PASS || echo FAIL) $$target $$((SECONDS - start)) s" >> build/signoff/summary.txt; \
 	done

@@ -20,5 +20,20 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width $width $::env(PICTURE)
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+if {[info exists ::env(PICTURE_AREA)]} { set area $::env(PICTURE_AREA) }
+
+# Mark the cells that a file lists, such as an ECO's new cells
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    set channel [open $::env(PICTURE_HIGHLIGHT)]
+    set marked 0
+    foreach name [split [read $channel] \n] {
+        if {$name eq ""} continue
+        gui::highlight_inst $name 0
+        incr marked
+    }
+    close $channel
+    puts "picture: $marked cells marked from $::env(PICTURE_HIGHLIGHT)"
+}
+save_image -area $area -width $width $::env(PICTURE)
 puts "picture: $::env(PICTURE)"

@@ -104,6 +104,7 @@ proc ref_points {ref} {
     lassign $ref kind inst pin loads
     set points {}
     if {$kind eq "reuse"} {
+        if {[llength $loads] > 16} { return {} }
         set driver [eco_iterm [eco_inst $inst] $pin]
         set point [iterm_xy $driver]
         if {$point ne ""} { lappend points $point }
@@ -159,23 +160,31 @@ if {$unplaced} { error "eco: $unplaced new cells reach no placed pin" }
 
 # Take out the fillers under and beside each new cell, so that it finds room
 # there; every other filler stays where it is
-proc clear_fillers {cells reach} {
-    set removed 0
+proc clear_fillers {cells reach {span 1}} {
     set margin [ord::microns_to_dbu $reach]
-    set rows [ord::microns_to_dbu 3.78]
+    set row [ord::microns_to_dbu 3.78]
+    set windows [dict create]
     foreach cell $cells {
         lassign [$cell getLocation] x y
-        set width [[$cell getMaster] getWidth]
         set x0 [expr {$x - $margin}]
-        set x1 [expr {$x + $width + $margin}]
-        set y0 [expr {$y - $rows}]
-        set y1 [expr {$y + 2 * $rows}]
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-            set box [$inst getBBox]
-            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set x1 [expr {$x + [[$cell getMaster] getWidth] + $margin}]
+        set first [expr {int(floor(double($y) / $row)) - $span}]
+        for {set index $first} {$index <= $first + 2 * $span} {incr index} {
+            dict lappend windows $index [list $x0 $x1]
+        }
+    }
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        set index [expr {int(floor(double([$box yMin]) / $row))}]
+        if {![dict exists $windows $index]} continue
+        foreach window [dict get $windows $index] {
+            lassign $window x0 x1
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
             odb::dbInst_destroy $inst
             incr removed
+            break
         }
     }
     return $removed
@@ -196,6 +205,7 @@ proc clear_fillers {cells reach} {
 # root, and at a load of the same pin where there is one, so that a new
 # register's clock comes from a register's leaf, not from an SRAM's.
 set ties 0
+set shields [dict create]
 
 # Collect the nets that carry a driver's signal through its buffers and
 # inverter pairs
@@ -265,14 +275,38 @@ proc ref_net {ref point {for_pin ""}} {
                 set critical [expr {[driver_slack $net] < $::env(ECO_SLACK_RESERVE)}]
                 set full [expr {[llength [$net getITerms]] > $::env(ECO_MAX_FANOUT)}]
                 set far [expr {$distance > [ord::microns_to_dbu $::env(ECO_LEAF_REACH)]}]
-                set key [list [expr {$full + $far + $critical}] $distance]
+                set key [list [expr {$full + $far + $critical}] $distance $critical $xy]
                 if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] \
                         || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
                     set best $net
                     set best_key $key
                 }
             }
-            return [expr {$best eq "" ? $root : $best}]
+            if {$best eq ""} { return $root }
+
+            # Shield a frozen net with little slack from a long new wire
+            # A small buffer beside the frozen pin takes the new wire, so the
+            # frozen path sees one input pin more and nothing else.
+            lassign $best_key rank distance critical xy
+            set tight [expr {[driver_slack $best] < $::env(ECO_SHIELD_SLACK)}]
+            if {$tight && $distance > [ord::microns_to_dbu $::env(ECO_SHIELD_REACH)]} {
+                set key [$best getName]
+                if {![dict exists $::shields $key]} {
+                    set shield [odb::dbInst_create $::block [$::db findMaster $::env(ECO_SHIELD_CELL)] eco_shield_[expr {[dict size $::shields] + 1}]]
+                    $shield setLocation {*}$xy
+                    $shield setPlacementStatus PLACED
+                    lappend ::created $shield
+                    [eco_iterm $shield A] connect $best
+                    set net [odb::dbNet_create $::block "eco_net_[$shield getName]_X"]
+                    [eco_iterm $shield X] connect $net
+                    dict set ::nets_touched $key 1
+                    dict set ::shields $key $net
+                    puts [format "eco: %s shields %s from a new load %.1f um away" [$shield getName] $key \
+                        [ord::dbu_to_microns $distance]]
+                }
+                return [dict get $::shields $key]
+            }
+            return $best
         }
         tie {
             incr ::ties
@@ -298,8 +332,10 @@ proc ref_net {ref point {for_pin ""}} {
 set nets_touched [dict create]
 set rewired_pins [dict create]
 foreach item $eco_rewires { dict set rewired_pins "[lindex $item 0]/[lindex $item 1]" 1 }
+set register_names [lmap item $eco_registers { lindex $item 0 }]
 foreach item $pending {
     lassign $item name pin ref
+    if {$pin eq "CLK" && $name in $register_names} continue
     set cell [eco_inst $name]
     set net [ref_net $ref [$cell getLocation] $pin]
     [eco_iterm $cell $pin] connect $net
@@ -353,19 +389,22 @@ proc next_on_chain {q_net} {
     }
     return ""
 }
-# Give each new register a clock leaf buffer of its own beside it
+# Give the new registers clock leaf buffers of their own
 # Every leaf near the new registers already drives the kit's fanout limit
-# of eight, so each takes a buffer like its nearest leaf's, fed from that
-# leaf's branch net where the branch has room; the branch lies one buffer
-# above the leaves, so the new register arrives with its neighbours.
+# of eight or one less, so the registers that share a nearest leaf take one
+# new leaf buffer. It stands beside that leaf and is fed from the leaf's
+# branch net, which lies one buffer above the leaves and has room, so the
+# branch keeps its length and the new registers arrive with their
+# neighbours. The new buffer drives the longer wire to the registers.
 set leaf_buffers [lmap inst [$block getInsts] {
     expr {[string match clkbuf_leaf* [$inst getName]] && [dict exists $frozen_status [$inst getName]] ? $inst : [continue]}
 }]
 set scan_flops [lmap inst [$block getInsts] {
     expr {[dict exists $frozen_status [$inst getName]] && [$inst findITerm SCD] ne "NULL" ? $inst : [continue]}
 }]
-set clock_leaves 0
 set clock_trees [dict create]
+set leaf_groups [dict create]
+set branch_room [dict create]
 foreach item $eco_registers {
     lassign $item name master connections
     set flop [eco_inst $name]
@@ -382,14 +421,27 @@ foreach item $eco_registers {
     foreach buffer $leaf_buffers {
         set input [[$buffer findITerm A] getNet]
         if {$input eq "NULL" || ![dict exists $tree [$input getName]] || [dict get $tree [$input getName]]} continue
-        if {[llength [$input getITerms]] > $::env(ECO_MAX_FANOUT)} continue
+        set planned [expr {[dict exists $branch_room [$input getName]] ? [dict get $branch_room [$input getName]] : 0}]
+        set grouped [expr {[dict exists $leaf_groups [$buffer getName]] ? [llength [dict get $leaf_groups [$buffer getName]]] : 0}]
+        if {$grouped >= $::env(ECO_MAX_FANOUT)} continue
+        if {!$grouped && [llength [$input getITerms]] + $planned > $::env(ECO_MAX_FANOUT)} continue
         set xy [$buffer getLocation]
         set distance [expr {abs([lindex $xy 0] - [lindex $here 0]) + abs([lindex $xy 1] - [lindex $here 1])}]
         if {$distance < $best_distance} { set best_distance $distance; set best $buffer }
     }
     if {$best eq ""} { error "eco: no clock branch with room for $name" }
-    set leaf [odb::dbInst_create $block [$best getMaster] eco_clock_leaf_[incr clock_leaves]]
-    $leaf setLocation {*}$here
+    if {![dict exists $leaf_groups [$best getName]]} {
+        dict incr branch_room [[[$best findITerm A] getNet] getName]
+    }
+    dict lappend leaf_groups [$best getName] $flop
+    puts [format "eco: %s takes a new clock leaf beside %s, %.1f um away" $name [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+set clock_leaves 0
+dict for {name flops} $leaf_groups {
+    set best [eco_inst $name]
+    set leaf [odb::dbInst_create $block [$db findMaster $::env(ECO_LEAF_CELL)] eco_clock_leaf_[incr clock_leaves]]
+    $leaf setLocation {*}[$best getLocation]
     $leaf setPlacementStatus PLACED
     lappend created $leaf
     set branch [[$best findITerm A] getNet]
@@ -397,24 +449,45 @@ foreach item $eco_registers {
     set net [odb::dbNet_create $block eco_clock_net_$clock_leaves]
     $net setSigType CLOCK
     [$leaf findITerm X] connect $net
-    set old [[eco_iterm $flop CLK] getNet]
-    [eco_iterm $flop CLK] disconnect
-    [eco_iterm $flop CLK] connect $net
-    foreach touched [list $branch $net $old] { dict set nets_touched [$touched getName] 1 }
-    puts [format "eco: %s on a clock leaf of its own, fed from %s's branch %.1f um away" $name [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    dict set nets_touched [$branch getName] 1
+    dict set nets_touched [$net getName] 1
+    foreach flop $flops {
+        set old [[eco_iterm $flop CLK] getNet]
+        if {$old ne "NULL"} {
+            [eco_iterm $flop CLK] disconnect
+            dict set nets_touched [$old getName] 1
+        }
+        [eco_iterm $flop CLK] connect $net
+    }
+    puts "eco: [$leaf getName] beside $name drives [llength $flops] new registers"
 }
 
+# Each new register goes after its nearest register on a chain that is at
+# most four flops longer than the shortest at its turn, so the chains stay
+# within a few flops of each other without long scan links
+set chain_of [dict create]
+set chain_length [dict create]
+set channel [open $::env(ECO_CHAINS)]
+foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "length"} { dict set chain_length [lindex $line 1] [lindex $line 2] }
+    if {[lindex $line 0] eq "flop"} { dict set chain_of [lindex $line 2] [lindex $line 1] }
+}
+close $channel
+if {![dict size $chain_length] || ![dict size $chain_of]} { error "eco: no scan chains in $::env(ECO_CHAINS)" }
 set spliced 0
 foreach item $eco_registers {
     lassign $item name master connections
     set flop [eco_inst $name]
     if {[$flop findITerm SCD] eq "NULL"} continue
+    set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
+    set chains [dict keys [dict filter $chain_length script {key length} { expr {$length <= $shortest + 4} }]]
     set tree [dict get $clock_trees $name]
     set here [$flop getLocation]
     set best ""
     set best_distance Inf
     foreach other $scan_flops {
+        set plain [string map {\\ ""} [$other getName]]
+        if {![dict exists $chain_of $plain] || [dict get $chain_of $plain] ni $chains} continue
         set clock [[$other findITerm CLK] getNet]
         if {$clock eq "NULL" || ![dict exists $tree [$clock getName]] || [dict get $tree [$clock getName]]} continue
         set link [next_on_chain [[eco_iterm $other Q] getNet]]
@@ -425,13 +498,15 @@ foreach item $eco_registers {
     }
     if {$best eq ""} { error "eco: no register on $name's clock to splice its scan link after" }
     lassign $best other link
+    set chain [dict get $chain_of [string map {\\ ""} [$other getName]]]
     set link_net [$link getNet]
     [eco_iterm $flop SCE] connect [[eco_iterm $other SCE] getNet]
     $link disconnect
     [eco_iterm $flop SCD] connect $link_net
     $link connect [output_net $name Q]
     foreach net [list $link_net [[eco_iterm $other SCE] getNet] [[eco_iterm $flop Q] getNet]] { dict set nets_touched [$net getName] 1 }
-    puts [format "eco: %s on the scan chain after %s, %.1f um away" $name [$other getName] [ord::dbu_to_microns $best_distance]]
+    dict incr chain_length $chain
+    puts [format "eco: %s on scan chain %s after %s, %.1f um away" $name $chain [$other getName] [ord::dbu_to_microns $best_distance]]
     incr spliced
 }
 
@@ -480,8 +555,8 @@ puts $channel [join [lsort $swept_names] \n]
 close $channel
 
 # Legalize the new cells with every frozen cell and filler locked
-set fresh [lmap inst $created { expr {[$block findInst [$inst getName]] ne "NULL" ? $inst : [continue]} }]
-puts "eco: [clear_fillers $fresh 6.0] fillers taken out beside [llength $fresh] new cells"
+set fresh [lmap inst $created { expr {[catch {$inst getName}] ? [continue] : $inst} }]
+puts "eco: [clear_fillers $fresh 12.0 3] fillers taken out beside [llength $fresh] new cells"
 foreach inst [$block getInsts] {
     if {[dict exists $frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         $inst setPlacementStatus LOCKED
@@ -498,6 +573,70 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
+# Size and buffer the new cells on the global routes' parasitics, with
+# every frozen cell and every untouched net held, then legalize what the
+# repair added
+proc repair_new_cells {label} {
+    set block [ord::get_db_block]
+
+    # Make room beside every new cell, so that a cell that the repair sizes
+    # up stays where it is
+    set ::created [lmap inst $::created { expr {[catch {$inst getName}] ? [continue] : $inst} }]
+    clear_fillers $::created 4.0
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    foreach inst [$block getInsts] {
+        if {[dict exists $::frozen_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    foreach inst $::created {
+        set name [$inst getName]
+        if {[$block findInst $name] ne "NULL"} { unset_dont_touch [get_cells [sta_name $name]] }
+    }
+    foreach name [dict keys $::nets_touched] {
+        if {[$block findNet $name] ne "NULL"} { unset_dont_touch [get_nets [sta_name $name]] }
+    }
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+    set repairs [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
+
+    # Rename repair cells that took the name of a swept cell, so that no new
+    # cell reads as a frozen one moved
+    set renamed 0
+    foreach inst $repairs {
+        if {[lsearch -exact $::swept_names [$inst getName]] >= 0} {
+            $inst rename "eco_repair_[incr ::repair_names]"
+            incr renamed
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set ::nets_touched [[$iterm getNet] getName] 1 }
+        }
+    }
+    set ::created [concat $::created $repairs]
+    puts "$label: [llength $repairs] cells added by the repair, $renamed renamed, [clear_fillers $repairs 8.0] fillers taken out beside them"
+    foreach inst [$block getInsts] {
+        if {[dict exists $::frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::frozen_status $name]} {
+            $inst setPlacementStatus [dict get $::frozen_status $name]
+        } elseif {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+    return [llength $repairs]
+}
+set repair_names 0
+
 # Route the touched nets again from their global routes
 foreach name [dict keys $nets_touched] {
     set net [$block findNet $name]
@@ -505,6 +644,14 @@ foreach name [dict keys $nets_touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Repair ahead of the detailed route, so that the router runs once
+estimate_parasitics -global_routing
+report_corners "eco: placed"
+global_route -start_incremental
+repair_new_cells "eco: placed"
 filler_placement $::env(FILL_CELLS)
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
@@ -542,69 +689,34 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 }
-
-# Time the new wires, then size and buffer the new cells and repair the
-# touched nets, with every frozen cell and every untouched net held
 extract_corners
 report_corners "eco: routed"
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-global_route -start_incremental
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
-}
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-foreach inst $created {
-    set name [$inst getName]
-    if {[$block findInst $name] ne "NULL"} { unset_dont_touch [get_cells [sta_name $name]] }
-}
-foreach name [dict keys $nets_touched] {
-    if {[$block findNet $name] ne "NULL"} { unset_dont_touch [get_nets [sta_name $name]] }
-}
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-unset_dont_touch [get_cells *]
-unset_dont_touch [get_nets *]
-set repairs [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
 
-# Rename repair cells that took the name of a swept cell, so that no new
-# cell reads as a frozen one moved
-set renamed 0
-foreach inst $repairs {
-    if {[lsearch -exact $swept_names [$inst getName]] >= 0} {
-        $inst rename "eco_repair_[incr renamed]"
+# Repair again on the extracted wires only where the routed layout still misses
+if {[misses]} {
+    global_route -start_incremental
+    if {[repair_new_cells "eco: routed"]} {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+        detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+        extract_corners
+        report_corners "eco: repaired"
+    } else {
+        global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
     }
 }
-puts "eco: [llength $repairs] cells added by the repair, $renamed renamed, [clear_fillers $repairs 8.0] fillers taken out beside them"
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $frozen_status $name]} {
-        $inst setPlacementStatus [dict get $frozen_status $name]
-    } elseif {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement
-filler_placement $::env(FILL_CELLS)
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-extract_corners
-report_corners "eco: repaired"
 lassign [router_markers $report_dir/eco_drc.rpt] markers nets
 set antennas [check_antennas -report_file $report_dir/antennas_eco.rpt]
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $frozen_status [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} { incr added }
 }
+set channel [open $report_dir/eco_added.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen_status [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} { puts $channel [$inst getName] }
+}
+close $channel
 puts "eco: $markers router markers, $antennas antenna violations, $added cells beside the frozen ones and fillers"
 
 # Save the database and the files that sign-off and the checks read
