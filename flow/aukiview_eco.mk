@@ -81,16 +81,24 @@ aukiview-eco-checks: $(AUKIVIEW_ECO_DIR)/final/aukiview.def
 	@$(MAKE) --no-print-directory signoff-checks CHIP_BUILD=$(AUKIVIEW_ECO_DIR) CHIP_SIGNOFF=aukiview_eco CHECKS_DIR=build/checks_eco
 
 # Pictures of the ECO'd chip with its new cells marked: the whole die and
-# the sensor interface's corner, where most of them are
-AUKIVIEW_ECO_ZOOM ?= 560 880 1280 1400
+# the readout channel's west end, where most of them are
+aukiview_eco_area_route :=
+aukiview_eco_area_zoom := 560 1100 1160 1400
 aukiview-eco-picture: $(AUKIVIEW_ECO_DIR)/final/aukiview.def
 	@mkdir -p $(aukiview_eco_logs)
 	@for view in route zoom; do \
-		area=$$([ $$view = zoom ] && echo "PICTURE_AREA=$(AUKIVIEW_ECO_ZOOM)"); \
-		env $$area PICTURE_DEF=$< PICTURE=doc/images/aukiview_eco_$$view.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		area="$(aukiview_eco_area_route)"; [ $$view = zoom ] && area="$(aukiview_eco_area_zoom)"; \
+		PICTURE_AREA="$$area" PICTURE_CELLS_ONLY=1 PICTURE_DEF=$< PICTURE=doc/images/aukiview_eco_$$view.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 			PICTURE_HIGHLIGHT=$(AUKIVIEW_ECO_DIR)/reports/eco_added.txt \
 			PIXEL_LEF=$(PIXEL_LEF) PARTITION_LEF=$(PARTITION_LEF) FLOW_HOME=$(FLOW_HOME) \
 			QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(AUKIVIEW_FLOW)/picture.tcl \
 			> $(aukiview_eco_logs)/picture_$$view.log 2>&1 || { tail -20 $(aukiview_eco_logs)/picture_$$view.log; exit 1; }; \
 		grep "^picture:" $(aukiview_eco_logs)/picture_$$view.log; \
 	done
+
+# Hand-off views of the ECO'd chip, beside the partition's and the macro's
+.PHONY: aukiview-eco-handoff
+aukiview-eco-handoff: $(AUKIVIEW_ECO_DIR)/final/aukiview.def
+	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_eco HANDOFF_CHIP_DIR=$(AUKIVIEW_ECO_DIR) \
+		AUKIVIEW_HANDOFF_DB=$(AUKIVIEW_ECO_DIR)/eco.odb HANDOFF_CHIP_GDS=$(AUKIVIEW_ECO_DIR)/final/aukiview.gds \
+		HANDOFF_SIGNOFF=signoff/aukiview_eco.toml PADS_DEF=$(AUKIVIEW_ECO_DIR)/final/aukiview.def

@@ -19,11 +19,16 @@ $(HANDOFF_DIR)/% handoff handoff-check handoff-check-demo: THREADS = $(HANDOFF_T
 # it. The chip's database is the shift-mode ECO's, which wrote the final DEF,
 # netlist and parasitics.
 AUKIVIEW_HANDOFF_DB ?= $(AUKIVIEW_DIR)/shift_eco.odb
+# HANDOFF_CHIP_DIR, HANDOFF_CHIP_GDS and HANDOFF_SIGNOFF name another chip
+# layout, such as the ECO's (make aukiview-eco-handoff)
+HANDOFF_CHIP_DIR ?= $(AUKIVIEW_DIR)
+HANDOFF_CHIP_GDS ?= $(AUKIVIEW_GDS)
+HANDOFF_SIGNOFF ?= signoff/aukiview.toml
 PE_ARRAY_HANDOFF_DB ?= $(PE_ARRAY_DIR)/final.odb
 PARTITION_VIEWS_DIR ?= $(dir $(PARTITION_LEF))
 
-handoff_aukiview_built := $(AUKIVIEW_HANDOFF_DB) $(AUKIVIEW_DIR)/final/aukiview.v $(AUKIVIEW_GDS) \
-	$(foreach corner,$(handoff_corners),$(AUKIVIEW_DIR)/spef/$(handoff_spef_$(corner)).spef)
+handoff_aukiview_built := $(AUKIVIEW_HANDOFF_DB) $(HANDOFF_CHIP_DIR)/final/aukiview.v $(HANDOFF_CHIP_GDS) \
+	$(foreach corner,$(handoff_corners),$(HANDOFF_CHIP_DIR)/spef/$(handoff_spef_$(corner)).spef)
 handoff_pe_array_built := $(PE_ARRAY_HANDOFF_DB) $(PE_ARRAY_DIR)/final/pe_array.v $(AUKIVIEW_GDS_PARTITION_GDS) $(PARTITION_LEF) \
 	$(foreach corner,$(handoff_corners),$(PARTITION_VIEWS_DIR)pe_array_$(corner).lib $(PE_ARRAY_DIR)/spef/$(handoff_spef_$(corner)).spef)
 handoff_aukiview_builder := make aukiview-final aukiview-gds
@@ -51,18 +56,18 @@ handoff_aukiview_libs = $(handoff_cells_$(1)) $(AUKIVIEW_DIR)/views/sg13g2_io_$(
 
 $(handoff_aukiview)/aukiview.gds: $(HANDOFF_DIR)/aukiview.key
 	@mkdir -p $(@D)
-	@cp $(AUKIVIEW_GDS) $@
-	@echo "handoff: $@ from $(AUKIVIEW_GDS)"
+	@cp $(HANDOFF_CHIP_GDS) $@
+	@echo "handoff: $@ from $(HANDOFF_CHIP_GDS)"
 
 $(handoff_aukiview)/aukiview.v: $(HANDOFF_DIR)/aukiview.key
 	@mkdir -p $(@D)
-	@cp $(AUKIVIEW_DIR)/final/aukiview.v $@
-	@echo "handoff: $@ from $(AUKIVIEW_DIR)/final/aukiview.v"
+	@cp $(HANDOFF_CHIP_DIR)/final/aukiview.v $@
+	@echo "handoff: $@ from $(HANDOFF_CHIP_DIR)/final/aukiview.v"
 
 $(handoff_aukiview)/aukiview_%.spef: $(HANDOFF_DIR)/aukiview.key
 	@mkdir -p $(@D)
-	@cp $(AUKIVIEW_DIR)/spef/$(handoff_spef_$*).spef $@
-	@echo "handoff: $@ from $(AUKIVIEW_DIR)/spef/$(handoff_spef_$*).spef"
+	@cp $(HANDOFF_CHIP_DIR)/spef/$(handoff_spef_$*).spef $@
+	@echo "handoff: $@ from $(HANDOFF_CHIP_DIR)/spef/$(handoff_spef_$*).spef"
 
 $(handoff_aukiview)/aukiview_%.sdc: constraints/aukiview_%.sdc
 	@mkdir -p $(@D)
@@ -94,7 +99,7 @@ $(handoff_aukiview)/aukiview_%.lib: $(HANDOFF_DIR)/aukiview.key $(HANDOFF_DIR)/p
 		$$(call handoff_aukiview_libs,$$*)
 	@mkdir -p $(@D) $(handoff_logs)
 	@VIEW_LIBERTY="$(call handoff_aukiview_libs,$*) $(PARTITION_VIEWS_DIR)pe_array_$*.lib" VIEW_DB=$(AUKIVIEW_HANDOFF_DB) \
-		VIEW_SPEF=$(AUKIVIEW_DIR)/spef/$(handoff_spef_$*).spef VIEW_SDC=$(HANDOFF_DIR)/work/aukiview_views.sdc \
+		VIEW_SPEF=$(HANDOFF_CHIP_DIR)/spef/$(handoff_spef_$*).spef VIEW_SDC=$(HANDOFF_DIR)/work/aukiview_views.sdc \
 		VIEW_CORNER=$* VIEW_LIB=$@ \
 		$(call lay_out,$(HANDOFF_FLOW)/timing_view.tcl,$(handoff_logs)/aukiview_$*.log) \
 		|| { tail -20 $(handoff_logs)/aukiview_$*.log; rm -f $@; exit 1; }
@@ -157,7 +162,7 @@ $(handoff_pixel_array)/%: macro/pixel_array/%
 # Check the set
 # The check compares every view with the others of its level, and the
 # copies with the files that the chip's sign-off configuration reads.
-handoff_check = $(PYTHON_EXE) scripts/check_handoff.py --signoff signoff/aukiview.toml \
+handoff_check = $(PYTHON_EXE) scripts/check_handoff.py --signoff $(HANDOFF_SIGNOFF) \
 	--boundary-layer $(HANDOFF_BOUNDARY_LAYER) --black-box pixel_array
 HANDOFF_BOUNDARY_LAYER ?= 189/4
 handoff_files := $(handoff_aukiview_files) $(handoff_pe_array_files) $(handoff_pixel_array_files)

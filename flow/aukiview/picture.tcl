@@ -21,7 +21,12 @@ gui::set_display_controls "Instances/StdCells/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-if {[info exists ::env(PICTURE_AREA)]} { set area $::env(PICTURE_AREA) }
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} { set area $::env(PICTURE_AREA) }
+
+# Leave the signal wires out where they would hide the marked cells
+if {[info exists ::env(PICTURE_CELLS_ONLY)] && $::env(PICTURE_CELLS_ONLY)} {
+    gui::set_display_controls "Nets/*" visible false
+}
 
 # Mark the cells that a file lists, such as an ECO's new cells
 if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
