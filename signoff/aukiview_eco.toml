@@ -21,62 +21,35 @@ gds = "$final_gds"
 [frozen]
 start = "build/aukiview/final/aukiview.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_09525_", "_09526_", "_09544_", "_09545_", "_09546_", "_09550_",
-    "_09581_", "_09582_", "_09583_", "_09584_", "_09585_", "_09788_",
-    "_09789_", "_09790_", "_09791_", "_09792_", "_09793_", "_09794_",
-    "_09797_", "_09798_", "_09799_", "_09800_", "_09801_", "_09802_",
-    "_09803_", "_09804_", "_09805_", "_09806_", "_09807_", "_09808_",
-    "_09814_", "_09815_", "_09816_", "_09817_", "_09818_", "_09819_",
-    "_09822_", "_09823_", "_09824_", "_09825_", "_09826_", "_09827_",
-    "_09828_", "_09829_", "_09830_", "_09831_", "_09832_", "_09833_",
-    "_09834_", "_09835_", "_10011_", "_10012_", "_10013_", "_10014_",
-    "_10015_", "_10016_", "_10019_", "_10020_", "_10021_", "_10022_",
-    "_10023_", "_10024_", "_10025_", "_10026_", "_10027_", "_10028_",
-    "_10029_", "_10030_", "_10031_", "_10032_", "_10038_", "_10039_",
-    "_10040_", "_10195_", "_10196_", "_16055_", "_16056_", "_16058_",
-    "_16059_", "_16060_", "_16061_", "_16063_", "_16064_", "_16065_",
-    "_16066_", "_16067_", "_16068_", "_16069_", "_16070_", "_16073_",
-    "_16074_", "_16075_", "_16076_", "_16077_", "_16078_", "_16079_",
-    "_16081_", "_16082_", "_16083_", "_16084_", "_16100_", "_16365_",
-    "_16403_", "_16404_", "_16405_", "_16406_", "_16408_", "_16409_",
-    "_16411_", "_16412_", "_16414_", "_16415_", "_16417_", "_16418_",
-    "_16420_", "_16421_", "_16423_", "_16424_", "_16469_", "_16470_",
-    "_16471_", "_16472_", "_16473_", "_16474_", "_16476_", "_16477_",
-    "_16478_", "_16480_", "_16481_", "_16483_", "_16484_", "_16486_",
-    "_16487_", "_16488_", "_16490_", "_16491_", "_16492_", "_16494_",
-    "_16495_", "_16496_", "_16559_", "_16560_", "_16561_", "_16562_",
-    "_16563_", "_16564_", "_16565_", "_16566_", "_16567_", "_16570_",
-    "_16571_", "_16574_", "_16575_", "_16579_", "_16580_", "_16581_",
-    "_16584_", "_16585_", "_16588_", "_16589_", "_16590_", "_16592_",
-    "_16593_", "_16596_", "_16597_", "_17388_", "_17389_", "_17393_",
-    "_17396_", "_17397_", "_17398_", "_17695_", "_17696_", "_17697_",
-    "_17698_", "_17699_", "_17700_", "_17701_", "_17702_", "_17703_",
-    "_17704_", "_17705_", "_17706_", "_17708_", "_17709_", "_17710_",
-    "_17711_", "_17720_", "_17721_", "_17723_", "_17724_", "_17725_",
-    "_17727_", "_17728_", "_17729_", "_17737_", "_17738_", "_17739_",
-    "_17740_", "_17741_", "_17965_", "_17966_", "_17967_", "_17970_",
-    "_17971_", "_17972_", "_17974_", "_17975_", "_17978_", "_17979_",
-    "_17984_", "_17985_", "_17986_", "_17990_", "_17991_", "_17994_",
-    "_17995_", "_17997_", "_17998_", "_18001_", "_18002_", "_18003_",
-    "_18005_", "_18006_", "_18007_", "_18010_", "_18074_", "_18075_",
+except = ["_09525_", "_09537_", "_09543_", "_09544_", "_09545_", "_09546_",
+    "_09550_", "_09581_", "_09582_", "_09583_", "_09584_", "_09585_",
+    "_10195_", "_16055_", "_16056_", "_16058_", "_16059_", "_16060_",
+    "_16061_", "_16063_", "_16064_", "_16065_", "_16066_", "_16067_",
+    "_16068_", "_16069_", "_16070_", "_16073_", "_16074_", "_16075_",
+    "_16076_", "_16078_", "_16081_", "_16082_", "_16083_", "_16100_",
+    "_16470_", "_16471_", "_16472_", "_16473_", "_16474_", "_16476_",
+    "_16477_", "_16478_", "_16480_", "_16481_", "_16483_", "_16484_",
+    "_16486_", "_16487_", "_16488_", "_16490_", "_16491_", "_16492_",
+    "_16494_", "_16495_", "_16496_", "_16559_", "_16560_", "_16561_",
+    "_16562_", "_16563_", "_16564_", "_16565_", "_16566_", "_16567_",
+    "_16570_", "_16571_", "_16574_", "_16575_", "_16579_", "_16580_",
+    "_16581_", "_16584_", "_16585_", "_16588_", "_16589_", "_16590_",
+    "_16592_", "_16593_", "_16596_", "_16597_", "_17388_", "_17389_",
+    "_17393_", "_17396_", "_17397_", "_17398_", "_17695_", "_17696_",
+    "_17697_", "_17698_", "_17699_", "_17700_", "_17701_", "_17702_",
+    "_17703_", "_17704_", "_17705_", "_17706_", "_17708_", "_17709_",
+    "_17710_", "_17711_", "_17721_", "_17965_", "_17966_", "_17967_",
+    "_17970_", "_17971_", "_17972_", "_17974_", "_17975_", "_17978_",
+    "_17979_", "_17984_", "_17985_", "_17986_", "_17990_", "_17991_",
+    "_17994_", "_17995_", "_17997_", "_17998_", "_18001_", "_18002_",
+    "_18003_", "_18005_", "_18006_", "_18007_", "_18074_", "_18075_",
     "_18076_", "_18078_", "_18079_", "_18082_", "_18083_", "_18087_",
     "_18088_", "_18091_", "_18092_", "_18095_", "_18096_", "_18099_",
     "_18100_", "_18103_", "_18104_", "_18107_", "_18108_", "_18110_",
-    "_18111_", "_18115_", "_18116_", "_18217_", "_18218_", "_18219_",
-    "_18220_", "_18221_", "_18225_", "_18226_", "_18227_", "_18228_",
-    "_18255_", "_18258_", "_18259_", "_18260_", "_18291_", "_18302_",
-    "_18303_", "fanout6596", "fanout9679", "fanout9693", "fanout9752",
-    "fanout9763", "fanout9805", "load_slew6459", "load_slew6460",
-    "rebuffer1200", "rebuffer1201", "rebuffer1245", "rebuffer2603",
-    "rebuffer2631", "rebuffer2772", "rebuffer2773", "rebuffer2775",
-    "rebuffer2776", "rebuffer2777", "rebuffer2778", "rebuffer2781",
-    "rebuffer2784", "rebuffer2788", "rebuffer2789", "rebuffer2936",
-    "rebuffer2937", "rebuffer2938", "rebuffer3046", "rebuffer3047",
-    "rebuffer3048", "rebuffer3049", "rebuffer3050", "rebuffer3051",
-    "rebuffer3052", "rebuffer3053", "rebuffer3054", "rebuffer3055",
-    "rebuffer3059", "rebuffer3473", "rebuffer3560", "rebuffer3562",
-    "rebuffer3563", "rebuffer4495", "rebuffer4505", "rebuffer9075",
-    "rebuffer9076"]
+    "_18111_", "_18217_", "_18218_", "_18219_", "_18220_", "_18221_",
+    "_18255_", "_18258_", "_18259_", "_18260_", "_18302_", "fanout6596",
+    "fanout9679", "fanout9693", "fanout9805", "rebuffer3560", "rebuffer3562",
+    "rebuffer3563"]
 reason = "the frozen gates of the changed cones drive nothing once the patched cones replace them, and are swept"
 
 # Targets of the ECO, from the estimate in the plan (Lost rows, release 1.1)
