@@ -1072,17 +1072,19 @@ expect between 40 and 65 cells.
 
 The ECO is a script on the routed database, so it neither stitches the
 scan chains nor builds the clock tree again. Every new flop is a scan flop,
-and the script splices it into the chain of its nearest existing flop,
-directly after that flop. The new flop's scan input joins that flop's
-output net, and the scan input that followed it moves to the new flop's
-output; both flops are on the same clock, so the splice needs no lockup
-latch. The routed clock tree's leaves already drive the kit's fanout limit
-of eight or one less (127 leaves at eight and 144 at seven in release
-1.0.1), so each new flop gets a leaf buffer of its own, like the nearest
-leaf's and fed from that leaf's branch net where the branch has room. Its
+and the script splices it in directly after its nearest existing flop on a
+chain that is at most four flops longer than the shortest, so the chains
+stay within a few flops of each other. The new flop's scan input joins that
+flop's output net, and the scan input that followed it moves to the new
+flop's output; both flops are on the same clock, so the splice needs no
+lockup latch. The routed clock tree's leaves already drive the kit's fanout
+limit of eight or one less (127 leaves at eight and 144 at seven in release
+1.0.1), so the new flops that share a nearest leaf get a new leaf buffer,
+placed beside that leaf and fed from its branch net where the branch has
+room. Its
 ``rst_n`` and SCAN_EN come from the nets of the nearest existing loads. The chains of run 026 hold 3,614 and 3,611 flops,
-and they grow by 10 flops in all. The ECO's sign-off configuration states
-each chain's new length, which the scan shift check must trace and shift.
+and they grow by 10 flops in all. The project's scan shift check traces
+each chain's new length on the ECO's netlist and shifts through it.
 
 .. list-table:: ECO connections in the routed database, counted by hand (estimate)
    :header-rows: 1
@@ -1118,19 +1120,40 @@ two cones, as is every frozen net that the script reuses in place of a new
 gate. For this patch the comparison finds 104 pins whose function changed,
 among them the address, enable and write pins of the three tile-row
 buffers, and 10 new registers. Synthesis restructures the changed logic, so
-the script copies 351 gates into the layout, reuses 240 frozen nets and
-sweeps 312 frozen gates that drive nothing afterwards. Before any repair
-the layout thus gains 361 cells and loses 312, a net gain of 49 cells, as
-the hand count above has it (cones.py on the netlist of the patched RTL;
-an estimate of the layout's figures). The ECO's sign-off goals are set from
-these counts with room for repair buffers on the new wires: at most 700
-cells added and 1,000 nets routed again.
+copying each changed pin's cone takes 351 gates, reuses 240 frozen nets and
+leaves 312 frozen gates driving nothing. Before any repair the layout thus
+gains 361 cells and loses 312, a net gain of 49 cells, as the hand count
+above has it (cones.py on the netlist of the patched RTL; an estimate of the
+layout's figures). The ECO's sign-off goals were set from these counts,
+before the first run, with room for repair buffers on the new wires: at
+most 700 cells added and 1,000 nets routed again.
 
-The ECO's sign-off run, which has not been made yet, is to check the
-rest: hold of every new scan link and functional path at the fast corner
-in both modes, the clock check's insertion and skew with the new sinks
-against the clock budget (skew 0.490 ns in run 026), slew, capacitance and
-fanout of the loaded nets, and its [frozen] table.
+Most changed pins share a few changed terms, such as the enable of a
+register's bits or the select of a buffer's address, so the script first
+mends them in the frozen gates. It simulates the layout's own netlist and,
+for each gate input within six levels of a changed pin, works out the value
+that would mend the most changed pins and leave every other pin as it is.
+Where a frozen net, an inverted one or a patched net has that value on
+every pattern that matters, the input is moved to it. The pins that are
+left take a copy of their patched cone. The solver then proves every pin
+below an edit against the patched netlist (or against the frozen layout for
+a pin that must not change) and every reused net. A failed proof gives a
+counterexample, which joins the patterns for the next search, so rare
+states such as the row timer at 542 count as well. For this patch the
+script moves 62 pins (11 of them gate inputs), copies 202 gates, reuses 168
+frozen nets and sweeps 168 frozen gates.
+
+Every new cell starts at the middle of the pins it reaches and is then
+legalized with every frozen cell locked, after the fillers beside it are
+taken out. A new load more than 20 um from a frozen net with under 1 ns of
+slack hangs on a small shield buffer beside the frozen pin, so the frozen
+path sees one input pin more and not the new wire. New registers that share
+a nearest clock leaf take one new leaf buffer beside that leaf, on the same
+branch. The new cells are repaired on the global routes' parasitics before
+the detailed route, and again on the extracted wires where timing still
+misses; the repair may size and buffer new cells and the nets that the ECO
+touched, never a frozen cell. The figures of the result are in the ECO's
+run record (runs/, run 028).
 
 TRB and results SRAM sharing (in the top, aukiview)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
