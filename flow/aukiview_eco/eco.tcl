@@ -60,10 +60,13 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 global_route -start_incremental
 
 # Make the registers and gates of the patch
+# A register's name keeps its bit index escaped, as the frozen registers'
+# names do; with bare brackets the parasitics and power tools took the
+# index for a bus and lost the register's nets.
 set created {}
 foreach item $eco_registers {
     lassign $item name master connections
-    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    set cell [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
     if {$cell eq "NULL"} { error "eco: cannot make $name of $master" }
     lappend created $cell
 }
@@ -80,7 +83,7 @@ proc output_net {cell pin} {
     set iterm [eco_iterm [eco_inst $cell] $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "eco_net_${cell}_$pin"]
+        set net [odb::dbNet_create $::block "eco_net_[regsub -all {[^A-Za-z0-9_]} $cell _]_$pin"]
         $iterm connect $net
     }
     return $net
