@@ -13,6 +13,20 @@ aukiview,setup_slack_ns,0
 aukiview,synth_cells,11289
 aukiview,timed_endpoints,18102
 aukiview,wire_length_um,2.4613e+06
+aukiview_eco,bench_frame_cycles,70000
+aukiview_eco,cell_area_um2,295381
+aukiview_eco,core_area_um2,5.08068e+06
+aukiview_eco,die_area_um2,8.7636e+06
+aukiview_eco,excepted_endpoints,4961
+aukiview_eco,exceptions,12
+aukiview_eco,hold_slack_ns,0.076176
+aukiview_eco,max_delays_ns,74.284
+aukiview_eco,period_ns,7.142
+aukiview_eco,power_mw,65.5941
+aukiview_eco,setup_slack_ns,0
+aukiview_eco,synth_cells,11357
+aukiview_eco,timed_endpoints,18172
+aukiview_eco,wire_length_um,2.50313e+06
 pe_array,bench_frame_cycles,70000
 pe_array,cell_area_um2,605073
 pe_array,core_area_um2,817496
