@@ -51,10 +51,15 @@ def run_name(folder):
     path = os.path.join(folder, "report.json")
     report = read_json(path)
     inputs = report.get("inputs", {})
-    layout = [digest for name, digest in inputs.items() if name.endswith(".def")]
-    if "verdict" not in report or len(layout) != 1:
-        raise ReportError(f"{path} gives no verdict or no single DEF among its inputs")
-    return f"{folder} ({report.get('name', '?')}, verdict {report['verdict']}, DEF sha256 {layout[0][:12]})"
+    layout = [(name, digest) for name, digest in inputs.items() if name.endswith(".def")]
+    if "verdict" not in report or not layout:
+        raise ReportError(f"{path} gives no verdict or no DEF among its inputs")
+    # An ECO's run reads its start DEF too, so every DEF is named
+    if len(layout) == 1:
+        defs = f"DEF sha256 {layout[0][1][:12]}"
+    else:
+        defs = "DEFs " + ", ".join(f"{name} sha256 {digest[:12]}" for name, digest in layout)
+    return f"{folder} ({report.get('name', '?')}, verdict {report['verdict']}, {defs})"
 
 
 def header(script, title, folders):
