@@ -249,3 +249,13 @@ of each run stands beside this table.
      - clean / black-box density (pending)
      - 605,073 / 292,224
      - `027 <027-density-decaps-pad-power.rst>`_
+   * - 028
+     - aukiview_eco, release 1.1's functional ECO on run 027's database
+     - Sign-off: aukiview_eco OPEN (29 passed; drc open on black-box density, goals on 1,086 rerouted nets); own checks all PASS on the ECO's layout
+     - 0 (latches)
+     - 0
+     - +0.076 (fast); +0.066 flat
+     - 0 tiles
+     - clean / black-box density (pending)
+     - 295,381
+     - `028 <028-release-1-1-lost-row-eco.rst>`_
