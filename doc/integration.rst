@@ -6,13 +6,14 @@ Aukiview-VPU is a 128 x 128-pixel vision sensor in IHP SG13G2 that runs at
 It holds the pixel-array macro from the sensor team (``u_pixel_array``,
 1,440 x 1,600 um, placed at (620.16, 1288.16) um, orientation N), the
 hardened PE array (``u_pe_array``, 1,237.44 x 672.84 um, at (707.04, 472.50)
-um), eight SRAMs and a ring of 60 pads. This page describes release 1.0.1.
-Figures are from run 027 on its layout: the partition's sign-off (SIGNOFF
-PASS), the chip's whole sign-off run, every one of the project's own checks
-(all passed) and the release run at commit 0db5fab. The generated reports
-(doc/reports/, ``make reports``) give them in full. Release 1.1 adds a
-STATUS bit and a record flag for lost rows (doc/interface.rst, Lost rows),
-as an ECO that is not finished; everything below holds for release 1.0.1.
+um), eight SRAMs and a ring of 60 pads. This page describes release 1.1,
+which adds lost-row recovery (see Lost rows below) to release 1.0.1 as a
+functional ECO on its routed layout. Figures are from run 028 on release
+1.1's layout: the chip's whole sign-off run (SIGNOFF OPEN), every one of the
+project's own checks (all passed) and the partition's sign-off of run 027
+(SIGNOFF PASS), which stands since the ECO leaves the partition as it was.
+The generated reports (doc/reports/, ``make reports``) give them in full.
+Pads, supplies, outline and hand-off views are those of release 1.0.1.
 
 Carrier and pinout
 ------------------
@@ -58,10 +59,10 @@ carrier too. The IR figures below assume that every VDD and VSS pad is
 bonded, since sign-off feeds each rail at all six of its pads.
 
 Sign-off's grid check found every supply net fed and connected, and the
-project's sensor supply check passed on the DEF and the GDS (run 027). The
+project's sensor supply check passed on the DEF and the GDS (run 028). The
 static IR drop on the workload, with the pixel array's 12 mA readout draw
 and the partition's current drawn at its pins, is the sum of both levels
-(run 027):
+(chip run 028, partition run 027):
 
 .. list-table::
    :header-rows: 1
@@ -72,22 +73,22 @@ and the partition's current drawn at its pins, is the sum of both levels
      - Sum
      - Limit
    * - VDD
-     - 1.14%
+     - 1.16%
      - 0.062%
-     - 1.20%
+     - 1.22%
      - 3%
    * - VSS
-     - 1.25%
+     - 1.26%
      - 0.055%
-     - 1.30%
+     - 1.32%
      - 3%
 
 The chip's rows carry 45,836 decap cells (sg13g2_decap_8 and
 sg13g2_decap_4, 0.56 mm2) in their free sites, which add on-die
 decoupling and 0.04 mW of leakage at the typical corner.
 
-Sign-off's power check gives 65.4 mW on the workload at the typical corner
-(run 027): the partition's 14.1 mW from its own run, the SRAMs' 2.9 mW, the
+Sign-off's power check gives 65.6 mW on the workload at the typical corner
+(run 028; release 1.0.1 65.4 mW): the partition's 14.1 mW from its own run, the SRAMs' 2.9 mW, the
 pixel array's 14.4 mW readout draw, which the chip's limits state, and
 11.8 mW in the pads. Release 1.0's figure of 122.4 mW held 57.2 mW that the
 power analysis gave the seven analog pads' open padres pins: as inout pins
@@ -148,13 +149,13 @@ Clocks
 DOUT and DOUT_VALID change 3.57 ns after each rising DOUT_CLK edge. At the
 pins, with 10 pF on every output, they are valid from 6.4 ns before to 2.0 ns
 after the rising DOUT_CLK edge, and you sample them on that edge. The flat
-timer gives +1.362 ns of setup (DOUT[8], slow corner) and +1.358
-ns of hold (DOUT[14], fast corner) against that window (run 027). DOUT_CLK runs whenever
+timer gives +1.366 ns of setup (DOUT[8], slow corner) and +1.355
+ns of hold (DOUT[14], fast corner) against that window (run 028). DOUT_CLK runs whenever
 the chip is out of reset.
 
 SPI_MOSI and SPI_CS_N are valid at the pins from 0 to 20 ns (40% of the
 SCLK period) after the rising SCLK edge, and SPI_MISO is valid 20 ns before
-the next rising edge. The least SPI margins of run 027 are +3.169 ns
+the next rising edge. The least SPI margins of run 028 are +3.169 ns
 from SPI_CS_N to SPI_MISO and +0.819 ns on RST_N's gate to SPI_MISO, whose
 bound is one clk period from pin to pin.
 
@@ -162,10 +163,10 @@ TRIGGER is asynchronous and enters clk through a two-register synchronizer,
 so it has no setup or hold at the pin. STROBE and IRQ are levels that change
 from 2.9 to 10 ns after the CLK pin's edge.
 
-The clock tree reaches every register of both levels within 3.358 ns of the
+The clock tree reaches every register of both levels within 3.357 ns of the
 CLK pin with 0.477 ns of skew, the pixel array's internal clock and the
 divided clock's registers included (flat, slow corner, sign-off's
-extraction, run 027), within the limits of 3.5 and 0.6 ns.
+extraction, run 028), within the limits of 3.5 and 0.6 ns.
 
 Resets
 ------
@@ -189,6 +190,36 @@ of 16 bits on consecutive DOUT_CLK cycles with DOUT_VALID high. The
 protocols, registers and record layout are given in the interface
 specification (SPI target, Registers, Result port).
 
+Lost rows
+---------
+
+Release 1.1 adds lost-row recovery to release 1.0.1. A row whose 16th beat
+has not come by the 542nd CLK edge after its strobe is given up, and its
+band still completes, so the frame goes on. The host sees the loss in three
+places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Bit
+     - Meaning
+   * - STATUS
+     - 5, ROW_LOST
+     - Set when a row is given up; cleared by writing 1 to it
+   * - IRQ_ENABLE
+     - 5
+     - IRQ follows ROW_LOST while set, as for bits 0 to 4
+   * - Word 7 of a record
+     - 7, row lost
+     - 1 in the eight records of the band that lost a row, 0 in every other
+
+You should discard the records that have the row-lost bit set. Only their
+tile, frame, models matched and row-lost bit are defined. Release 1.0.1 sets none of these
+bits, and a lost last row of a band stops its frame until a soft reset or
+RST_N. The timing of a loss and its collisions with resets, writes and
+waiting bands are given in the interface specification (Lost rows).
+
 Test
 ----
 
@@ -206,18 +237,19 @@ tied low in the application.
      - Shift cycles, pin to pin
    * - 0
      - SCAN_IN[0] to SCAN_OUT[0]
-     - 3,614
+     - 3,620
      - 4
-     - 3,613
+     - 3,619
    * - 1
      - SCAN_IN[1] to SCAN_OUT[1]
-     - 3,611
+     - 3,615
      - 3
-     - 3,611
+     - 3,615
 
 Each chain enters its partition chain straight from the SCAN_IN pad, then
 passes a lockup latch into a segment of the chip that ends on SCAN_OUT (run
-027, project's scan shift check). The tester must keep to these times at the
+028, project's scan shift check). Release 1.1's ten new registers sit six
+on chain 0 and four on chain 1. The tester must keep to these times at the
 pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
 
 .. list-table::
@@ -225,23 +257,23 @@ pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
 
    * - Pins
      - Timing
-     - Margin, run 027
+     - Margin, run 028
    * - TEST_MODE
      - Held high for the whole test
      - Not timed (a constant)
    * - SCAN_EN
      - Changes exactly 8 ns (20%) after the rising edge
-     - Setup +8.102 ns, hold +6.394 ns
+     - Setup +8.018 ns, hold +6.395 ns
    * - SCAN_IN, SPI_MOSI, SPI_CS_N
      - Change from 0 to 16 ns after the edge
-     - SCAN_IN setup +20.655 ns, hold +0.243 ns at the fast corner
+     - SCAN_IN setup +20.655 ns, hold +0.244 ns at the fast corner
        (SCAN_IN[0], behind one delay cell)
    * - SCAN_OUT, SPI_MISO, STROBE, IRQ, DOUT, DOUT_VALID
      - Valid from 24 ns after the edge until the next rising edge
-     - SCAN_OUT setup +13.939 ns, hold +3.163 ns
+     - SCAN_OUT setup +13.947 ns, hold +3.161 ns
    * - DOUT_CLK
      - As the outputs, counted from the falling edge
-     - Setup +14.402 ns, hold +3.410 ns
+     - Setup +14.399 ns, hold +3.411 ns
    * - RST_N
      - Changed only between patterns, with CLK stopped
      - Not timed
@@ -254,8 +286,10 @@ patterns must capture at 25 MHz.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into build/handoff/aukiview,
-build/handoff/pe_array and build/handoff/pixel_array: GDS, LEF, Liberty at
+``make aukiview-eco-handoff`` writes the views of release 1.1 into
+build/handoff_eco/aukiview, build/handoff_eco/pe_array and
+build/handoff_eco/pixel_array (``make handoff`` writes release 1.0.1's into
+build/handoff): GDS, LEF, Liberty at
 each corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C), netlists with
 and without supply pins, SPEF at each corner and SDC for each mode (func,
 shift).
@@ -283,15 +317,23 @@ Open items
 Each row of signoff/pending, with its figure. Over the die less the pixel
 array and its 30 um halo, which is the area the chip draws, every layer is
 within the kit's global range and every 800 um window clear of the pixel
-array within its window range (scripts/check_density.py, run 027). The
-rules below fail over the whole die only because the black box holds no
-Activ, GatPoly or metal.
+array within its window range (scripts/check_density.py on release 1.1's
+GDS, run 028, as on release 1.0.1's). The density rules below fail over the
+whole die only because the black box holds no Activ, GatPoly or metal. The
+rows stand under the ECO's configuration (``aukiview_eco``) with the same
+figures, and under the frozen release's (``aukiview``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
+   * - ``aukiview_eco:goals:nets_rerouted``
+     - The ECO rerouted 1,086 nets against the goal of 1,000 that was set
+       from the plan's estimate before its first run: 410 nets of new
+       cells, 168 of swept gates and 508 frozen nets whose wires changed,
+       282 of them moved aside by the router. It says how far the layout
+       moved, and bears on no function or limit
    * - ``aukiview:drc:rule/AFil.g``
      - Activ 39.8% over the chip's own area, 28.7% over the whole die,
        against 35%
