@@ -154,11 +154,27 @@ Utilization (own check)         49.9%               50.0%
 Cell area (sign-off)            292,224 um2         295,381 um2
 ==============================  ==================  ==================
 
+Release run
+-----------
+
+``signoff run signoff/aukiview_eco.toml --release --out
+build/signoff/aukiview_eco.release`` at commit 2fcf796, on the same
+layout (8 threads, drc 3,915 s)::
+
+    SIGNOFF FAIL aukiview_eco (not signed off): 30 passed; failed: drc, goals; not applicable: rebuilt, faults
+
+drc failed on the ten density rules over the black box and nothing else,
+goals on nets_rerouted (1,086 against 1,000) alone; record passed its 16
+items against the figures recorded above, and levels passed. A release run
+leaves out the kit's extra rules on a die of over 10,000 cells::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The whole run above ran them on the same GDS.
+
 Not run
 -------
 
-- The release run of release 1.1 (``signoff run
-  signoff/aukiview_eco.toml --release``) is recorded below once it ends.
 - The goal on rerouted nets is missed; holding the frozen wires as
   special nets while only the new nets are routed would keep the router's
   moves out of the count, and was not tried.
