@@ -35,8 +35,6 @@ include flow/pe_array.mk
 # The chip level
 -include flow/aukiview.mk
 -include flow/aukiview_gds.mk
--include flow/eco.mk
--include flow/aukiview_eco.mk
 
 # The project's own sign-off checks
 -include flow/signoff.mk

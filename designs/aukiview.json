@@ -60,7 +60,8 @@
       "+test=dout_reset",
       "+test=row_reset",
       "+test=trigger",
-      "+test=row_timeout +drop_row=20 +drop_count=3"
+      "+test=row_timeout +drop_row=20 +drop_count=3",
+      "+test=row_lost"
     ]
   },
   "spec": "doc/interface.rst",

@@ -286,10 +286,10 @@ patterns must capture at 25 MHz.
 Hand-off views
 --------------
 
-``make aukiview-eco-handoff`` writes the views of release 1.1 into
-build/handoff_eco/aukiview, build/handoff_eco/pe_array and
-build/handoff_eco/pixel_array (``make handoff`` writes release 1.0.1's into
-build/handoff): GDS, LEF, Liberty at
+``make handoff`` writes the views of the chip's built layout into
+build/handoff/aukiview, build/handoff/pe_array and build/handoff/pixel_array
+(at commit 2fcf796, ``make aukiview-eco-handoff`` wrote release 1.1's into
+build/handoff_eco): GDS, LEF, Liberty at
 each corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C), netlists with
 and without supply pins, SPEF at each corner and SDC for each mode (func,
 shift).
@@ -319,16 +319,17 @@ array and its 30 um halo, which is the area the chip draws, every layer is
 within the kit's global range and every 800 um window clear of the pixel
 array within its window range (scripts/check_density.py on release 1.1's
 GDS, run 028, as on release 1.0.1's). The density rules below fail over the
-whole die only because the black box holds no Activ, GatPoly or metal. The
-rows stand under the ECO's configuration (``aukiview_eco``) with the same
-figures, and under the frozen release's (``aukiview``).
+whole die only because the black box holds no Activ, GatPoly or metal. At commit
+2fcf796 the rows stood under the ECO's configuration (``aukiview_eco``) with
+the same figures, and under the chip's (``aukiview``); later commits keep
+the chip's alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``aukiview_eco:goals:nets_rerouted``
+   * - ``aukiview_eco:goals:nets_rerouted`` (release 1.1, commit 2fcf796)
      - The ECO rerouted 1,086 nets against the goal of 1,000 that was set
        from the plan's estimate before its first run: 410 nets of new
        cells, 168 of swept gates and 508 frozen nets whose wires changed,

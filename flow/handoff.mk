@@ -20,7 +20,7 @@ $(HANDOFF_DIR)/% handoff handoff-check handoff-check-demo: THREADS = $(HANDOFF_T
 # netlist and parasitics.
 AUKIVIEW_HANDOFF_DB ?= $(AUKIVIEW_DIR)/shift_eco.odb
 # HANDOFF_CHIP_DIR, HANDOFF_CHIP_GDS and HANDOFF_SIGNOFF name another chip
-# layout, such as the ECO's (make aukiview-eco-handoff)
+# layout
 HANDOFF_CHIP_DIR ?= $(AUKIVIEW_DIR)
 HANDOFF_CHIP_GDS ?= $(AUKIVIEW_GDS)
 HANDOFF_SIGNOFF ?= signoff/aukiview.toml

@@ -3,7 +3,7 @@
 CHECKS_DIR ?= build/checks
 checks_logs := $(CHECKS_DIR)/logs
 SIGNOFF_PARTITION_LEF ?= $(or $(PARTITION_LEF),build/pe_array/views/pe_array.lef)
-# CHIP_BUILD=build/aukiview_eco CHIP_SIGNOFF=aukiview_eco check the ECO's layout
+# CHIP_BUILD and CHIP_SIGNOFF name another chip layout and its sign-off run
 CHIP_BUILD ?= build/aukiview
 CHIP_SIGNOFF ?= aukiview
 
@@ -174,9 +174,8 @@ aukiview-signoff: aukiview-gds aukiview-views pe_array-final-views
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures)|^ +(fail|error)" $(aukiview_logs)/signoff.log; \
 	echo "signoff: exit $$status after $$((SECONDS - start)) s"; exit $$status
 
-# The release's chip is the ECO's; SIGNOFF_TARGETS="pe_array-signoff
-# aukiview-signoff signoff-checks" signs off the frozen release 1.0.1.
-SIGNOFF_TARGETS ?= pe_array-signoff aukiview-eco-signoff aukiview-eco-checks
+# The partition, then the chip, then the project's own checks on both
+SIGNOFF_TARGETS ?= pe_array-signoff aukiview-signoff signoff-checks
 
 signoff:
 	@mkdir -p build/signoff

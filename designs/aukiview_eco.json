@@ -1,90 +1,0 @@
-{
-  "top": "aukiview",
-  "files": [
-    "build/eco/src/macro/pixel_array/pixel_array.v",
-    "build/eco/src/rtl/clock_gate.v",
-    "build/eco/src/rtl/clock_mux.v",
-    "build/eco/src/rtl/clock_buffer.v",
-    "build/eco/src/rtl/sync_2ff.v",
-    "build/eco/src/rtl/sram_256x64.v",
-    "build/eco/src/rtl/sram_256x48.v",
-    "build/eco/src/rtl/pe_array.v",
-    "build/eco/src/rtl/sequencer.v",
-    "build/eco/src/rtl/loader.v",
-    "build/eco/src/rtl/moment_acc.v",
-    "build/eco/src/rtl/clock_reset.v",
-    "build/eco/src/rtl/spi_target.v",
-    "build/eco/src/rtl/register_file.v",
-    "build/eco/src/rtl/frame_ctrl.v",
-    "build/eco/src/rtl/sensor_if.v",
-    "build/eco/src/rtl/dout_port.v",
-    "build/eco/src/rtl/aukiview.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "CLK",
-      "period_ns": 7.142,
-      "target_ns": 7.142
-    },
-    {
-      "port": "SPI_SCLK",
-      "period_ns": 50.0,
-      "target_ns": 50.0
-    }
-  ],
-  "reset": {
-    "port": "RST_N",
-    "active": "low",
-    "sync": false
-  },
-  "bench": {
-    "top": "aukiview_tb",
-    "files": [
-      "build/eco/src/tb/pixel_scene_pkg.sv",
-      "build/eco/src/tb/aukiview_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/src/tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=spi",
-      "+test=reset_rst",
-      "+test=reset_cs",
-      "+test=reset_soft",
-      "+test=spi_first",
-      "+test=threshold",
-      "+test=dout_reset",
-      "+test=row_reset",
-      "+test=trigger",
-      "+test=row_timeout +drop_row=20 +drop_count=3",
-      "+test=row_lost"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/aukiview_model.py",
-  "macros": [
-    "pixel_array",
-    "pe_array",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/aukiview.mk",
-    "sdc": [
-      "constraints/aukiview_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_frame_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
