@@ -95,6 +95,13 @@ aukiview_synth_settings := SYNTH_LIBERTY="$(LIBERTY_SLOW) $(aukiview_synth_io_li
 aukiview_routing_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15
 aukiview_global_route_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.05
 
+# Spare cells
+# Groups of seven spare cells, for fixes in the metal layers alone, stand at
+# the centroids of the densest 100 um bins of the chip's globally placed
+# cells, at least 200 um apart. Seventeen groups make 119 spares, about 1% of
+# the chip's 11,400 logic cells after synthesis, with two ties to each group.
+aukiview_spare_settings := SPARE_GROUPS=17 SPARE_SPACING=200 SPARE_BIN=100
+
 # Placement
 # The logic outside the partition is small against the free core, so the
 # placer packs it near its pins at a density well under the row capacity.
@@ -103,7 +110,7 @@ aukiview_global_route_adjustments := Metal1 0.3 Metal2 0.3 Metal3 0.1 Metal4 0.0
 # channel. The layout tool's own settings come from a hook of its own.
 AUKIVIEW_PLACE_HOOK ?= tools/aukiview_place.tcl
 aukiview_place_settings := PLACE_DENSITY=0.55 PLACE_SEED=1 PLACE_HOOK=$(AUKIVIEW_PLACE_HOOK) \
-	ROUTING_ADJUSTMENTS="$(aukiview_routing_adjustments)"
+	ROUTING_ADJUSTMENTS="$(aukiview_routing_adjustments)" $(aukiview_spare_settings)
 
 # Clock tree
 # Setup and hold are repaired at both corners behind the tree, with a
@@ -181,7 +188,7 @@ endef
 
 aukiview_floorplan_scripts := $(addprefix $(AUKIVIEW_FLOW)/,macros.tcl pads.tcl scan_swap.tcl power.tcl sensor_straps.tcl)
 $(eval $(call aukiview_stage,floorplan,$(aukiview_netlist),floorplan.tcl,,$(aukiview_floorplan_scripts)))
-$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl scan_stitch.tcl sram_ties.tcl clock_estimate.tcl) $(AUKIVIEW_PLACE_HOOK)))
+$(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(aukiview_place_settings),$(addprefix $(AUKIVIEW_FLOW)/,regions.tcl spares.tcl scan_stitch.tcl sram_ties.tcl clock_estimate.tcl) $(AUKIVIEW_PLACE_HOOK)))
 $(eval $(call aukiview_stage,cts,$(AUKIVIEW_DIR)/place.odb,cts.tcl,$(aukiview_cts_settings),$(addprefix $(AUKIVIEW_FLOW)/,clock_trunk.tcl clock_balance.tcl) $(AUKIVIEW_CTS_HOOK)))
 $(eval $(call aukiview_stage,shift,$(AUKIVIEW_DIR)/cts.odb,shift.tcl,$(aukiview_shift_settings),$(AUKIVIEW_SHIFT_SDC)))
 $(eval $(call aukiview_stage,groute,$(AUKIVIEW_DIR)/shift.odb,groute.tcl,$(aukiview_route_settings),))

@@ -34,8 +34,9 @@ puts "flat: linked [llength [get_cells -hierarchical *]] instances, $partition f
 # Read the merged parasitics of both levels at each corner
 # Each reading replaces the corner's parasitics in this timer, so the
 # partition's come merged into the chip's file rather than by read_spef -path.
-# Only the ports and the pads' outer pins may go without parasitics, and a
-# net into the partition only past its boundary.
+# Only the ports, the pads' outer pins, tie cells' constant nets and
+# outputs on no net (the spare cells') may go without parasitics, and a net
+# into the partition only past its boundary.
 foreach corner $corners {
     read_spef -corner $corner $::env(FLAT_SPEF_[string toupper $corner])
     sta::redirect_string_begin
@@ -52,6 +53,8 @@ foreach corner $corners {
             set pin [get_pins -quiet $driver]
             if {$pin ne "" && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
                 && ![string match */p2c $driver]} continue
+            if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+            if {$pin ne "" && [string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} continue
             set exempt 0
             if {[string match "*partially*" $section]} continue
             lappend missing $driver

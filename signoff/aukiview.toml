@@ -20,6 +20,13 @@ sdc = ["constraints/aukiview_func.sdc"]
 name = "shift"
 sdc = ["constraints/aukiview_shift.sdc"]
 
+# Power on the workload at the typical corner, with the pixel array's
+# readout draw: release 1.1 drew 65.59 mW (run 028), and release 1.2's clock
+# gating is to take it to 56 mW at most
+[[goal]]
+figure = "power_mw"
+max = 56.0
+
 # Pad views by corner
 # The platform's pad Liberty lacks the analog pad, so the kit's own pad
 # Liberty of each corner is added, from a copy that the flow writes (make

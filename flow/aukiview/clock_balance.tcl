@@ -13,6 +13,8 @@ proc tree_sinks {net} {
             set master [$inst getMaster]
             if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
                 lappend pending [[$inst findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
+            } elseif {[$master getName] eq $::clock_gate_master} {
+                lappend pending [[$inst findITerm GCLK] getNet]
             } elseif {[$master isSequential] || [[$iterm getMTerm] getName] eq "A_CLK"} {
                 lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
             }

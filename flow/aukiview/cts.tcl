@@ -16,18 +16,30 @@ source $::env(FLOW_DIR)/clock_trunk.tcl
 detailed_placement
 
 # Find the nets that trees are built on: the trunk's ends, and the clock
-# muxes and the inverter that the registers reach through
-set tree_nets [list $tree_west $tree_south $tree_left $tree_east $sram_west $sram_south $sram_east]
-foreach net [list $tree_west $tree_south $tree_left $tree_east $sram_west $sram_south $sram_east] {
+# muxes, the inverter and the clock gates that the registers reach through
+set tree_nets {}
+set gated_nets {}
+set clock_gates {}
+set pending [list $tree_west $tree_south $tree_left $tree_east $sram_west $sram_south $sram_east]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend tree_nets $net
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
-        set master [[$iterm getInst] getMaster]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getName] eq $clock_gate_master} {
+            lappend clock_gates $inst
+            lappend gated_nets [[$inst findITerm GCLK] getNet]
+            continue
+        }
         if {[$master isBlock] || [$master isSequential] || [$master getName] eq $lockup_master} continue
-        set output [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
-        lappend tree_nets $output
-        puts "cts: tree behind [[$iterm getInst] getName] on [$output getName]"
+        set output [[$inst findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
+        lappend pending $output
+        puts "cts: tree behind [$inst getName] on [$output getName]"
     }
 }
+puts "cts: trees behind [llength $clock_gates] clock gates"
 
 # Build the trees below the trunk, with the layout tool's own options where
 # a hook gives them
@@ -38,9 +50,26 @@ set clock_tree_options {}
 if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
     source $::env(CTS_HOOK)
 }
+
+# The gates' own trees come first. The builder then takes the time behind
+# each gate into account and reaches its clock pin that much ahead of the
+# ungated registers, where one pass over both left the gated registers up to
+# 1.3 ns late.
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -buf_list $clock_buffers \
+    -root_buf $clock_tap_master -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -buf_list $clock_buffers \
     -root_buf $clock_tap_master -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 detailed_placement
+
+# Check that every gated branch got a tree of its own
+set untreed {}
+foreach inst $clock_gates {
+    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$loads > $clock_cluster_size} { lappend untreed "[$inst getName] ($loads)" }
+}
+if {[llength $untreed]} {
+    error "cts: [llength $untreed] clock gates drive more than $clock_cluster_size pins: [lrange $untreed 0 4]"
+}
 
 # Time the ports from the tree
 set ::clock_tree_built 1

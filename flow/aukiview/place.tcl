@@ -30,6 +30,11 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Put the spare cells where the logic is densest
+# They come before the scan stitch, which takes only flops with a scan
+# input, and hold their inputs on ties of their own.
+source $::env(FLOW_DIR)/spares.tcl
+
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -57,8 +62,12 @@ $clock_input connect $divider_net
 $clock_buffer setDoNotTouch $kept
 # Take out the buffers that stood between the register and the clock
 # buffer, once they drive nothing
+# The placer's timing mode can leave inverter pairs among them.
 foreach buffer $chain {
-    set output [[$buffer findITerm X] getNet]
+    set output "NULL"
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
     if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
     odb::dbInst_destroy $buffer
     if {$output ne "NULL"} { odb::dbNet_destroy $output }

@@ -37,7 +37,7 @@ puts $figures [format "setup_tns_estimate_ns %.3f" [sta::total_negative_slack -m
 report_checks -path_delay max -group_path_count 5 -digits 3 -to [get_ports {DOUT[*] DOUT_VALID}] > $report_dir/result_port_estimate.txt
 
 # Count the standard cells by kind, and their area
-set counts [dict create total 0 buffers 0 inverters 0 flops 0 scan_flops 0 lockups 0 ties 0]
+set counts [dict create total 0 buffers 0 inverters 0 flops 0 scan_flops 0 lockups 0 clock_gates 0 ties 0]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -53,6 +53,8 @@ foreach inst [$block getInsts] {
         dict incr counts ties
     } elseif {$name eq $lockup_master} {
         dict incr counts lockups
+    } elseif {$name eq $clock_gate_master} {
+        dict incr counts clock_gates
     } elseif {[$master isSequential]} {
         dict incr counts flops
         if {[$inst findITerm SCD] ne "NULL"} { dict incr counts scan_flops }

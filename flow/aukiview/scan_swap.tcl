@@ -28,7 +28,8 @@ set left 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isPad]} continue
-    if {[$master isSequential] && ![string match *sdf* [$master getName]] && [$master getName] ne $lockup_master} { incr left }
+    if {[$master getName] in [list $lockup_master $clock_gate_master]} continue
+    if {[$master isSequential] && ![string match *sdf* [$master getName]]} { incr left }
 }
 if {$left} { error "scan swap: $left registers have no scan twin" }
 puts "scan swap: $swapped flops now scan flops, shift enable on [$scan_enable getName]"

@@ -233,6 +233,7 @@ set pixel_clock_lead 1.05
 # 8 sinks.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
+set clock_gate_master sg13g2_slgcp_1
 
 # Scan
 set scan_chains 2
