@@ -7,7 +7,9 @@ was shown with a failing case, and the plan was changed as stated. The last
 column names the test or run that covers the finding; where it does not
 exist yet, the row says so. Rows R29 to R38 come from the same kind of
 review of release 1.1's lost-row recovery, against the plan and the
-interface specification. Their bench cases are in the release 1.1 bench
+interface specification. Rows R39 to R43 come from a review of release
+1.2's clock gating plan and RTL, by reading and arithmetic against run 028;
+their fixes and runs are stated in each row as they stand. Their bench cases are in the release 1.1 bench
 patch and pass on the patched RTL in the simulator, outside sign-off; the
 ECO's sign-off has not been run.
 
@@ -455,3 +457,148 @@ ECO's sign-off has not been run.
      - Release 1.1 bench: every case of ``row_lost`` and ``row_timeout``
        checks bit 7 of word 7 on every record, set on exactly the lost
        row's band.
+   * - R39
+     - The plan forms every enable from registers through a level or two of
+       logic, so that it sets up at the gate's latch with the gate's clock
+       up to 1 ns ahead of its registers. Many enables are deeper. The
+       sequencer's decode, load, resume, loop, tile, frame and threshold
+       gates take ``issue``, and the loop counter gates add the 9-bit
+       ``loop_again`` compare behind it. The sensor interface's row
+       address, row, beat and band gates and the two strobe gates take
+       ``read_start`` or ``read_now``, the path of about eight levels
+       through ``row_busy`` and ``slot_hold`` from release 1.1. The slot
+       gate takes a 10-bit compare and the best-model gate a 16-bit one.
+       Run 028 times the path from ``u_sequencer.next_tile[0]`` through
+       ``issue`` to the decode register's hold select at 17 cells and
+       +0.086 ns at the slow corner. At the latch of ``u_instruction_gate``
+       the same path, credited with the a22oi and inverter that gating
+       removes (about 0.3 ns), misses by about 0.6 ns at the plan's 1 ns
+       lead, and by about 0.15 ns at the lead of this gate's own tree (the
+       gate and one buffer level for its 44 registers, about 0.55 ns).
+     - Serious
+     - Give the lead a figure in the plan (the gate and the tree behind it,
+       as the tree builder makes them) and gate no group whose enable path
+       had less than that lead plus 0.2 ns of slack in run 028. Keep the
+       hold multiplexers of the sequencer's decode fields (about 0.2 mW in
+       the power breakdown) and of the registers behind ``read_start`` and
+       ``read_now`` (under 0.1 mW together), or take an enable from
+       registers a cycle earlier where the function allows it. List the
+       deep enables that stay, with their slack, in the plan.
+     - Not run yet. Setup at every ``sg13g2_slgcp_1`` GATE pin in the func
+       mode at the slow corner, first by the static timer on the placed
+       release 1.2 chip with propagated clocks, then by sign-off's slack
+       check (setup and gating items) on the routed chip.
+   * - R40
+     - The plan says that the insertion (3.5 ns) and skew (0.6 ns) budgets
+       hold over gated and ungated registers alike, although a gated
+       register's clock passes one more cell. Run 028 leaves 0.143 ns of
+       insertion (3.357 ns) and 0.123 ns of skew (2.880 to 3.357 ns, the
+       macro's internal clock at 2.981 ns inside the range). An
+       ``sg13g2_slgcp_1`` takes 0.29 ns from CLK to GCLK at the slow corner
+       with 60 ps of clock slew into 39 fF. ``u_moment_acc.issued_tile[5]``,
+       the latest ``clk`` register (3.264 ns), goes behind ``u_issued_gate``
+       and arrives at about 3.55 ns, 0.05 ns over the insertion limit and
+       0.07 ns over the skew limit. Nothing in the top's scripts evens gated
+       leaves against ungated ones. ``cts.tcl`` takes each gate as a sink of
+       its trunk end's tree, as a register would, and builds a tree behind
+       it. ``clock_balance.tcl`` evens the taps by the mean of all their
+       sinks, so gated leaves raise the target, and the SRAM taps (0.9 ns
+       ahead of it) and the macro's pin (1.05 ns ahead of the mean) move
+       later with it. In shift, a chain link from an ungated to a gated flop
+       of one branch carries the same lead as hold skew, since the stitch
+       takes both as one clock.
+     - Serious
+     - Make gated and ungated leaves arrive together. Reach every gate's
+       CLK pin ahead of its tap's leaves by the gate and its tree (as the
+       balance script already does for the macro's pin), or let the gate
+       stand in place of the leaf buffer where it drives eight registers or
+       fewer. Have ``clock_balance.tcl`` report the mean of gated and of
+       ungated sinks on each tap and stop when they differ by more than
+       0.1 ns. Derive the plan's clock budget again with the gate level in
+       it (the plan's 0.8, 0.5 and 1.5 ns give 2.8 ns against the 3.357 ns
+       measured).
+     - cts.tcl builds the gates' trees first (commit 5881f17). On a placed
+       trial the gated and ungated registers then came out at 2.89 to
+       3.10 ns before the taps were balanced, against 2.72 to 4.20 ns from
+       one pass. Not run yet: check-clock on the routed release 1.2 layout
+       (insertion at most 3.5 ns, skew at most 0.6 ns with the macro's internal clock),
+       sign-off's clocks check, the tree stage's log of gated and ungated
+       means by tap, and hold in the shift mode at the fast corner.
+   * - R41
+     - ``u_dout_port.u_output_gate`` gates DOUT and DOUT_VALID on
+       ``clk_div2``. The power breakdown lists ``dout_q`` as loading every
+       cycle (0.049 mW for the whole group), so the plan's rule leaves it
+       ungated. ``dout_valid_q`` is the chip's latest register (3.357 ns),
+       so one gate (0.40 ns into the 17 clock pins) takes the insertion to
+       about 3.76 ns. The DOUT registers already sit 0.19 ns after the
+       ``clk`` mean (3.340 against 3.151 ns in the sign-off run), so they
+       land about 0.59 ns from it, over sign-off's 500 ps for registers on
+       port paths. ``cts.tcl`` looks for gates only on the trunk-end and
+       SRAM-tap nets, and this gate hangs on the output of ``u_div2_mux``.
+       It never enters ``clock_gates``, its GCLK net gets no tree and drives
+       17 clock pins against the kit's fanout limit of 8, and the script's
+       own check of gated branches passes it by. ``row_addr_q`` is gated
+       too, though the breakdown finds only 1 of its 7 registers on a hold
+       path (0.036 mW). It drives the macro's ROW_ADDR, in the group that
+       kept +0.264 ns of setup at the slow corner (ROW_READ, run 028) and
+       was padded for hold. ROW_ADDR's own slack is not in the reports, so
+       the added 0.29 ns may or may not miss there. The register that forms
+       DOUT_CLK stays ungated, as the plan says, and DOUT keeps setup to
+       DOUT_CLK (+1.366 ns less the gate).
+     - Serious
+     - Take out ``u_output_gate`` and ``u_row_address_gate`` and keep
+       ``dout_q``, ``dout_valid_q`` and ``row_addr_q`` as in release 1.1.
+       Make ``cts.tcl`` walk through the clock muxes' outputs when it looks
+       for gates, and stop on any ``sg13g2_slgcp_1`` that is not in
+       ``clock_gates``.
+     - Both gates are out (commit 1ca4f9b) and cts.tcl walks through the
+       clock muxes (commit 5881f17). Not run yet on the layout: check-clock,
+       sign-off's clocks and electrical checks, the DOUT port budgets in
+       sign-off's slack, and check-macro-interface on ROW_ADDR.
+   * - R42
+     - The plan makes every enable exact, so that each gated register holds
+       the value it would have held ungated, but no check shows it.
+       Sign-off's equiv and rtl checks compare the netlist with the release
+       1.2 RTL, where the gates already stand (proved as enables with
+       SCAN_EN held at 0, as the partition's proof holds ``scan_en``), so a
+       wrong enable passes them. A register-paired proof against release
+       1.1 fails at states that the design never reaches. With
+       ``beat_valid`` low and ``beat_data`` at 5, release 1.1 loads 5 into
+       ``dout_q`` while the gate keeps it. The same holds for
+       ``u_beat_gate`` (``beat_valid`` and ``beat_data`` zero outside a
+       record), ``u_slot_gate`` (``slot_last`` at least 529, so that
+       ``slot_timer >= slot_last`` excludes ``slot_hold``), the partition's
+       count gates (count bits zero unless a count ran a cycle ago) and its
+       counter gates (halves and sums zero outside the count tail).
+     - Minor
+     - Write each of these invariants in the plan beside its gate and
+       assert it in the chip bench and the partition bench. Run one
+       sequential equivalence of the release 1.1 RTL against the release 1.2
+       RTL with SCAN_EN at 0, comparing the outputs only, with the proven
+       invariants as assumptions.
+     - Not run yet. The bench runs ``workload``, ``reset_soft`` and
+       ``dout_reset`` with the assertions, each assertion first seen to
+       fail on a scratch copy with its enable narrowed, and the sequential
+       equivalence run.
+   * - R43
+     - The partition gates the row copies with ``instruction_active |
+       copy_active``, the cycles in which an instruction that writes a PE
+       register or counts is in the input register or in the copy. An
+       active instruction followed by no-ops with ``a_addr`` 5 and then 7
+       leaves the copies at 5, where release 1.1 holds 7, and ``b_sel``,
+       ``lut`` and the other fields stay stale until the next active
+       instruction. The plan gates them by the cycles in which the
+       instruction changes and keeps every gated register at its ungated
+       value. The RTL also resets ``row_d_addr`` to 31 in place of 0. An
+       idle copy has no write or count enable and the parked address, so
+       no stale field reaches a PE register, a count or a port, and the
+       difference shows only in scan and in equivalence with release 1.1.
+     - Minor
+     - State the partition's rule in the plan as the RTL has it. An idle
+       copy keeps the last no-op it took, with the write address parked at
+       31, which is also its reset value. Assert in the partition bench that
+       no memory, mask, carry or count gate opens while both flags are low
+       and no load is valid.
+     - Not run yet. The partition's unit bench at depths 12 and 20 and the
+       chip bench with that assertion, and the partition's equivalence job
+       on its synthesized and placed netlists, as CI runs it.
