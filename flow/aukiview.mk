@@ -192,7 +192,12 @@ $(eval $(call aukiview_stage,place,$(AUKIVIEW_DIR)/floorplan.odb,place.tcl,$(auk
 $(eval $(call aukiview_stage,cts,$(AUKIVIEW_DIR)/place.odb,cts.tcl,$(aukiview_cts_settings),$(addprefix $(AUKIVIEW_FLOW)/,clock_trunk.tcl clock_balance.tcl) $(AUKIVIEW_CTS_HOOK)))
 $(eval $(call aukiview_stage,shift,$(AUKIVIEW_DIR)/cts.odb,shift.tcl,$(aukiview_shift_settings),$(AUKIVIEW_SHIFT_SDC)))
 $(eval $(call aukiview_stage,groute,$(AUKIVIEW_DIR)/shift.odb,groute.tcl,$(aukiview_route_settings),))
-ROUTE_CONGESTED ?= 0
+# Release 1.2's global routes end one track over at two tiles by the west
+# channel's south mouth, one of them the corner of the first program SRAM,
+# where three nets reach pins in a tile that has two free vertical tracks.
+# The detailed router routes both with no marker, so the stage goes on from
+# them, and the overflow stays listed as open.
+ROUTE_CONGESTED ?= 1
 $(eval $(call aukiview_stage,route,$(AUKIVIEW_DIR)/groute.odb,route.tcl,$(aukiview_route_settings) ROUTE_CONGESTED=$(ROUTE_CONGESTED),))
 
 # Extraction and the last repair on the routed layout

@@ -1,5 +1,32 @@
 # Extraction and counts of the routed layout
 
+# Give every cut layer the technology LEF's resistance again
+# The platform's RC file sets 2 ohm a via for the estimates, a tenth of the
+# kit's 20 ohm, and extraction reads the database's value. The clock trunk's
+# far end then read 0.44 ns from the root at the fast corner against
+# sign-off's 0.82 ns, and a hold path from the left trunk to the south one,
+# +0.26 ns in the flow, missed by 2 ps at sign-off.
+proc restore_cut_resistances {} {
+    set channel [open $::tech_lef]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set tech [ord::get_db_tech]
+    set name ""
+    set cut 0
+    foreach line $lines {
+        set line [string trim [regsub {#.*} $line ""]]
+        if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+            set cut 0
+        } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set layer [$tech findLayer $name]
+            if {$layer eq "NULL"} { error "extract: no layer $name in the database" }
+            $layer setResistance $ohms
+        }
+    }
+}
+
 # Extract once with the platform's nominal rules, and read the result at
 # each corner with the kit's spread of 12% more capacitance at the slow
 # corner and 12% less at the fast one, as sign-off takes them
@@ -18,6 +45,7 @@ proc extract_corners {} {
         lappend parked $iterm [$iterm getNet]
         $iterm disconnect
     }
+    restore_cut_resistances
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     foreach {iterm net} $parked {

@@ -110,7 +110,7 @@ foreach centre $centres {
 
         # Tie every input of the row to the row's tie cell
         set tie [lindex $cells end]
-        set tie_net [odb::dbNet_create $block ${prefix}_[lindex $cells end-1]]
+        set tie_net [odb::dbNet_create $block ${prefix}_[lindex $cells end-1]_net]
         [$tie findITerm L_LO] connect $tie_net
         foreach {kind inst} $cells {
             foreach iterm [$inst getITerms] {
