@@ -81,6 +81,22 @@ foreach iterm [$divider_net getITerms] {
 if {[llength $divider_data_loads]} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $divider_data_loads -buffer_name divider_data -net_name divider_data
 }
+
+# Hold the data buffer in the divider's region, beside the register
+# Left out of the region, legalization took it among its loads, 750 um off
+# by the first program SRAM, so that the register drove 0.19 pF and the
+# divided clock reached the DOUT registers 3.62 ns after the CLK pad.
+set register_box [$divider_register getBBox]
+set divider_region [$block findRegion divider]
+if {$divider_region eq "NULL"} { error "place: no divider region" }
+foreach iterm [$divider_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $divider_register || $inst eq $clock_buffer} continue
+    $divider_region addInst $inst
+    $inst setLocation [$register_box xMin] [$register_box yMax]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+}
 $divider_net setDoNotTouch 1
 
 puts "place: [$divider_register getName] drives its clock buffer alone, [llength $divider_data_loads] loads behind a buffer"

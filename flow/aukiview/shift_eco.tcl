@@ -16,6 +16,12 @@ report_corners "shift eco: routed"
 set inserted [llength [[ord::get_db_block] getInsts]]
 remove_fillers
 global_route -start_incremental
+
+# Repair load and slew on the scan enable's tree
+# The functional constraints hold SCAN_EN at 0, so the final stage never
+# sees its tree: a buf_1 there drove 303 fF against its limit of 300 fF at
+# sign-off's slow corner. The margins cover the gap to sign-off's wires.
+repair_design -cap_margin 10 -slew_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Keep more hold at the partition's scan inputs
