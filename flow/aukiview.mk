@@ -217,14 +217,16 @@ $(eval $(call aukiview_stage,final,$(AUKIVIEW_DIR)/route.odb,final.tcl,$(aukivie
 
 # Hold under the shift constraints on the routed layout, and the files that
 # sign-off and the checks read
-# The partition's scan inputs keep 0.40 ns of hold on this flow's timing.
-# SCAN_IN[0] to the partition's first scan register had +0.285 ns here and
-# -0.017 ns flat on sign-off's extraction (run 025): that extraction reads
-# the clock trunk from the root buffer to the west column about 0.28 ns
-# slower at the fast corner, which a path from a pad does not share, and
-# the partition's view reads its own part 0.03 ns better than flat timing.
+# The partition's scan inputs keep 0.15 ns of hold on this flow's timing,
+# and give back a delay cell (0.3 ns at the fast corner) where they keep
+# more than that over it. SCAN_IN[0] to the partition's first scan register
+# had +0.285 ns here and -0.017 ns flat on sign-off's extraction (run 025),
+# which read the clock trunk about 0.28 ns slower at the fast corner, since
+# this flow's extraction took the estimates' via resistance. With the kit's
+# via resistance the gap is gone, and the partition's view still reads its
+# own part 0.03 ns better than flat timing.
 aukiview_shift_eco_settings := $(aukiview_final_settings) MODE_SDC=$(AUKIVIEW_SHIFT_SDC) \
-	PARTITION_SCAN_HOLD_MARGIN=0.40 PARTITION_SCAN_HOLD_CELL=sg13g2_dlygate4sd3_1
+	PARTITION_SCAN_HOLD_MARGIN=0.15 PARTITION_SCAN_HOLD_STEP=0.30 PARTITION_SCAN_HOLD_CELL=sg13g2_dlygate4sd3_1
 $(eval $(call aukiview_stage,shift_eco,$(AUKIVIEW_DIR)/final.odb,shift_eco.tcl,$(aukiview_shift_eco_settings),$(AUKIVIEW_FLOW)/extract.tcl $(AUKIVIEW_SHIFT_SDC)))
 aukiview-final: $(AUKIVIEW_DIR)/shift_eco.odb
 .PHONY: aukiview-final

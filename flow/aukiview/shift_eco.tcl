@@ -45,6 +45,35 @@ foreach pin [get_pins $partition_instance/scan_in*] {
     puts [format "shift eco: %s hold %.3f ns" $name [get_property $pin slack_min]]
 }
 puts "shift eco: $scan_hold_cells delay cells at the partition's scan inputs"
+
+# Take out a delay cell where a scan input keeps a whole cell's hold over
+# the margin
+# The functional mode times SCAN_IN into the partition at 40% of the clk
+# period, and each delay cell takes 0.3 ns at the fast corner but 0.63 ns
+# at the slow one. The earlier stages' hold repairs left scan_in[1] seven
+# cells and 0.68 ns of hold, and its functional setup missed by 0.048 ns
+# in flat timing.
+set block [ord::get_db_block]
+set scan_hold_removed 0
+foreach pin [get_pins $partition_instance/scan_in*] {
+    set slack [get_property $pin slack_min]
+    if {$slack < $::env(PARTITION_SCAN_HOLD_MARGIN) + $::env(PARTITION_SCAN_HOLD_STEP)} continue
+    set driver [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] ne $::env(PARTITION_SCAN_HOLD_CELL)} continue
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {$iterm eq $driver} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    incr scan_hold_removed
+    puts [format "shift eco: %s hold %.3f ns, a delay cell taken out" [get_full_name $pin] $slack]
+}
+puts "shift eco: $scan_hold_removed delay cells taken out at the partition's scan inputs"
 detailed_placement
 global_route -end_incremental -allow_congestion
 filler_placement $::env(FILL_CELLS)
