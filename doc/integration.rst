@@ -311,6 +311,35 @@ SDCs derate by 10% each way.
 For LVS and power, use the netlists with supply pins. The chip's GDS holds
 the partition's GDS and the black box described above.
 
+Metal-only fixes
+----------------
+
+Release 1.2 places 119 spare cells in 17 groups over the top's dense logic
+(the design plan, Spare cells). ``python3 scripts/spare_list.py
+build/aukiview/final/aukiview.def`` lists them with their locations. A fix
+that uses them changes the metal and via layers alone, so that the base
+layers' masks are reused:
+
+1. Pick the nearest group's cells for the new logic, and read the final
+   database (build/aukiview/final.odb) in the layout tool.
+2. On each spare used, clear dont_touch (``setDoNotTouch 0``) on the
+   instance and on its group's tie net, disconnect its inputs from the tie
+   and connect them and its output to the fix's nets (``dbITerm connect``).
+   Never move, add or resize a cell.
+3. Run ``global_route -start_incremental``, destroy the wires of every net
+   whose pins changed (``odb::dbWire_destroy``), run ``global_route
+   -end_incremental`` and then ``detailed_route``.
+4. Extract, time both modes at the slow and fast corners, refill the metal
+   layers and merge the GDS (``make aukiview-gds``), and run the whole
+   sign-off.
+
+A spare flop's CLK pin joins the nearest leaf net of the clock tree, never
+the tree's trunk or a gate's enable, and its RESET_B joins the reset net of
+its neighbours. The new load moves that leaf's arrival by a few picoseconds,
+so check hold at the fast corner on the registers of that leaf. A spare
+gate's output that leaves unused inputs on the tie keeps them there. Unused
+spares stay tied, with dont_touch set.
+
 Open items
 ----------
 

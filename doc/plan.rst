@@ -955,6 +955,50 @@ The gating plan:
 - Every gated register stays a scan register, and SCAN_EN opens every gate
   in shift.
 
+Spare cells (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's base layers hold spare cells for fixes in the metal layers alone
+after silicon. There are 17 groups of seven cells, 119 spares against the
+top's 11,400 logic cells after synthesis (about 1%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - sg13g2_inv_2
+     - 1
+     - Inversion, polarity fixes
+   * - sg13g2_nand2_2, sg13g2_nor2_2
+     - 1 each
+     - Two-input logic, with the inverter any two-input function
+   * - sg13g2_a21oi_1
+     - 1
+     - AND-OR term, an enable or a clear
+   * - sg13g2_mux2_1
+     - 1
+     - Select or hold
+   * - sg13g2_buf_4
+     - 1
+     - Drive on a long or loaded net, or a delay for hold
+   * - sg13g2_dfrbp_1
+     - 1
+     - A register with reset, for a retimed or delayed signal
+
+Each group stands at the centroid of one of the densest 100 um bins of the
+globally placed cells, at least 200 um from any other group and 20 um clear
+of every macro, the partition and each blockage. Its cells are placed in two
+adjacent rows, between global and detailed placement, so that legalization
+seats them with the logic. Every input is tied low by one of the group's two
+sg13g2_tielo cells, outputs stay open, and every spare and tie net is marked
+dont_touch. The flop's clock and reset pins sit on the tie as well, so that
+it is on no clock net and in no scan chain. ``python3 scripts/spare_list.py
+build/aukiview/final/aukiview.def`` lists every spare with its cell and
+location from the final DEF. The integration notes (Metal-only fixes) give
+the steps of a fix.
+
 Test
 ----
 
