@@ -576,10 +576,11 @@ ECO's sign-off has not been run.
        sequential equivalence of the release 1.1 RTL against the release 1.2
        RTL with SCAN_EN at 0, comparing the outputs only, with the proven
        invariants as assumptions.
-     - Not run yet. The bench runs ``workload``, ``reset_soft`` and
-       ``dout_reset`` with the assertions, each assertion first seen to
-       fail on a scratch copy with its enable narrowed, and the sequential
-       equivalence run.
+     - In the partition, the gating testbench's probe asserts the count
+       and counter invariants in every cycle, and each assertion failed on
+       a scratch copy with its enable narrowed. Not run yet: the chip
+       bench's runs ``workload``, ``reset_soft`` and ``dout_reset`` with the
+       top's assertions, and the sequential equivalence run.
    * - R43
      - The partition gates the row copies with ``instruction_active |
        copy_active``, the cycles in which an instruction that writes a PE
@@ -596,9 +597,18 @@ ECO's sign-off has not been run.
      - Minor
      - State the partition's rule in the plan as the RTL has it. An idle
        copy keeps the last no-op it took, with the write address parked at
-       31, which is also its reset value. Assert in the partition bench that
-       no memory, mask, carry or count gate opens while both flags are low
-       and no load is valid.
-     - Not run yet. The partition's unit bench at depths 12 and 20 and the
-       chip bench with that assertion, and the partition's equivalence job
-       on its synthesized and placed netlists, as CI runs it.
+       31. The RTL keeps release 1.1's reset values (``row_d_addr`` at 0)
+       and gates with ``instruction_active | ~copies_idle``, where
+       ``copies_idle`` resets low, so the copies open on the first edge
+       after reset and park the address. Every row shares the enable, so an
+       idle row's operand A never feeds an active neighbour. Assert in the
+       partition's gating testbench that, while ``copies_idle`` is set,
+       every row copy holds write address 31 and no memory, mask, carry or
+       count enable, so that none of those gates opens for it.
+     - The gating testbench (seeds 1 to 3, depth 12) passes with the probe
+       bound. Each of its assertions and its port checks failed on a
+       scratch copy with the copy, count or counter enable narrowed, or
+       with ``copies_idle`` reset high. The unit bench passes at depths 12
+       and 20, and sign-off's mutants catch ``copies_idle`` inverted only
+       through the gating testbench. Not run: the assertion in the chip
+       bench, which is locked.

@@ -576,11 +576,17 @@ logic 6 rows, at 70% placed and 81% routed. The flops carry few pins for
 their area, so the band is the part that is packed. The routed partition
 holds 605,877 um2 of cells, 74.1% of the core (run 021).
 
-The clock gates are held where the placement leaves them while the clock
-tree is built, and the placement caps the logic rows of the middle two and a
-half columns at 65%, since each gate's 16 registers span the whole row and
-draw the gates to its middle. The horizontal layers keep reserves of 0.10
-(Metal3) and 0.15 (Metal5) in global routing, the vertical ones 0.3. The
+A clock gate whose registers span the whole row (memory, mask, carry and
+count bits, and the row copy) is placed in the middle two and a half columns
+before the timing-driven placement, in slots two gate widths apart in order
+of height, and held there while that placement runs. Its gated net is as
+long anywhere in the row, so the placer would otherwise leave it beside its
+enable logic, and with the gated row copies that logic gathered 147 gates in
+one column east of the middle. The placement caps the logic rows of the
+middle columns at 65% and spreads the cells to a density of 0.62. The gates
+are held where the placement leaves them while the clock tree is built. The
+horizontal layers keep reserves of 0.08 (Metal3) and 0.10 (Metal5) in
+global routing, the vertical ones 0.3. The
 supply straps, the pins and the scan ports are placed from the PE pitch that
 the floorplan finds, so they follow the outline.
 
@@ -947,13 +953,60 @@ The gating plan:
   synchronizers, the SPI target's SCLK-domain registers (SCLK runs only
   during transfers), ``clock_reset`` (divider, the register that forms
   DOUT_CLK, reset synchronizer) and single registers.
-- Partition: the row copies of the instruction are gated by the cycles in
-  which the broadcast instruction changes or must return to no write, the
-  count bits by the count enable and the cycle after it, and the column
-  counters by the count pipeline's valid bits, each enable exact so that
-  every gated register holds the value it would have held ungated.
+- Partition: one gate for each row's copy of the instruction, one for each
+  row's count bits and one for each column counter, as the table below
+  gives.
 - Every gated register stays a scan register, and SCAN_EN opens every gate
   in shift.
+
+The partition's gates keep its ports cycle for cycle as in release 1.1.
+``instruction_active`` is set in the input register for an instruction that
+writes memory, the mask or the carry, or counts, and ``copies_idle`` is set
+in the cycle after the input register held a no-op. A row copy therefore
+takes every active instruction and the first no-op after it, and then holds
+that no-op. It also opens on the first edge after reset, while
+``copies_idle`` is still low, which parks the write address that reset
+leaves at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Held while closed
+   * - ``g_row[r].u_copy_gate``
+     - The row's copy of the instruction (35)
+     - ``instruction_active | ~copies_idle``
+     - A no-op: write address 31, and no memory, mask, carry or count
+       enable
+   * - ``g_row[r].u_count_gate``
+     - The row's 16 count bits
+     - ``row_count_enable | count_pe_valid``
+     - Every count bit 0 unless ``count_pe_valid``
+   * - ``g_counter[c].u_counter_gate``
+     - The column's two halves and sum (13)
+     - ``count_pe_valid | count_half_valid | count_sum_valid``
+     - Halves 0 unless ``count_half_valid``, sum 0 unless
+       ``count_sum_valid``
+
+The count bits and column counters hold their ungated values in every
+cycle. The row copies do not. A closed copy keeps the operand fields of
+the last no-op it took (``a_addr``, ``b_addr``, ``b_sel``, ``lut``,
+``invert_b``, ``xor_mask`` and the threshold bit), where release 1.1 would
+take each new no-op's fields. These fields only form the PE result, which
+reaches a register through a write or count enable, and the copy holds all
+of those low with the write address parked, so no memory, mask, carry or
+count gate opens for it. Every row takes the same enable because a row's
+operand A is operand B of its neighbours, so an idle row never feeds an
+active one. The stale fields show in scan and in a register-by-register
+comparison with release 1.1, never at the ports. The partition's gating
+testbench (tests/pe_array_gating_tb.sv) checks ``sum_count`` and
+``sum_valid`` in every cycle against a model of the ungated array, and its
+probe (tests/pe_array_gating_probe.sv) asserts the last column of the table
+in every cycle. On the workload the partition draws 5.77 mW with these
+gates, against 14.10 mW in release 1.1: 3.11 mW of clock network, 1.93 mW
+of registers and 0.73 mW of logic (run 029, typical corner).
 
 Spare cells (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

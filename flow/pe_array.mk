@@ -53,8 +53,12 @@ pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=76.80 STRAP
 # The strip over the middle two and a half columns, where the clock gates
 # gather, is held to the placement density while the cells are spread. Over
 # one and a half columns, the gates pushed out of the strip gathered at its
-# edges, and Metal3 overflowed there after the tree.
-pe_array_place_settings := PLACE_DENSITY=0.65 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2 CENTRE_STRIP_COLUMNS=2.5 CENTRE_STRIP_DENSITY=65
+# edges, and Metal3 overflowed there after the tree. The gated row copies and
+# count bits add 32 row-wide gates and their trees. At a density of 0.65 the
+# global routes then ran 3 to 13 tracks over on Metal3 and Metal5, and 0.62
+# spreads the logic rows for them.
+pe_array_place_settings := PLACE_DENSITY=0.62 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2 CENTRE_STRIP_COLUMNS=2.5 CENTRE_STRIP_DENSITY=65 \
+	CLOCK_GATE_CELL=sg13g2_slgcp_1
 
 # Settings that every layout stage reads
 pe_array_session = FLOW_DIR=$(PE_ARRAY_FLOW) LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
@@ -138,8 +142,10 @@ $(eval $(call pe_array_stage,cts,$(PE_ARRAY_DIR)/tree.odb,cts_shift.tcl,$$(pe_ar
 # take 7 of the 99 Metal5 tracks of each PE row; with them Metal3 ran over
 # 0.12 by 1 track on one gcell edge, and 0.10 clears it (run 025). Lowering
 # Metal5's reserve to 0.10 instead cleared it too, but left 0.13 ns less
-# setup slack after routing.
-pe_array_routing_adjustments := Metal2 0.3 Metal3 0.10 Metal4 0.3 Metal5 0.15
+# setup slack after routing. The gated trees of the row copies and count bits
+# ran over these reserves by 1 to 4 tracks on single gcell edges, each with
+# free tracks, and Metal3 at 0.08 with Metal5 at 0.10 clears them.
+pe_array_routing_adjustments := Metal2 0.3 Metal3 0.08 Metal4 0.3 Metal5 0.10
 
 # Signals stay on Metal2 to Metal5, with pin access on Metal1; TopMetal1
 # holds the supply straps alone. The fillers hold no decoupling cells, whose

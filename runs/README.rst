@@ -259,3 +259,13 @@ of each run stands beside this table.
      - clean / black-box density (pending)
      - 295,381
      - `028 <028-release-1-1-lost-row-eco.rst>`_
+   * - 029
+     - pe_array, release 1.2 with gated row copies, count bits and column counters
+     - Sign-off: pe_array FAIL (26 passed; drc on M3.j, Metal3 at 34.9%; record on the moved power figure); layout checks PASS; scan shift and four-state not run
+     - +0.602
+     - 0
+     - +0.075 (fast)
+     - 0
+     - M3.j (global density)
+     - 604,690
+     - `029 <029-partition-copy-and-count-gating.rst>`_

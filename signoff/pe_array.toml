@@ -60,6 +60,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no test-mode logic of its own: scan_en alone opens its clock gates and selects the scan inputs, and test_mode is kept in the port list to match the top's interface"
 
+# The gated registers' bench, on the partition alone, checked cycle by cycle
+# against a model of the ungated array
+[[extra_bench]]
+top = "pe_array_gating_tb"
+files = ["tests/pe_array_gating_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # SRAMs of the chip bench, which tests the partition where it stands
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -36,8 +36,46 @@ foreach band [concat $bands [list [list [$core yMax] [$core yMax]]]] {
 }
 puts "place: middle strip capped at $::env(CENTRE_STRIP_DENSITY)% in [llength $blockages] stretches between the bands"
 
+# Hold the row-wide clock gates in the middle strip
+# A gate whose registers span the row adds no wire wherever it stands in the
+# row, so the placer left these gates beside their enable logic. With the
+# gated row copies that logic drifted east, 147 gates gathered in one column
+# outside the strip, and Metal5 ran over capacity there by 78 tracks.
+set gate_width [[[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)] getWidth]
+set row_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+        continue
+    }
+    set xs {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend xs [lindex [[$iterm getInst] getLocation] 0]
+        }
+    }
+    set xs [lsort -integer $xs]
+    if {[lindex $xs end] - [lindex $xs 0] > [$core dx] / 2} {
+        lappend row_gates [list [lindex [$inst getLocation] 1] $inst]
+    }
+}
+
+# Give each gate a slot in the strip, in order of height, two widths apart
+set slots [expr {int(2 * $strip / (2 * $gate_width))}]
+set index 0
+foreach entry [lsort -integer -index 0 $row_gates] {
+    lassign $entry y inst
+    set x [expr {round($centre - $strip + (($index % $slots) * 2 + 0.5) * $gate_width)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts "place: [llength $row_gates] row-wide clock gates held in $slots slots of the middle strip"
+
 # Place again, timing driven, now that the chains are joined
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+foreach entry $row_gates {
+    [lindex $entry 1] setPlacementStatus PLACED
+}
 
 # Free the scan enable from its case analysis while the design is buffered
 # and repaired, because a net held constant keeps all its loads, and this
