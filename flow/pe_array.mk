@@ -153,7 +153,7 @@ pe_array_routing_adjustments := Metal2 0.3 Metal3 0.08 Metal4 0.3 Metal5 0.10
 pe_array_route_settings = $(pe_array_corner_settings) CLOCK_TREE_BUILT=1 REPORT_DIR=$(PE_ARRAY_DIR)/reports \
 	ROUTING_ADJUSTMENTS="$(pe_array_routing_adjustments)" SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 \
 	DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-	BOTTOM_LAYER=Metal2 TOP_LAYER=Metal5
+	BOTTOM_LAYER=Metal2 TOP_LAYER=Metal5 PIN_STRIP=2.0 PIN_LANE=1.0
 
 $(eval $(call pe_array_stage,route,$(PE_ARRAY_DIR)/cts.odb,route.tcl,$$(pe_array_route_settings),$(pe_array_corner_inputs)))
 

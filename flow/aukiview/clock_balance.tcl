@@ -71,6 +71,46 @@ foreach tap $clock_sram_taps {
     delay_tap $tap [expr {$target - $clock_sram_lead}]
 }
 
+# Delay the divided clock's tree to the mean register arrival
+# With the divider's data buffer beside its register, the DOUT registers
+# came 0.3 to 0.4 ns ahead of the mean, and up to 0.68 ns from the latest
+# register of clk.
+proc divided_arrival {sinks} {
+    set sum 0.0
+    set count 0
+    foreach pin $sinks {
+        with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins $pin] }
+        if {![regexp {\(clk_div2 \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} continue
+        set sum [expr {$sum + ($early + $late) / 2}]
+        incr count
+    }
+    if {!$count} { error "clock balance: no clk_div2 arrival at the divided clock's registers" }
+    expr {$sum / $count}
+}
+set divider_mux [[ord::get_db_block] findInst [get_full_name [get_cells *u_clock_reset*u_div2_mux*]]]
+set divided_net [[$divider_mux findITerm X] getNet]
+set divided_sinks [tree_sinks $divided_net]
+set location [lmap value [list [[$divider_mux getBBox] xMin] [[$divider_mux getBBox] yMin]] { ord::dbu_to_microns $value }]
+set mean [mean_clock_arrival clk slow]
+set arrival [divided_arrival $divided_sinks]
+set added 0
+while {$mean - $arrival > 0.05 && $added < 10} {
+    set loads {}
+    foreach iterm [$divided_net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    insert_buffer -buffer_cell $clock_delay_master -load_pins $loads -location $location \
+        -buffer_name divided_clock_delay -net_name divided_clock_delay
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    set arrival [divided_arrival $divided_sinks]
+    incr added
+}
+puts [format "clock balance: clk_div2 registers %d buffers ahead, at %.3f ns for a mean of %.3f" $added $arrival $mean]
+
 # Delay the macro's clock pin to its insertion ahead of the mean
 set mean [mean_clock_arrival clk slow]
 set arrival [clock_pin_arrival $pixel_clock_pin slow]

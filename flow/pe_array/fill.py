@@ -30,11 +30,11 @@ FILL_DATATYPE = 22
 # height. Every cut lies on a lattice from the die's origin and every
 # clearance keeps square corners, so each shape lies on the 5 nm grid.
 METAL_FILL = [
-    ("Metal1", 8, 0.42, 5.0, 0.42),
-    ("Metal2", 10, 0.42, 5.0, 0.42),
-    ("Metal3", 30, 0.42, 5.0, 0.42),
-    ("Metal4", 50, 0.42, 5.0, 0.42),
-    ("Metal5", 67, 0.42, 5.0, 0.42),
+    ("Metal1", 8, 0.42, 5.42, 0.42),
+    ("Metal2", 10, 0.42, 5.42, 0.42),
+    ("Metal3", 30, 0.42, 5.42, 0.42),
+    ("Metal4", 50, 0.42, 5.42, 0.42),
+    ("Metal5", 67, 0.42, 5.42, 0.42),
 ]
 SQUARE = 5
 
@@ -114,15 +114,29 @@ for name, number, clearance, pitch, space in METAL_FILL:
     faults = fill.width_check(um(SMALLEST_WIDTH)).polygons(1)
     faults += fill.space_check(um(SMALLEST_SPACE)).polygons(1)
     faults += fill.notch_check(um(SMALLEST_SPACE)).polygons(1)
-    dropped = fill.interacting(faults).count()
+    faulty = fill.interacting(faults)
     fill = fill.not_interacting(faults)
+
+    # Cut the faulting pieces back from their faults and keep what passes
+    # Dropped whole, they left Metal3 at 34.9% of the die against the kit's
+    # 35%. A piece that broke a rule broke it only with another such piece,
+    # so what is left of it keeps its space to the pieces kept above.
+    trimmed = faulty - faults.sized(um(SMALLEST_SPACE), um(SMALLEST_SPACE), SQUARE)
+    trimmed = trimmed.sized(-narrow, -narrow, SQUARE).sized(narrow, narrow, SQUARE) & trimmed
+    again = trimmed.width_check(um(SMALLEST_WIDTH)).polygons(1)
+    again += trimmed.space_check(um(SMALLEST_SPACE)).polygons(1)
+    again += trimmed.notch_check(um(SMALLEST_SPACE)).polygons(1)
+    again += (trimmed + fill).space_check(um(SMALLEST_SPACE)).polygons(1)
+    trimmed = trimmed.not_interacting(again)
+    dropped = faulty.count()
+    fill = fill + trimmed
 
     drawn_share = drawn.merged().area() * dbu * dbu / die_area
     fill_share = fill.area() * dbu * dbu / die_area
     top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
     total_shapes += fill.count()
     print(f"fill: {name} drawn {drawn_share:.1%}, fill {fill_share:.1%}, together {drawn_share + fill_share:.1%}, "
-          f"{fill.count()} shapes, {dropped} dropped, in {time.time() - layer_start:.0f} s", flush=True)
+          f"{fill.count()} shapes, {dropped} cut back, in {time.time() - layer_start:.0f} s", flush=True)
 
 # Fill the top metals in whole tiles
 # TopMetal1 fill keeps clear of the partition's own straps. The partition

@@ -81,9 +81,58 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Keep the partition's wires out of the pin strip, but for a lane at each pin
+# The top reaches the pins through the strip, and the abstract shows every
+# wire there as an obstruction. With the gated rows the router ran Metal4
+# along the south edge from sum_count pins, and the top's wires to six pins
+# broke the spacing rule against those wires.
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set strip [expr {round($::env(PIN_STRIP) * $micron)}]
+set lane [expr {round($::env(PIN_LANE) * $micron)}]
+set sides [list \
+    south [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $strip}]] \
+    north [list [$die xMin] [expr {[$die yMax] - $strip}] [$die xMax] [$die yMax]] \
+    west [list [$die xMin] [$die yMin] [expr {[$die xMin] + $strip}] [$die yMax]] \
+    east [list [expr {[$die xMax] - $strip}] [$die yMin] [$die xMax] [$die yMax]]]
+set strip_obstructions {}
+foreach {side box} $sides {
+    lassign $box x0 y0 x1 y1
+    set along [expr {$side in {south north}}]
+    set gaps {}
+    foreach bterm [$block getBTerms] {
+        set pin [$bterm getBBox]
+        if {[$pin xMax] < $x0 || [$pin xMin] > $x1 || [$pin yMax] < $y0 || [$pin yMin] > $y1} continue
+        if {$along} {
+            lappend gaps [list [expr {[$pin xMin] - $lane}] [expr {[$pin xMax] + $lane}]]
+        } else {
+            lappend gaps [list [expr {[$pin yMin] - $lane}] [expr {[$pin yMax] + $lane}]]
+        }
+    }
+    set from [expr {$along ? $x0 : $y0}]
+    set end [expr {$along ? $x1 : $y1}]
+    foreach gap [concat [lsort -integer -index 0 $gaps] [list [list $end $end]]] {
+        lassign $gap gap_from gap_to
+        if {$gap_from > $from} {
+            foreach name {Metal2 Metal3 Metal4 Metal5} {
+                if {$along} {
+                    lappend strip_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $from $y0 $gap_from $y1]
+                } else {
+                    lappend strip_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $x0 $from $x1 $gap_from]
+                }
+            }
+        }
+        set from [expr {max($from, $gap_to)}]
+    }
+}
+puts "route: [llength $strip_obstructions] obstructions in the pin strip"
+
 # Route in detail up to Metal5, and count what the router's checker finds
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $::env(BOTTOM_LAYER) \
     -top_routing_layer $::env(TOP_LAYER) -verbose 1
+foreach obstruction $strip_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 set markers [count_markers $report_dir/route_drc_check.rpt]
 set antennas [check_antennas -report_file $report_dir/antennas_route.rpt]
 puts "route: $markers router markers, $antennas antenna violations"
