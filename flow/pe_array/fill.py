@@ -19,6 +19,9 @@ def um(value):
     return round(value / dbu)
 
 
+GRID = um(0.005)
+
+
 FILL_DATATYPE = 22
 
 # Fill by layer: GDS layer, clearance to drawn shapes, then the pitch and the
@@ -121,7 +124,14 @@ for name, number, clearance, pitch, space in METAL_FILL:
     # Dropped whole, they left Metal3 at 34.9% of the die against the kit's
     # 35%. A piece that broke a rule broke it only with another such piece,
     # so what is left of it keeps its space to the pieces kept above.
-    trimmed = faulty - faults.sized(um(SMALLEST_SPACE), um(SMALLEST_SPACE), SQUARE)
+    # The cuts are the faults' boxes, widened by the space and snapped out
+    # to the 5 nm grid, so that what is left stays on it.
+    cuts = db.Region()
+    for box in faults.each_merged():
+        box = box.bbox().enlarged(um(SMALLEST_SPACE), um(SMALLEST_SPACE))
+        cuts.insert(db.Box(box.left // GRID * GRID, box.bottom // GRID * GRID,
+                           -(-box.right // GRID) * GRID, -(-box.top // GRID) * GRID))
+    trimmed = faulty - cuts
     trimmed = trimmed.sized(-narrow, -narrow, SQUARE).sized(narrow, narrow, SQUARE) & trimmed
     again = trimmed.width_check(um(SMALLEST_WIDTH)).polygons(1)
     again += trimmed.space_check(um(SMALLEST_SPACE)).polygons(1)
@@ -130,6 +140,10 @@ for name, number, clearance, pitch, space in METAL_FILL:
     trimmed = trimmed.not_interacting(again)
     dropped = faulty.count()
     fill = fill + trimmed
+
+    # Stop on any fill off the 5 nm grid
+    if not (fill ^ fill.snapped(GRID, GRID)).is_empty():
+        sys.exit(f"fill: {name} fill off the {GRID * dbu * 1000:.0f} nm grid")
 
     drawn_share = drawn.merged().area() * dbu * dbu / die_area
     fill_share = fill.area() * dbu * dbu / die_area
