@@ -484,10 +484,15 @@ ECO's sign-off has not been run.
        ``read_now`` (under 0.1 mW together), or take an enable from
        registers a cycle earlier where the function allows it. List the
        deep enables that stay, with their slack, in the plan.
-     - Not run yet. Setup at every ``sg13g2_slgcp_1`` GATE pin in the func
-       mode at the slow corner, first by the static timer on the placed
-       release 1.2 chip with propagated clocks, then by sign-off's slack
-       check (setup and gating items) on the routed chip.
+     - Run 030. The gates' enables were kept as the RTL has them and
+       timed at every ``sg13g2_slgcp_1`` GATE pin in the func mode at the
+       slow corner with propagated clocks: at global route the worst of the
+       top's 65 gates had +0.82 ns, and on the routed layout with the
+       flow's extraction +0.634 ns (``u_moment_acc.u_best_gate``, from
+       ``sad[10]`` through the 16-bit compare), the next +0.843 ns. The
+       partition's three new gate kinds have +2.52 ns at least (run 029).
+       Sign-off's slack check passed every mode and corner (45 items). Not
+       run: a separate list of the deep enables in the plan.
    * - R40
      - The plan says that the insertion (3.5 ns) and skew (0.6 ns) budgets
        hold over gated and ungated registers alike, although a gated
@@ -520,10 +525,15 @@ ECO's sign-off has not been run.
      - cts.tcl builds the gates' trees first (commit 5881f17). On a placed
        trial the gated and ungated registers then came out at 2.89 to
        3.10 ns before the taps were balanced, against 2.72 to 4.20 ns from
-       one pass. Not run yet: check-clock on the routed release 1.2 layout
-       (insertion at most 3.5 ns, skew at most 0.6 ns with the macro's internal clock),
-       sign-off's clocks check, the tree stage's log of gated and ungated
-       means by tap, and hold in the shift mode at the fast corner.
+       one pass. Run 030, routed: skew 0.524 ns, within 0.6 ns, once the
+       divided clock's tree is delayed to the mean register arrival, and
+       sign-off's clocks check and hold in both modes at the fast corner
+       pass. Insertion is 3.566 ns against 3.5 ns (open, with
+       ``u_moment_acc.issued_tile[1]`` behind ``u_issued_gate`` the
+       latest): the mean register arrival is 3.213 ns, and gated leaves
+       reach up to 0.35 ns past it, since the tree stage does not even
+       them against the ungated ones. Not run: the log of gated and
+       ungated means by tap.
    * - R41
      - ``u_dout_port.u_output_gate`` gates DOUT and DOUT_VALID on
        ``clk_div2``. The power breakdown lists ``dout_q`` as loading every

@@ -269,3 +269,13 @@ of each run stands beside this table.
      - M3.j (global density)
      - 604,690
      - `029 <029-partition-copy-and-count-gating.rst>`_
+   * - 030
+     - Release 1.2: make signoff from an empty build on commit 4605e35 (gated partition with pin lanes and grid-snapped fill, gated top, spares)
+     - Sign-off: pe_array PASS (27); aukiview OPEN (29 passed, drc open on black-box density); own checks 8 of 9 PASS, clock check FAIL on insertion (3.566 ns)
+     - 0 (latches) / +0.585
+     - 0
+     - +0.082 (fast, shift) / +0.075 (fast); +0.018 flat
+     - 1 tile / 0
+     - black-box density (pending) / clean
+     - 300,506 / 604,690
+     - `030 <030-release-1-2-clock-gating-spares.rst>`_
