@@ -812,7 +812,11 @@ insertion (3.5 ns) and skew (0.6 ns) budgets hold over gated and ungated
 registers alike, the macro's clock pin included. The gate's latch takes its
 enable on the low phase, so the enable must be set up before the gate's
 clock rises, which arrives ahead of its registers by the delay of the tree
-behind it.
+behind it. The layout builds the gates' own trees first and the trunk
+ends' trees after them, so that the tree builder counts the time behind
+each gate. In release 1.2 the gated leaves still reach up to 0.35 ns past
+the mean register arrival, which takes the flat insertion to 3.566 ns
+against the 3.5 ns budget (run 030, open).
 
 The clock enters at the top-left corner. A root buffer beside the pad drives
 two wide-wire branches placed by script, one down the left column to the
@@ -824,7 +828,9 @@ routing slows the pin's branch by about 0.15 ns more than the registers'
 trees (run 023). The divider, its buffer and its test mux stand together
 over the DOUT_CLK pad, on a clock tap of their own where the trunk reaches
 the strip, and the divider register's data loads sit behind a buffer of
-their own so that no repair delays the divided clock.
+their own, held in the divider's region beside the register, so that no
+repair delays the divided clock. The divided clock's tree is then delayed
+to the mean register arrival (five buffers in run 030).
 
 Power
 -----
@@ -1007,6 +1013,13 @@ probe (tests/pe_array_gating_probe.sv) asserts the last column of the table
 in every cycle. On the workload the partition draws 5.77 mW with these
 gates, against 14.10 mW in release 1.1: 3.11 mW of clock network, 1.93 mW
 of registers and 0.73 mW of logic (run 029, typical corner).
+
+With both levels gated the chip draws 48.14 mW on the workload at the
+typical corner, against 65.59 mW in release 1.1 and the goal of 56.0 mW.
+The top's own cells take 13.21 mW (5.66 mW of clock network, 5.41 mW of
+registers, 2.14 mW of logic) and the partition 5.78 mW (run 030). The
+top's saving of 9.1 mW and the partition's of 8.3 mW both exceed the
+estimates of 8.4 and 6.8 mW above.
 
 Spare cells (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
