@@ -150,6 +150,13 @@ the 153 spare and tie cells with their places::
 
 The picture in the README (doc/images/aukiview_route.png) is this layout.
 
+``signoff run signoff/aukiview.toml --release`` on the same build (2,092 s)
+ended SIGNOFF FAIL, with drc failing on the density rules over the black
+box, which the release bars allow no open item for::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL aukiview (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
 Not run or open
 ---------------
 
