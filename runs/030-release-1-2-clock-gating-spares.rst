@@ -165,7 +165,13 @@ Not run or open
   tree, ``u_issued_gate`` and three buffer levels behind it. The mean
   register arrival is 3.213 ns and the gated leaves reach up to 0.35 ns
   past it: the two-pass tree reaches the gates early, but not by the whole
-  depth of their own trees. Skew is 0.524 ns.
+  depth of their own trees. Skew is 0.524 ns. By the static timer on this
+  layout (slow corner, the flow's extraction), ``u_issued_gate``'s 15
+  registers, spread along the accumulator strip, come 0.92 ns after the
+  gate's clock pin behind three buffer levels, and gates of 4 to 8
+  registers add 0.38 ns behind a late tap. Placing each gated group
+  together, or letting a gate of eight registers or fewer drive them
+  directly, are the next things to try; neither was run.
 - One congested global-routing tile, as above.
 - The sequential equivalence of release 1.1's RTL against release 1.2's
   (review R42) and the invariant assertions in the chip bench, which is
