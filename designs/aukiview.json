@@ -57,7 +57,7 @@
       "+test=reset_soft",
       "+test=spi_first",
       "+test=threshold",
-      "+test=dout_reset",
+      "+test=dout_reset +then=ring_stop",
       "+test=row_reset",
       "+test=trigger",
       "+test=row_timeout +drop_row=20 +drop_count=3",
