@@ -124,7 +124,8 @@ clock_check = scripts/check_clock.sh $(chip_netlist) $(chip_spef_slow) $(partiti
 	constraints/aukiview_func.sdc $(CHECKS_INSERTION_NS) $(CHECKS_SKEW_NS) $(estimate_flag)
 flat_timing_check = scripts/check_flat_timing.sh $(flat_inputs) constraints/aukiview_func.sdc constraints/aukiview_shift.sdc $(estimate_flag)
 density_check = scripts/check_density.sh $(CHIP_BUILD)/final/aukiview.gds
-checks_all := utilization halo sensor_supplies four_state scan_shift macro_interface clock flat_timing density
+port_reset_check = scripts/check_port_reset.sh $(chip_netlist) $(partition_netlist) $(CHECKS_DIR)/port_reset
+checks_all := utilization halo sensor_supplies four_state scan_shift macro_interface clock flat_timing density port_reset
 
 .PHONY: signoff-checks $(addprefix check-,$(subst _,-,$(checks_all)))
 
@@ -132,7 +133,7 @@ check-utilization check-halo check-sensor-supplies check-density:
 	$(checks_layouts)
 	@$(check_settings) $($(subst -,_,$(@:check-%=%))_check)
 
-check-four-state check-scan-shift: $(chip_netlist) $(partition_netlist)
+check-four-state check-scan-shift check-port-reset: $(chip_netlist) $(partition_netlist)
 	$(checks_layouts)
 	@$(check_settings) $($(subst -,_,$(@:check-%=%))_check)
 
