@@ -9,7 +9,10 @@ exist yet, the row says so. Rows R29 to R38 come from the same kind of
 review of release 1.1's lost-row recovery, against the plan and the
 interface specification. Rows R39 to R43 come from a review of release
 1.2's clock gating plan and RTL, by reading and arithmetic against run 028;
-their fixes and runs are stated in each row as they stand. Their bench cases are in the release 1.1 bench
+their fixes and runs are stated in each row as they stand. Rows R44 to R46
+are defects of release 1.2's RTL, each shown with a failing case against
+the interface specification or the plan and mended in release 1.3 (run
+031). Their bench cases are in the release 1.1 bench
 patch and pass on the patched RTL in the simulator, outside sign-off; the
 ECO's sign-off has not been run.
 
@@ -66,7 +69,7 @@ ECO's sign-off has not been run.
        about ten models fit in a tile.
      - Serious
      - Eight-word records with sixteen 16-bit SAD slots and a status word.
-       The ring wraps every 32 tiles.
+       The ring holds 32 records.
      - Bench run ``workload``: every SAD slot and status word of two frames.
    * - R6
      - MISO launched on the falling SCLK edge leaves about -1.2 ns of slack
@@ -622,3 +625,54 @@ ECO's sign-off has not been run.
        and 20, and sign-off's mutants catch ``copies_idle`` inverted only
        through the gating testbench. Not run: the assertion in the chip
        bench, which is locked.
+   * - R44
+     - The sequencer is stopped in tile 3 before its record operation and
+       started again, and tile 4 is recorded. ``moment_acc`` wrote each
+       record into ring slot tile mod 32, while ``dout_port`` read the slots
+       in order, one for each record written. The port sent slot 3, never
+       written, at tile 4's record operation, and every later record one
+       record operation late, until a reset.
+     - Serious
+     - ``moment_acc`` writes each record into the next slot by a 5-bit
+       counter of its own, which steps after word 7 and which RST_N and the
+       soft reset clear, as they clear the port's read counter. The tile
+       number no longer indexes the ring.
+     - Chip bench run ``dout_reset`` then ``ring_stop``: records of tiles 0,
+       1, 2, 4 to 7 in order, none of tile 3, each within 100 cycles of its
+       record instruction. It fails on release 1.2's RTL (tile 4's record
+       1,637 cycles late) and passes on release 1.3's (run 031).
+   * - R45
+     - At the partition's ports an instruction with dest 1, 3 or
+       ``carry_write`` lands at the same edge as a load row write. Each
+       memory bit stored the load's bit ORed with the instruction's write
+       bit, so the loaded bits of that row took the instruction's result,
+       and in other rows the write bit took the load's bit as well. The
+       chip's loader waits for every instruction ahead of a load, so the
+       chip's programs never met it.
+     - Minor
+     - A bit that the load covers takes the load's bit, and the
+       instruction's write bit takes the instruction's write, which wins
+       where both hit one bit. A one-hot register of the write address
+       clears the write bit out of each column's load bits. The plan's
+       unit interface states the rule.
+     - Unit bench test ``load_beside_write`` at depths 12 and 20 (dest 1
+       beside and on a loaded bit, dest 3, ``carry_write``, and dest 2 and
+       a masked write as controls). It fails on release 1.2's RTL and
+       passes on release 1.3's (run 031).
+   * - R46
+     - RST_N falls during a record. The beat registers, which ``clk_div2``
+       takes into DOUT and DOUT_VALID for up to two more edges, were
+       cleared by RST_N at once, so a fall inside the setup window of such
+       an edge could load a beat with some bits cleared, or a metastable
+       DOUT_VALID. Zero-delay simulation cannot show it.
+     - Serious
+     - The beat registers take the port's synchronized reset
+       (``port_enable``) instead of RST_N's asynchronous clear, and clear
+       from the third edge on, where ``clk_div2`` no longer rises. The
+       record's beats go on until then, as the interface specification's
+       Resets table states.
+     - Own check ``check_port_reset`` on the RTL and the routed netlist: no
+       register that RST_N clears asynchronously feeds the DOUT and
+       DOUT_VALID registers. It fails on release 1.2's RTL (``beat_data``,
+       ``beat_valid``) and passes on release 1.3's (run 031). Bench run
+       ``dout_reset`` checks the pins around five falls.

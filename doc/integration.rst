@@ -161,8 +161,11 @@ from SPI_CS_N to SPI_MISO and +0.912 ns on RST_N's gate to SPI_MISO, whose
 bound is one clk period from pin to pin.
 
 TRIGGER is asynchronous and enters clk through a two-register synchronizer,
-so it has no setup or hold at the pin. STROBE and IRQ are levels that change
-from 2.9 to 10 ns after the CLK pin's edge.
+so it has no setup or hold at the pin. It must stay high, and low, for at
+least two CLK cycles, because a shorter pulse can fall between two samples
+and be lost. A triggered frame's first slot starts 3 to 4 cycles after the
+rising edge. STROBE and IRQ are levels that change from 2.9 to 10 ns after
+the CLK pin's edge.
 
 The clock tree reaches every register of both levels within 3.566 ns of the
 CLK pin with 0.524 ns of skew, the pixel array's internal clock and the
@@ -174,14 +177,15 @@ and stays open.
 Resets
 ------
 
-RST_N is asynchronous and active low. It asserts reset in every domain at
-once and is released in clk through a two-register synchronizer. Keep
-SPI_CS_N high while RST_N is released. DOUT_CLK stops low at a beat boundary
-within 3 cycles of RST_N falling. After a reset the sensor interface waits
-544 cycles before its first strobe. A soft reset (CONTROL.SOFT_RESET) clears
-the data path but not the registers, the memories, the PE array or the
-clocks. The pins
-during each reset are given in the interface specification (Resets).
+RST_N is asynchronous and active low. It asserts reset at once in every domain
+but the result port and is released in clk through a two-register
+synchronizer. Keep SPI_CS_N high while RST_N is released. The result port
+takes RST_N through a synchronizer of its own, and DOUT_CLK stops low at a
+beat boundary up to 3.5 cycles after RST_N falls, at the falling CLK edge
+after the third rising edge. After a reset the sensor interface waits 544
+cycles before its first strobe. A soft reset (CONTROL.SOFT_RESET) clears the
+data path but not the registers, the memories, the PE array or the clocks. The
+pins during each reset are given in the interface specification (Resets).
 
 SPI and result port
 -------------------

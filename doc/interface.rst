@@ -4,7 +4,7 @@ Aukiview-VPU interface specification
 This page specifies what you see at the chip's pins: the pads, the SPI
 target with its registers and memories, the result port, the trigger,
 strobe and interrupt pins, and the pixel-array macro's own pins, for
-release 1.1 of the chip. All times are in cycles of ``clk`` (140 MHz,
+release 1.3 of the chip. All times are in cycles of ``clk`` (140 MHz,
 7.142 ns) unless a unit is given.
 
 Pins
@@ -113,9 +113,11 @@ SPI target
 ----------
 
 The target uses SPI mode 0 (SCLK idle low, MOSI and MISO sampled on the
-rising edge), most significant bit first, at up to 20 MHz. SPI_CS_N must fall
-at least 25 ns before the first rising SCLK edge and may rise 25 ns after the
-last falling edge. A transfer starts with a 16-bit header:
+rising edge), most significant bit first, at up to 20 MHz. SCLK must be high
+and low for at least 25 ns each. SPI_CS_N must fall at least 25 ns before the
+first rising SCLK edge, may rise 25 ns after the last falling edge and must
+stay high for at least 50 ns between transfers. A transfer starts with a
+16-bit header:
 
 .. list-table:: Header
    :header-rows: 1
@@ -170,11 +172,11 @@ dropped, and words of spaces 4 to 7 are taken as 16 bits and dropped.
 
 A read sends 8 dummy bits after the header, during which the target fetches
 the first word, and then any number of 16-bit words from consecutive
-addresses. Reads of spaces other than 0 and of unused register addresses
-return 0. MISO is 0 during the header and the dummy bits and while SPI_CS_N
-is high. MISO changes just after the rising SCLK edge on which you sample
-the previous bit, and its first data bit is driven after the 24th rising
-edge.
+addresses. MOSI is ignored after the header of a read. Reads of spaces other
+than 0 and of unused register addresses return 0. MISO is 0 during the header
+and the dummy bits and while SPI_CS_N is high. MISO changes just after the
+rising SCLK edge on which you sample the previous bit, and its first data bit
+is driven after the 24th rising edge.
 
 Each completed word is held in the SPI domain with its address and passed to
 the ``clk`` domain by a toggle and a two-register synchronizer. The
@@ -272,15 +274,20 @@ Registers
      - [5:0] current tile, [15:8] frame number of the current tile
        modulo 256
 
-CONTROL.SEQ_RUN starts the sequencer at PROGRAM_START when it is set and
-stops it at the next instruction boundary when it is cleared (a load in
-progress completes). HALT clears SEQ_RUN. CONTROL.FRAMES_ON lets
-``frame_ctrl`` read frames, free-running when TRIGGERED is 0 and one a
-trigger when it is 1. Writing 1 to CONTROL.SOFT_RESET requests a soft reset.
-The bit reads 1 until the soft reset has ended, then clears; writing 0 has
-no effect. CONTROL.SOFT_RESET and STATUS.SOFT_RESET_BUSY read 1 while a soft
-reset is pending or active. When HALT and a CONTROL write meet in one cycle,
-HALT wins and SEQ_RUN reads 0.
+Bits outside a register's fields read 0 and ignore writes.
+
+CONTROL.SEQ_RUN starts the sequencer at PROGRAM_START when it is set and stops
+it at the next instruction boundary when it is cleared (a load in progress
+completes). Writing 1 while the sequencer runs has no effect. HALT clears
+SEQ_RUN. CONTROL.FRAMES_ON lets ``frame_ctrl`` read frames, free-running when
+TRIGGERED is 0 and one a trigger when it is 1. Writing 1 to CONTROL.SOFT_RESET
+requests a soft reset. The bit reads 1 until the soft reset has ended, then
+clears; writing 0 has no effect. CONTROL.SOFT_RESET and STATUS.SOFT_RESET_BUSY
+read 1 while a soft reset is pending or active. A soft reset starts the tile
+order again at tile 0 of frame 0, drops the records in the ring that the port
+has not started to send, and keeps FRAME_COUNT and STATUS bits 0 to 5. If
+SEQ_RUN is still 1, the sequencer starts again at PROGRAM_START. When HALT and
+a CONTROL write meet in one cycle, HALT wins and SEQ_RUN reads 0.
 
 IRQ is high while any STATUS bit from 0 to 5 is set with its IRQ_ENABLE bit.
 It is registered, so it follows a change of STATUS or IRQ_ENABLE one cycle
@@ -310,14 +317,25 @@ row ``s`` (ROW_READ in the slot's first cycle) and resets row
 exposed for EXPOSURE x ROW_PERIOD - 1 cycles, plus the blanking between two
 free-running frames for the rows whose reset falls in the previous frame. In
 the first free-running frame rows 0 to EXPOSURE - 1 have had no reset.
-EXPOSURE and the mode are taken at the start of a frame, ROW_PERIOD at once,
-and STROBE_LENGTH at slot 0. In free-running mode (FRAMES_ON = 1, TRIGGERED = 0) a new
-frame starts every FRAME_PERIOD cycles, or as soon as the previous frame's
-128 slots are over if that is later. In triggered mode a frame starts on a
-rising TRIGGER edge or a write to FRAME_START, with EXPOSURE slots that only
-reset rows 0 to EXPOSURE - 1 ahead of the 128 read slots. A trigger that
-arrives while a frame is being read, during the 544 cycles after a reset or
-while a soft reset is pending is ignored.
+EXPOSURE and the mode are taken at the start of a frame, ROW_PERIOD and
+FRAME_PERIOD at once, and STROBE_LENGTH at slot 0. A new ROW_PERIOD applies
+also to the slot in progress, which ends at once if it has already run
+longer. Clearing FRAMES_ON during a frame lets that frame complete.
+
+In free-running mode (FRAMES_ON = 1, TRIGGERED = 0) a new frame starts every
+FRAME_PERIOD cycles, or one cycle after the previous frame's 128 slots are
+over, if that is later. Frames back to back are thus 128 x ROW_PERIOD + 1
+cycles apart (69,633 at 544).
+
+In triggered mode a frame starts on a rising TRIGGER edge or a write to
+FRAME_START, with EXPOSURE slots that only reset rows 0 to EXPOSURE - 1 ahead
+of the 128 read slots. The frame's first slot starts 3 to 4 cycles after the
+rising TRIGGER edge, or 5 to 6 cycles after the rising SCLK edge that takes
+the last bit of the FRAME_START write. TRIGGER passes a two-register
+synchronizer, so it must stay high, and low, for at least two CLK cycles. A
+shorter pulse can fall between two samples and be lost without a trace. A
+trigger that arrives while a frame is being read, during the 544 cycles
+after a reset or while a soft reset is pending is ignored.
 
 A read slot's strobe is due at the start of its slot, but it is held while
 the macro may still be busy with the previous row. Counting CLK edges from
@@ -339,7 +357,9 @@ reset holds a slot as well (see Collisions).
 
 STROBE rises at the start of slot 0 of a frame, with ROW_READ for row 0,
 and stays high for STROBE_LENGTH times the row period in effect, in cycles.
-A hold does not lengthen it.
+A hold does not lengthen it. A STROBE still high at the next frame's slot 0
+stays high, and its length counts again from that slot (STROBE_LENGTH 0 ends
+it there).
 
 When no tile-row buffer is free for the first row of a band, reading waits
 until one is released, the frame's slots are extended and STATUS.FRAME_LATE
@@ -389,20 +409,30 @@ Each tile gives a record of eight 64-bit words:
      - [5:0] tile, [7] row lost, [15:8] frame modulo 256, [20:16] models
        matched
 
-SAD slots are 16 bits, slot ``n`` in bits ``16 (n mod 4) + 15`` to
+A record carries the tile and frame that SEQUENCER_STATE shows at its record
+operation, tile 0 of frame 0 before the first WAIT_TILE after a reset. SAD
+slots are 16 bits, slot ``n`` in bits ``16 (n mod 4) + 15`` to
 ``16 (n mod 4)`` of its word. Unused slots and bits are 0. The best model is
 the lowest slot number among those with the smallest SAD; with no model
-matched, the best model and best SAD are 0. Moments use the tile's own
-coordinates, x (column) and y (row) from 0 to 15, so the host adds the tile's
-origin.
+matched, the best model and best SAD are 0. A program stores each slot at
+most once between clears. Moments use the tile's own coordinates, x (column)
+and y (row) from 0 to 15, so the host adds the tile's origin.
 
 The port sends every word as four beats, bits 15:0 first. DOUT_CLK runs at
 70 MHz whenever the chip is out of reset. DOUT and DOUT_VALID change 3.57 ns
 after each rising DOUT_CLK edge, and you sample them on the rising edge. The
 32 beats of a record are sent on consecutive DOUT_CLK cycles with DOUT_VALID
-high, and DOUT_VALID is low between records. Records are sent in the order of
-their tiles. The ring holds 32 records, and the port sends a record within
-70 cycles of its last write, so it never falls behind.
+high, and DOUT_VALID is low between records. The ring holds 32 records. A
+program may write one record for a tile, or none where a stop leaves the
+tile without one, and never more, which keeps the ring from overflowing. The
+port sends every record written once, in the order written. When the port
+has no earlier record to send, a record's last beat is on DOUT at most 69
+cycles after the CLK edge that writes the record's word 7 into the ring, and
+the rising DOUT_CLK edge that samples it comes at most 70.5 cycles after that
+edge, so the port never falls behind. The pins show this for tile 63, whose
+record sets STATUS.FRAME_DONE one cycle after its word 7 is written. Its last
+beat is on DOUT at most 68 cycles after the CLK edge that sets
+STATUS.FRAME_DONE and is sampled at most 69.5 cycles after that edge.
 
 Pixel-array macro
 -----------------
@@ -535,12 +565,14 @@ Resets
      - 0, no transfer is accepted
      - Works normally
    * - DOUT[15:0], DOUT_VALID
-     - 0 from the first beat boundary after the port's reset synchronizer
-       has taken RST_N (within 3 cycles of RST_N falling), then held
+     - The record's beats go on until the port's reset synchronizer has
+       taken RST_N (2 cycles at most). Then 0 within 3 cycles of RST_N
+       falling, after the last rising DOUT_CLK edge, and held
      - 0
    * - DOUT_CLK
-     - Runs for up to 3 cycles after RST_N falls, then stops low at a beat
-       boundary, never with a short pulse
+     - Runs for up to 3.5 cycles after RST_N falls (its last edge is the
+       falling CLK edge after the third rising edge), then stops low at a
+       beat boundary, never with a short pulse
      - Runs
    * - STROBE, IRQ
      - 0
@@ -549,11 +581,11 @@ Resets
      - 0
      - 0
 
-After RST_N is released the first DOUT_CLK rising edge comes after the first
-``clk_div2`` edge has cleared DOUT_VALID. SPI_CS_N must be high when RST_N is
-released, and the first transfer may start at once. The sensor interface
-waits 544 cycles after a reset of either kind before its first strobe and
-drops every beat until then.
+After RST_N is released DOUT_VALID is low at the first DOUT_CLK rising edge,
+which comes after ``clk_div2`` has risen once. SPI_CS_N must be high when
+RST_N is released, and the first transfer may start at once. The sensor
+interface waits 544 cycles after a reset of either kind before its first
+strobe and drops every beat until then.
 
 Collisions
 ----------

@@ -83,7 +83,10 @@ Units
        accumulators, keeps the SAD slots and writes the result record.
    * - Results ring
      - ``sram_256x64`` (``u_results``)
-     - 32 records of 8 words.
+     - 32 records of 8 words. ``moment_acc`` writes each record into the
+       next record slot and ``dout_port`` reads the slots in the same order,
+       each with a 5-bit counter of its own that RST_N and the soft reset
+       clear. The write counter steps after a record's word 7.
    * - Output port
      - ``dout_port``
      - Reads the ring and sends each word as four beats on ``clk_div2``.
@@ -775,13 +778,19 @@ falling ``clk`` edge half a ``clk`` period (3.57 ns) before each change, so
 the data meets the receiver's window (valid 6.4 ns before to 2.0 ns after
 the DOUT_CLK rising edge).
 
-RST_N asserts reset in every domain at once. In the ``clk`` domain it is
-released through a two-register synchronizer. The divider is held in reset
-with it, and the port reset keeps DOUT, DOUT_VALID and DOUT_CLK in reset
-until ``clk_div2`` has risen once after the release, so the first rising
-DOUT_CLK edge finds DOUT_VALID low. The port registers take their reset
-synchronously, so the port stops at a beat boundary with DOUT_CLK low and
-never sends a short pulse.
+RST_N asserts reset in every domain at once, except in the divider and the
+port's beat registers. In the ``clk`` domain it is released through a
+two-register synchronizer. The port has a synchronizer of its own, whose
+output (``port_enable`` of ``clock_reset``) follows RST_N at the second
+``clk`` edge after it falls. The divider and the beat registers of
+``dout_port`` (the beat being formed for DOUT, its valid bit, the beat counter
+and the record state) are cleared synchronously while it is low, from the
+third edge on, where ``clk_div2`` can no longer rise. The port therefore stops
+at a beat boundary with DOUT_CLK low and never sends a short pulse. The DOUT
+and DOUT_VALID registers are cleared asynchronously while the port is closed
+(``port_clear_n``), and after the release the port stays closed until
+``clk_div2`` has risen once, so the first rising DOUT_CLK edge finds
+DOUT_VALID low.
 
 The SPI domain has no synchronizer because SCLK runs only during transfers.
 Its bit counter and shift register are reset while SPI_CS_N is high. The held
@@ -790,10 +799,11 @@ completed just before SPI_CS_N rises is still delivered. RST_N must be
 released while SPI_CS_N is high.
 
 A soft reset (CONTROL.SOFT_RESET) resets ``frame_ctrl``, ``sensor_if``,
-``sequencer``, ``loader``, ``moment_acc`` and ``dout_port``, but not the
-registers, the memories, ``pe_array`` or ``clock_reset``. It takes effect once
-no row is being converted or sent by the macro and no record is being sent
-by the port, and it lasts 4 cycles.
+``sequencer``, ``loader``, ``moment_acc`` and ``dout_port``. It leaves the
+registers, FRAME_COUNT in ``frame_ctrl``, the memories, ``pe_array`` and
+``clock_reset`` as they are. It takes effect once no row is being converted or
+sent by the macro and no record is being sent by the port, and it lasts 4
+cycles.
 
 After RST_N is released, and after a soft reset, ``sensor_if`` discards every
 beat and issues no strobe for 544 cycles, the longest conversion plus 16
@@ -1086,7 +1096,7 @@ SCAN_EN are tied low, SCAN_IN feeds no register and SCAN_OUT stays low.
 Unit interfaces
 ---------------
 
-All ``clk``-domain logic uses an asynchronous active-low reset ``rst_n`` (the synchronized chip reset) and, where the plan says so, a synchronous ``soft_reset`` (a 4-cycle pulse in the clk domain). Pulses are one clk cycle wide.
+All ``clk``-domain logic but the divider and the result port's beat registers (see Clocks and resets) uses an asynchronous active-low reset ``rst_n`` (the synchronized chip reset) and, where the plan says so, a synchronous ``soft_reset`` (a 4-cycle pulse in the clk domain). Pulses are one clk cycle wide.
 
 pe_array #(parameter MEM_DEPTH = 12) (hardened partition)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1102,7 +1112,7 @@ pe_array #(parameter MEM_DEPTH = 12) (hardened partition)
    output [79:0] sum_count, output sum_valid,
    input  scan_en, input test_mode, input [1:0] scan_in, output [1:0] scan_out
 
-instr_* are the decoded fields of the instruction in the decode register (driven straight from the sequencer's decode register); the partition registers them at its edge (input register), then in 16 row registers, then the PEs execute: an instruction presented on instr_* in cycle t (i.e. captured by the input register at the end of t) executes in cycle t+2 and its writes land at the end of t+2. A no-op is instr_dest=0, instr_carry_write=0, instr_count_enable=0. instr_threshold_bit is the threshold bit already selected by the sequencer (b_sel 5). instr_count_enable: count R in the enabled rows (instr_count_all=1: all rows; else only row instr_count_row). load_*: registered at the partition edge; a row write presented in cycle t lands in the PE memories at the end of cycle t+1. load_data[8c+7:8c] is column c's byte; in plane mode (load_plane_mode=1) bit c of load_data[15:0] is column c's single bit, written at load_base; in byte mode bits load_base..load_base+7 take the byte (bit 0 at load_base); bits at or above MEM_DEPTH are dropped. sum_count[5c+4:5c] is column c's count (0..16) of the counted R bits of one instruction; sum_valid marks it. An instruction with count enable executing in cycle t (t+2 above) gives sum_valid with its counts exactly 3 cycles later (in cycle t+5 relative to instr_* presentation in cycle t: fixed latency COUNT_LATENCY = 5 from instr_* port to sum_* port). scan_out is tied low in RTL (chains are stitched in layout).
+instr_* are the decoded fields of the instruction in the decode register (driven straight from the sequencer's decode register); the partition registers them at its edge (input register), then in 16 row registers, then the PEs execute: an instruction presented on instr_* in cycle t (i.e. captured by the input register at the end of t) executes in cycle t+2 and its writes land at the end of t+2. A no-op is instr_dest=0, instr_carry_write=0, instr_count_enable=0. instr_threshold_bit is the threshold bit already selected by the sequencer (b_sel 5). instr_count_enable: count R in the enabled rows (instr_count_all=1: all rows; else only row instr_count_row). load_*: registered at the partition edge; a row write presented in cycle t lands in the PE memories at the end of cycle t+1. load_data[8c+7:8c] is column c's byte; in plane mode (load_plane_mode=1) bit c of load_data[15:0] is column c's single bit, written at load_base; in byte mode bits load_base..load_base+7 take the byte (bit 0 at load_base); bits at or above MEM_DEPTH are dropped. A memory bit that a load row write covers takes the load's bit, and every other bit takes the instruction's write. Where a load row write and an instruction's memory write hit the same bit at one edge, the instruction's write wins. rst_n clears every PE memory bit, C and M. sum_count[5c+4:5c] is column c's count (0..16) of the counted R bits of one instruction; sum_valid marks it. An instruction with count enable executing in cycle t (t+2 above) gives sum_valid with its counts exactly 3 cycles later (in cycle t+5 relative to instr_* presentation in cycle t: fixed latency COUNT_LATENCY = 5 from instr_* port to sum_* port). scan_out is tied low in RTL (chains are stitched in layout).
 
 sequencer
 ~~~~~~~~~
