@@ -144,8 +144,13 @@ $(eval $(call pe_array_stage,cts,$(PE_ARRAY_DIR)/tree.odb,cts_shift.tcl,$$(pe_ar
 # Metal5's reserve to 0.10 instead cleared it too, but left 0.13 ns less
 # setup slack after routing. The gated trees of the row copies and count bits
 # ran over these reserves by 1 to 4 tracks on single gcell edges, each with
-# free tracks, and Metal3 at 0.08 with Metal5 at 0.10 clears them.
-pe_array_routing_adjustments := Metal2 0.3 Metal3 0.08 Metal4 0.3 Metal5 0.10
+# free tracks, and Metal3 at 0.08 with Metal5 at 0.10 clears them. The
+# write select's cleared load bits and its 20 array-wide nets add 6% to the
+# global routes' demand, and at those reserves they ran over by 26 tracks
+# beside the middle strip (run 031). Metal5 at 0.04 clears them, and
+# Metal3 at 0.10 leaves it the open room that its fill needs for the kit's
+# 35% density: at 0.06 on both, Metal3 held 34.5%.
+pe_array_routing_adjustments := Metal2 0.3 Metal3 0.10 Metal4 0.3 Metal5 0.04
 
 # Signals stay on Metal2 to Metal5, with pin access on Metal1; TopMetal1
 # holds the supply straps alone. The fillers hold no decoupling cells, whose
