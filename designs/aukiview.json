@@ -55,7 +55,7 @@
       "+test=reset_rst",
       "+test=reset_cs",
       "+test=reset_soft",
-      "+test=spi_first",
+      "+test=spi_first +then=top_bit",
       "+test=threshold",
       "+test=dout_reset +then=ring_stop",
       "+test=row_reset",
