@@ -279,3 +279,13 @@ of each run stands beside this table.
      - black-box density (pending) / clean
      - 300,506 / 604,690
      - `030 <030-release-1-2-clock-gating-spares.rst>`_
+   * - 031
+     - Release 1.3: make signoff from an empty build on commit 3ee62d8 (ring written in record order, PE load merge by bit with a write select register, port beat registers on the port's synchronizer)
+     - Sign-off: pe_array PASS (27); aukiview OPEN (29 passed, drc open on black-box density); own checks 10 of 10 PASS (clock insertion 3.370 ns)
+     - 0 (latches) / +0.445
+     - 0
+     - +0.095 (fast, both modes) / +0.073 (fast); +0.073 flat
+     - 4 tiles / 0
+     - black-box density (pending) / clean
+     - 295,043 / 610,571
+     - `031 <031-release-1-3-ring-load-merge-port-reset.rst>`_
