@@ -824,9 +824,10 @@ enable on the low phase, so the enable must be set up before the gate's
 clock rises, which arrives ahead of its registers by the delay of the tree
 behind it. The layout builds the gates' own trees first and the trunk
 ends' trees after them, so that the tree builder counts the time behind
-each gate. In release 1.2 the gated leaves still reach up to 0.35 ns past
-the mean register arrival, which takes the flat insertion to 3.566 ns
-against the 3.5 ns budget (run 030, open).
+each gate. In release 1.3 the latest register (``u_moment_acc.m01[21]``)
+is reached at 3.370 ns, 0.29 ns past the mean register arrival of
+3.082 ns, which keeps the flat insertion within the 3.5 ns budget and the
+skew at 0.481 ns (run 031).
 
 The clock enters at the top-left corner. A root buffer beside the pad drives
 two wide-wire branches placed by script, one down the left column to the
@@ -840,7 +841,7 @@ over the DOUT_CLK pad, on a clock tap of their own where the trunk reaches
 the strip, and the divider register's data loads sit behind a buffer of
 their own, held in the divider's region beside the register, so that no
 repair delays the divided clock. The divided clock's tree is then delayed
-to the mean register arrival (five buffers in run 030).
+to the mean register arrival (five buffers in run 030, three in run 031).
 
 Power
 -----
