@@ -155,7 +155,9 @@ module pe_array_gating_tb;
           for (int offset = 0; offset < 8; offset++) begin
             int address = row_load.base + offset;
             logic value = row_load.plane_mode ? row_load.data[column] : row_load.data[8 * column + offset];
-            if ((offset == 0 || !row_load.plane_mode) && address < DEPTH)
+            // The instruction's memory write wins where both hit one bit
+            if ((offset == 0 || !row_load.plane_mode) && address < DEPTH
+                && !(op.dest == 2'd1 && write_ok && address == int'(op.d_addr)))
               next_memory[row][column][address] = value;
           end
       end
@@ -277,8 +279,10 @@ module pe_array_gating_tb;
     idle(6);
   endtask
 
-  // Issue random instructions with idle runs between them
-  task automatic run_random(int cycles);
+  // Issue random instructions with idle runs between them. Loads come after
+  // instructions that write no memory bit or carry, or with beside set after
+  // any instruction, so that they land at the edge of its writes.
+  task automatic run_random(int cycles, logic beside = 1'b0);
     instruction_t last = '0;
     int report = cycle + 2000;
     $display("random: %0d cycles", cycles);
@@ -298,7 +302,7 @@ module pe_array_gating_tb;
         op.d_addr = 5'($urandom_range(0, 14));
         op.count_enable = choice >= 7;
       end
-      if (last.dest == 2'd0 && !last.carry_write && $urandom_range(0, 5) == 0)
+      if ((beside || (last.dest == 2'd0 && !last.carry_write)) && $urandom_range(0, 5) == 0)
         row_load = new_load(4'($urandom), {$urandom, $urandom, $urandom, $urandom}, 5'($urandom_range(0, 13)),
                             1'($urandom));
       present(op, row_load);
@@ -333,6 +337,8 @@ module pe_array_gating_tb;
     run_loads();
     run_single_writes();
     run_random(CYCLES);
+    $display("random: loads beside writes");
+    run_random(CYCLES + CYCLES / 2, 1'b1);
     idle(LATENCY + 2);
 
     $display("%0d counts and %0d idle cycles checked, %0d errors", counts_checked, idle_checked, errors);
