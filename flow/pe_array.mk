@@ -58,11 +58,11 @@ pe_array_pdn_settings := RAIL_WIDTH=0.44 STRAP_WIDTH=2.2 STRAP_PITCH=76.80 STRAP
 # global routes then ran 3 to 13 tracks over on Metal3 and Metal5, and 0.62
 # spread the logic rows for them. Each PE's selection of the load's bit
 # where a masked write is skipped, and the columns' nets that carry that
-# bit, raised the global routes' demand by 2.5%, and at 0.62 they ran 1 to
-# 3 tracks over on single gcell edges of Metal3 and Metal5, each with free
-# tracks; at 0.60 one edge stayed over after the repair at global routing,
-# and at 0.56 the placer packed the rows and 8 tracks ran over. 0.58 routes
-# with none over.
+# bit, raised the global routes' demand by 1.7%, and at 0.62 they ran 1
+# track over on one gcell edge, with free tracks; at 0.60 one edge stayed
+# over after the repair at global routing, and at 0.56 the placer packed
+# the rows and 8 tracks ran over. 0.58 routes with none over (trials in
+# run 032's record).
 pe_array_place_settings := PLACE_DENSITY=0.58 PLACE_SEED=1 SCAN_BANDS_PER_ROW=2 CENTRE_STRIP_COLUMNS=2.5 CENTRE_STRIP_DENSITY=65 \
 	CLOCK_GATE_CELL=sg13g2_slgcp_1
 

@@ -27,11 +27,15 @@ FILL_DATATYPE = 22
 # Fill by layer: GDS layer, clearance to drawn shapes, then the pitch and the
 # space of the cuts that keep each fill shape within the kit's 5 um, in um
 # The fill is cut from the open area, so that it takes what room there is
-# between the wires. The cuts run north to south first, and only the pieces
-# that are still too tall are cut east to west, so that the narrow strips
-# between the horizontal wires of Metal1, Metal3 and Metal5 keep their
-# height. Every cut lies on a lattice from the die's origin and every
-# clearance keeps square corners, so each shape lies on the 5 nm grid.
+# between the wires. A piece of the open area within the largest fill size
+# is kept whole, and a strip narrower than that across is cut into equal
+# lengths from its own ends, so that the strips between the horizontal wires
+# of Metal1, Metal3 and Metal5 keep their height and lose only the spaces
+# between their pieces. Wider pieces are cut north to south first, and only
+# what is still too tall east to west, on a lattice from the die's origin.
+# Every cut and every clearance lies on the 5 nm grid. With the lattice
+# alone, the partition of run 032 held Metal3 at 34.97% of the die against
+# the kit's 35%, and with the pieces cut from their own ends at 35.08%.
 METAL_FILL = [
     ("Metal1", 8, 0.42, 5.42, 0.42),
     ("Metal2", 10, 0.42, 5.42, 0.42),
@@ -107,9 +111,35 @@ for name, number, clearance, pitch, space in METAL_FILL:
     open_area = db.Region(inside) - drawn.sized(um(clearance), um(clearance), SQUARE)
     narrow = um(SMALLEST_WIDTH / 2)
     open_area = open_area.sized(-narrow, -narrow, SQUARE).sized(narrow, narrow, SQUARE) & open_area
-    fill = open_area & strips(pitch, space, True)
-    tall = fill.with_bbox_height(um(pitch - space) + 1, None, False)
-    fill = (fill - tall) + (tall & strips(pitch, space, False))
+    # Pieces of the open area that already fit within the fill's largest
+    # size are taken whole, so that no cut falls across them, and a strip
+    # that is narrow across and long along is cut into equal lengths from
+    # its own ends. The rest is cut on the lattice.
+    largest = um(pitch - space)
+    whole = open_area.with_bbox_width(0, largest + 1, False).with_bbox_height(0, largest + 1, False)
+    rest = open_area - whole
+    cut = db.Region()
+    lattice_pieces = db.Region()
+    for piece in rest.each():
+        box = piece.bbox()
+        along_x = box.height() <= largest
+        if not along_x and box.width() > largest:
+            lattice_pieces.insert(piece)
+            continue
+        length = box.width() if along_x else box.height()
+        count = -(-(length + um(space)) // (largest + um(space)))
+        # Round the step up to the grid, so that the last piece is no longer
+        # than the others
+        step = -(-(-(-(length + um(space)) // count)) // GRID) * GRID
+        gaps = db.Region()
+        for index in range(1, count):
+            at = (box.left if along_x else box.bottom) + index * step - um(space)
+            gaps.insert(db.Box(at, box.bottom, at + um(space), box.top) if along_x
+                        else db.Box(box.left, at, box.right, at + um(space)))
+        cut += db.Region(piece) - gaps
+    fill = lattice_pieces & strips(pitch, space, True)
+    tall = fill.with_bbox_height(largest + 1, None, False)
+    fill = (fill - tall) + (tall & strips(pitch, space, False)) + whole + cut
 
     # Take off what is narrower than the fill's minimum width, then drop the
     # pieces that still break the fill's width or spacing
@@ -140,6 +170,10 @@ for name, number, clearance, pitch, space in METAL_FILL:
     trimmed = trimmed.not_interacting(again)
     dropped = faulty.count()
     fill = fill + trimmed
+
+    # Stop on any fill piece over the kit's largest fill size
+    if not fill.with_bbox_max(um(pitch - space) + 1, None, False).is_empty():
+        sys.exit(f"fill: {name} fill over {pitch - space:.2f} um across")
 
     # Stop on any fill off the 5 nm grid
     if not (fill ^ fill.snapped(GRID, GRID)).is_empty():
