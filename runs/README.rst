@@ -289,3 +289,13 @@ of each run stands beside this table.
      - black-box density (pending) / clean
      - 295,043 / 610,571
      - `031 <031-release-1-3-ring-load-merge-port-reset.rst>`_
+   * - 032
+     - Release 1.4: make signoff from an empty build on commit 37bc9d0 (a load lands beside a skipped masked write; partition placed at 0.58, fill cut from the strips' ends)
+     - Sign-off: pe_array PASS (27); aukiview OPEN (29 passed, drc open on black-box density); own checks 9 of 10 PASS, check_utilization FAIL (51.3%)
+     - 0 (latches) / +0.367
+     - 0
+     - +0.094 (fast, both modes) / +0.069 (fast); +0.069 flat
+     - 1 tile / 0
+     - black-box density (pending) / clean
+     - 297,449 / 624,970
+     - `032 <032-release-1-4-load-beside-masked-write.rst>`_
