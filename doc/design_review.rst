@@ -2,7 +2,7 @@ Aukiview-VPU design review
 ==========================
 
 The plan was reviewed before design work by reading and arithmetic against
-the statement of work, by reviewers who had no part in it. Each finding below
+the statement of work. Each finding below
 was shown with a failing case, and the plan was changed as stated. The last
 column names the test or run that covers the finding; where it does not
 exist yet, the row says so. Rows R29 to R38 come from the same kind of
@@ -12,7 +12,8 @@ interface specification. Rows R39 to R43 come from a review of release
 their fixes and runs are stated in each row as they stand. Rows R44 to R46
 are defects of release 1.2's RTL, each shown with a failing case against
 the interface specification or the plan and mended in release 1.3 (run
-031). Their bench cases are in the release 1.1 bench
+031); row R47 is such a defect of release 1.3's, mended in release 1.4
+(run 032). Their bench cases are in the release 1.1 bench
 patch and pass on the patched RTL in the simulator, outside sign-off; the
 ECO's sign-off has not been run.
 
@@ -676,3 +677,26 @@ ECO's sign-off has not been run.
        DOUT_VALID registers. It fails on release 1.2's RTL (``beat_data``,
        ``beat_valid``) and passes on release 1.3's (run 031). Bench run
        ``dout_reset`` checks the pins around five falls.
+   * - R47
+     - At the partition's ports a masked memory write lands at the same
+       edge as a load row write that covers its bit, in a PE whose M is 0.
+       Release 1.3 cleared the write bit out of the column's load bits and
+       stored the write bit there, which is the old bit where the write is
+       skipped, so the load's bit was lost (the plan, Unit interfaces,
+       pe_array, and Processing element). The chip's loader never lands a
+       load beside an instruction write.
+     - Minor
+     - Where the write is skipped the PE stores the column's load bit at
+       the write address if the load covers it. A one-hot register of the
+       write address's offset in the load's byte, set a cycle ahead, gives
+       each column that bit, and the row copy marks such a write by
+       setting both of its write flags.
+     - Unit bench test ``masked_load_beside_write`` at depths 12 and 20
+       (M 1 in columns 0 to 7, byte and plane loads of 1 beside a masked
+       write of 0 and of 0 beside a masked write of 1, and a plane load
+       beside the written bit as a control, then the first landing in each
+       row); it fails on release 1.3's RTL (48 errors at each depth) and
+       passes on release 1.4's. The gating
+       bench's third random phase lets loads land beside any write; it
+       fails on release 1.3's RTL with seeds 1 to 3 and passes on release
+       1.4's (run 032).

@@ -586,9 +586,9 @@ of height, and held there while that placement runs. Its gated net is as
 long anywhere in the row, so the placer would otherwise leave it beside its
 enable logic, and with the gated row copies that logic gathered 147 gates in
 one column east of the middle. The placement caps the logic rows of the
-middle columns at 65% and spreads the cells to a density of 0.62. The gates
+middle columns at 65% and spreads the cells to a density of 0.58. The gates
 are held where the placement leaves them while the clock tree is built. The
-horizontal layers keep reserves of 0.08 (Metal3) and 0.10 (Metal5) in
+horizontal layers keep reserves of 0.10 (Metal3) and 0.04 (Metal5) in
 global routing, the vertical ones 0.3. The
 supply straps, the pins and the scan ports are placed from the PE pitch that
 the floorplan finds, so they follow the outline.
@@ -603,9 +603,12 @@ Metal5 tracks, against two thirds near the rows' edges; they take 7 of the
 they lift Metal5 to the kit's global density minimum (run 025).
 
 The partition carries its own fill in its top cell, cut from the open area
-of each metal in pieces at least 1 um wide, 0.42 um apart and 0.42 um off
-drawn metal. The cells hold 38.7% Activ and 20.1% GatPoly, so no front-end
-fill is needed. With the fill, the density of the die is (run 025):
+of each metal in pieces at least 1 um wide, at most 5 um across, 0.42 um
+apart and 0.42 um off drawn metal. A piece of the open area that fits
+within 5 um is kept whole, a strip narrower than that across is cut into
+equal lengths from its own ends, and wider pieces are cut on a lattice. The
+cells hold 39.1% Activ and 19.7% GatPoly, so no front-end fill is needed.
+With the fill, the density of the die is (run 032):
 
 .. list-table::
    :header-rows: 1
@@ -614,20 +617,20 @@ fill is needed. With the fill, the density of the die is (run 025):
      - Drawn
      - With fill
    * - Metal1
-     - 33.5%
-     - 47.0%
+     - 34.3%
+     - 47.3%
    * - Metal2
-     - 9.8%
-     - 39.5%
+     - 11.6%
+     - 38.8%
    * - Metal3
-     - 28.8%
-     - 35.2%
+     - 30.0%
+     - 35.08% (the kit's deck)
    * - Metal4
-     - 9.0%
-     - 44.8%
+     - 10.5%
+     - 44.3%
    * - Metal5
      - 29.6%
-     - 36.7%
+     - 37.2%
    * - TopMetal1
      - 5.6%
      - 31.6%
@@ -639,7 +642,7 @@ Without its supply straps, Metal5 held 24.5% drawn and 32.7% with fill, under
 the kit's global minimum of 35% (run 021): it carries the rows' horizontal
 wires with Metal3, the room between them is mostly too narrow for fill, and
 channels kept free of wires for fill ran global routing over capacity.
-Metal3, at 35.2%, is the layer with the least margin now.
+Metal3, at 35.08%, is the layer with the least margin now.
 
 Fill keeps 2.5 um off the die's edge on Metal1 to Metal5 and 5 um on the top
 metals. The chip's TopMetal2 straps cross the partition east to west, so its
@@ -824,10 +827,10 @@ enable on the low phase, so the enable must be set up before the gate's
 clock rises, which arrives ahead of its registers by the delay of the tree
 behind it. The layout builds the gates' own trees first and the trunk
 ends' trees after them, so that the tree builder counts the time behind
-each gate. In release 1.3 the latest register (``u_moment_acc.m01[21]``)
-is reached at 3.370 ns, 0.29 ns past the mean register arrival of
-3.082 ns, which keeps the flat insertion within the 3.5 ns budget and the
-skew at 0.481 ns (run 031).
+each gate. In release 1.4 the latest register
+(``u_dout_port.read_record[3]``) is reached at 3.435 ns, 0.29 ns past the
+mean register arrival of 3.143 ns, which keeps the flat insertion within
+the 3.5 ns budget and the skew at 0.461 ns (run 032).
 
 The clock enters at the top-left corner. A root buffer beside the pad drives
 two wide-wire branches placed by script, one down the left column to the
