@@ -582,12 +582,14 @@ holds 605,877 um2 of cells, 74.1% of the core (run 021).
 A clock gate whose registers span the whole row (memory, mask, carry and
 count bits, and the row copy) is placed in the middle two and a half columns
 before the timing-driven placement, in slots two gate widths apart in order
-of height, and held there while that placement runs. Its gated net is as
+of height and clear of the TopMetal1 straps, whose via stacks to the rails
+crowd the gcells beside them, and held there while that placement runs. Its gated net is as
 long anywhere in the row, so the placer would otherwise leave it beside its
 enable logic, and with the gated row copies that logic gathered 147 gates in
 one column east of the middle. The placement caps the logic rows of the
 middle columns at 65% and spreads the cells to a density of 0.58. The gates
-are held where the placement leaves them while the clock tree is built. The
+are held where the placement leaves them while the clock tree is built,
+whose leaves aim at a slew of 0.10 ns at the registers. The
 horizontal layers keep reserves of 0.10 (Metal3) and 0.04 (Metal5) in
 global routing, the vertical ones 0.3. The
 supply straps, the pins and the scan ports are placed from the PE pitch that

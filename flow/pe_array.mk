@@ -128,8 +128,17 @@ pe_array_corner_inputs := $(PE_ARRAY_FLOW)/load_corners.tcl $(PE_ARRAY_SHIFT_SDC
 # Leaves of 8 at most, for the Liberty fanout limit, and 0.15 ns of skew at
 # most. Hold is repaired to 0.1 ns, which covers the spread between the
 # placement's wire estimate and extraction at the fast corner.
+# The leaves aim at a slew of 0.10 ns at the registers, that of release
+# 1.3's tree (102 ps) and under sign-off's 150 ps at the typical corner.
+# With the builder's own aim of 84 ps, each gated branch, 16 registers
+# across the row, took leaves of about 4 registers: 1,509 buffers, 1,128 of
+# them sg13g2_buf_8, and the tree and the repairs after it added 41,600 um2.
+# At 0.10 ns, with the gates clear of the straps, they add 37,200 um2 with
+# 1,441 buffers. At 0.12 ns they added 31,600 um2, but the chip's clock
+# insertion then read 3.585 ns by the flow's extraction, over its 3.5 ns
+# limit (run 033's record).
 pe_array_cts_settings = $(pe_array_corner_settings) CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
-	CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 \
+	CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 CTS_MAX_SLEW=0.10 SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 \
 	CLOCK_GATE_CELL=sg13g2_slgcp_1
 
 $(eval $(call pe_array_stage,tree,$(PE_ARRAY_DIR)/place.odb,cts.tcl,$$(pe_array_cts_settings),$(pe_array_corner_inputs)))

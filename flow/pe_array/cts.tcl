@@ -23,9 +23,10 @@ puts "tree: [llength $clock_gates] clock gates held in place"
 # The fanout limit of 8 holds on clock nets as on data nets, so no leaf
 # drives more than 8 sinks. The skew bound keeps the builder from spending
 # skew on paths, since every memory bit sits behind a gate and the gated
-# branches have to land with the free registers.
+# branches have to land with the free registers. The slew aim sets how many
+# registers of a row a leaf takes (flow/pe_array.mk).
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -no_inverters \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
 foreach inst $clock_gates {
     $inst setPlacementStatus PLACED

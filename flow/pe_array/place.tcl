@@ -59,12 +59,46 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Give each gate a slot in the strip, in order of height, two widths apart
-set slots [expr {int(2 * $strip / (2 * $gate_width))}]
+# Give each gate a slot in the strip, in order of height, two widths apart,
+# and half a width clear of the TopMetal1 straps. Each strap joins every
+# Metal1 rail under it by a stack of vias through Metal2 to Metal5, and with
+# gates under the strap at x = 561 um the global routes ran 1 to 9 tracks
+# over on Metal3 and Metal5 in the gcells beside it (run 033's record).
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"} {
+                lappend straps [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+}
+set straps [lsort -unique $straps]
+set slot_xs {}
+for {set x [expr {round($centre - $strip + 0.5 * $gate_width)}]} {$x + $gate_width <= $centre + $strip} {incr x [expr {2 * $gate_width}]} {
+    set clear 1
+    foreach strap $straps {
+        lassign $strap strap_left strap_right
+        if {$x < $strap_right + $gate_width / 2 && $x + $gate_width > $strap_left - $gate_width / 2} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        lappend slot_xs $x
+    } else {
+        incr x [expr {-$gate_width}]
+    }
+}
+set slots [llength $slot_xs]
+if {!$slots} {
+    error "place: no slot in the middle strip lies clear of the straps"
+}
 set index 0
 foreach entry [lsort -integer -index 0 $row_gates] {
     lassign $entry y inst
-    set x [expr {round($centre - $strip + (($index % $slots) * 2 + 0.5) * $gate_width)}]
+    set x [lindex $slot_xs [expr {$index % $slots}]]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr index
