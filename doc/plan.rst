@@ -590,7 +590,7 @@ one column east of the middle. The placement caps the logic rows of the
 middle columns at 65% and spreads the cells to a density of 0.58. The gates
 are held where the placement leaves them while the clock tree is built,
 whose leaves aim at a slew of 0.10 ns at the registers. The
-horizontal layers keep reserves of 0.10 (Metal3) and 0.04 (Metal5) in
+horizontal layers keep reserves of 0.10 (Metal3) and 0.06 (Metal5) in
 global routing, the vertical ones 0.3. The
 supply straps, the pins and the scan ports are placed from the PE pitch that
 the floorplan finds, so they follow the outline.

@@ -162,10 +162,15 @@ $(eval $(call pe_array_stage,cts,$(PE_ARRAY_DIR)/tree.odb,cts_shift.tcl,$$(pe_ar
 # free tracks, and Metal3 at 0.08 with Metal5 at 0.10 clears them. The
 # write select's cleared load bits and its 20 array-wide nets add 6% to the
 # global routes' demand, and at those reserves they ran over by 26 tracks
-# beside the middle strip (run 031). Metal5 at 0.04 clears them, and
-# Metal3 at 0.10 leaves it the open room that its fill needs for the kit's
-# 35% density: at 0.06 on both, Metal3 held 34.5%.
-pe_array_routing_adjustments := Metal2 0.3 Metal3 0.10 Metal4 0.3 Metal5 0.04
+# beside the middle strip (run 031). Metal5 at 0.04 clears them. With the
+# clock tree's slew aim of 0.10 ns and the row gates clear of the straps,
+# Metal3 at 0.10 held 34.8% of the die with its fill, under the kit's 35%,
+# since it drew 29.0% against 30.0% before. Metal5 at 0.06 leaves Metal3
+# 35.2% (fill 6.2%); Metal3 at 0.06, 0.08, 0.11 and 0.12 gave 35.0%, 34.4%,
+# 34.8% and 35.4%, but at 0.12 the chip's clock insertion read 3.742 ns by
+# the flow's extraction. All of them route with no edge over (run 033's
+# record).
+pe_array_routing_adjustments := Metal2 0.3 Metal3 0.10 Metal4 0.3 Metal5 0.06
 
 # Signals stay on Metal2 to Metal5, with pin access on Metal1; TopMetal1
 # holds the supply straps alone. The fillers hold no decoupling cells, whose
