@@ -174,9 +174,9 @@ a missing GDS reader fails the check.
 
 A pin of the abstract that the GDS does not label is printed as a note. On
 the layout of run 020 that was AVDD, AVSS and VRST; since run 024 each has a
-port on its bond pads, and the checks of runs 025, 026, 030, 031 and 032
-(142 items passed each, run 032 on release 1.4's layout) print no such
-note.
+port on its bond pads, and the checks of runs 025, 026, 030, 031, 032 and
+033 (142 items passed each, run 033 on release 1.4.1's layout) print no
+such note.
 
 Pad list
 --------

@@ -6,18 +6,23 @@ Aukiview-VPU is a 128 x 128-pixel vision sensor in IHP SG13G2 that runs at
 It holds the pixel-array macro from the sensor team (``u_pixel_array``,
 1,440 x 1,600 um, placed at (620.16, 1288.16) um, orientation N), the
 hardened PE array (``u_pe_array``, 1,237.44 x 672.84 um, at (707.04, 472.50)
-um), eight SRAMs and a ring of 60 pads. This page describes release 1.4,
-which has release 1.3's function and layout, with lost-row recovery (see
-Lost rows below), clock gating at both levels and spare cells for
-metal-only fixes (see Metal-only fixes below), and mends a defect of
-release 1.3's partition: a load row write beside a masked memory write of
-the same bit lands in the PEs whose write is skipped. The chip's loader
-never lands a load beside an instruction write, so the chip's programs
-behave as in release 1.3. Figures are from run 032 on release 1.4's
+um), eight SRAMs and a ring of 60 pads. This page describes release 1.4.1.
+It has release 1.3's function at the chip's pins, with both levels laid out
+again: release 1.4 mended a defect of release 1.3's partition (a load row
+write beside a masked memory write of the same bit now lands in the PEs
+whose write is skipped), and release 1.4.1 lays that partition out with a
+clock tree of fewer buffers and the chip with the partition's new views. The chip's
+loader never lands a load beside an instruction write, so the chip's
+programs behave as in release 1.3. It has lost-row recovery (see Lost rows
+below), clock gating at both levels and spare cells for metal-only fixes
+(see Metal-only fixes below). Figures are from run 033 on release 1.4.1's
 layout: the partition's whole sign-off run (SIGNOFF PASS), the chip's
-(SIGNOFF OPEN) and the project's own checks, which all passed. The
-generated reports (doc/reports/, ``make reports``) give them in full. Pads,
-supplies and outline are those of release 1.0.1.
+(SIGNOFF OPEN, with only the kit's density rules over the black-box pixel
+array open) and the project's ten checks (utilization at 50.9%, halo,
+sensor supplies, four-state outputs, scan shift, macro interface, clock,
+flat timing, density and port reset), all of which passed. The generated
+reports (doc/reports/, ``make reports``) give them in full. Pads, supplies
+and outline are those of release 1.0.1.
 
 Carrier and pinout
 ------------------
@@ -63,10 +68,10 @@ carrier too. The IR figures below assume that every VDD and VSS pad is
 bonded, since sign-off feeds each rail at all six of its pads.
 
 Sign-off's grid check found every supply net fed and connected, and the
-project's sensor supply check passed on the DEF and the GDS (run 032). The
+project's sensor supply check passed on the DEF and the GDS (run 033). The
 static IR drop on the workload, with the pixel array's 12 mA readout draw
 and the partition's current drawn at its pins, is the sum of both levels
-(run 032):
+(run 033):
 
 .. list-table::
    :header-rows: 1
@@ -77,23 +82,23 @@ and the partition's current drawn at its pins, is the sum of both levels
      - Sum
      - Limit
    * - VDD
-     - 1.18%
-     - 0.057%
-     - 1.24%
+     - 1.12%
+     - 0.067%
+     - 1.19%
      - 3%
    * - VSS
-     - 1.125%
-     - 0.057%
-     - 1.18%
+     - 1.06%
+     - 0.053%
+     - 1.115%
      - 3%
 
-The chip's rows carry 45,345 decap cells (sg13g2_decap_8 and
-sg13g2_decap_4, 0.56 mm2) in their free sites (run 032), which add on-die
+The chip's rows carry 45,356 decap cells (sg13g2_decap_8 and
+sg13g2_decap_4, 0.56 mm2) in their free sites (run 033), which add on-die
 decoupling and about 0.035 mW of leakage at the typical corner (run 031's
 figure).
 
-Sign-off's power check gives 48.0 mW on the workload at the typical corner
-(run 032; release 1.1 65.6 mW): the partition's 5.6 mW from its own run, the SRAMs' 2.9 mW, the
+Sign-off's power check gives 47.6 mW on the workload at the typical corner
+(run 033; release 1.1 65.6 mW): the partition's 5.5 mW from its own run, the SRAMs' 2.9 mW, the
 pixel array's 14.4 mW readout draw, which the chip's limits state, and
 11.8 mW in the pads. Release 1.0's figure of 122.4 mW held 57.2 mW that the
 power analysis gave the seven analog pads' open padres pins: as inout pins
@@ -154,14 +159,14 @@ Clocks
 DOUT and DOUT_VALID change 3.57 ns after each rising DOUT_CLK edge. At the
 pins, with 10 pF on every output, they are valid from 6.4 ns before to 2.0 ns
 after the rising DOUT_CLK edge, and you sample them on that edge. The flat
-timer gives +1.433 ns of setup (DOUT_VALID, slow corner) and +1.469
-ns of hold (DOUT[11], typical corner) against that window (run 032). DOUT_CLK runs whenever
+timer gives +1.523 ns of setup (DOUT[13], slow corner) and +1.381
+ns of hold (DOUT[12], fast corner) against that window (run 033). DOUT_CLK runs whenever
 the chip is out of reset.
 
 SPI_MOSI and SPI_CS_N are valid at the pins from 0 to 20 ns (40% of the
 SCLK period) after the rising SCLK edge, and SPI_MISO is valid 20 ns before
-the next rising edge. The least SPI margins of run 032 are +2.789 ns
-from SPI_CS_N to SPI_MISO and +0.774 ns on RST_N's gate to SPI_MISO, whose
+the next rising edge. The least SPI margins of run 033 are +2.734 ns
+from SPI_CS_N to SPI_MISO and +0.845 ns on RST_N's gate to SPI_MISO, whose
 bound is one clk period from pin to pin.
 
 TRIGGER is asynchronous and enters clk through a two-register synchronizer,
@@ -171,10 +176,10 @@ and be lost. A triggered frame's first slot starts 3 to 4 cycles after the
 rising edge. STROBE and IRQ are levels that change from 2.9 to 10 ns after
 the CLK pin's edge.
 
-The clock tree reaches every register of both levels within 3.435 ns of the
-CLK pin with 0.461 ns of skew, the pixel array's internal clock and the
+The clock tree reaches every register of both levels within 3.351 ns of the
+CLK pin with 0.441 ns of skew, the pixel array's internal clock and the
 divided clock's registers included (flat, slow corner, sign-off's
-extraction, run 032). Both are within their limits of 3.5 ns and 0.6 ns.
+extraction, run 033). Both are within their limits of 3.5 ns and 0.6 ns.
 
 Resets
 ------
@@ -257,7 +262,7 @@ tied low in the application.
 
 Each chain enters its partition chain straight from the SCAN_IN pad, then
 passes a lockup latch into a segment of the chip that ends on SCAN_OUT (run
-032, project's scan shift check). Every clock gate opens while SCAN_EN is
+033, project's scan shift check). Every clock gate opens while SCAN_EN is
 high. Release 1.1's ten new registers sit six
 on chain 0 and four on chain 1. The tester must keep to these times at the
 pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
@@ -267,23 +272,23 @@ pins, counted from the rising CLK edge of a 40 ns (25 MHz) period:
 
    * - Pins
      - Timing
-     - Margin, run 032
+     - Margin, run 033
    * - TEST_MODE
      - Held high for the whole test
      - Not timed (a constant)
    * - SCAN_EN
      - Changes exactly 8 ns (20%) after the rising edge
-     - Setup +6.551 ns, hold +5.855 ns
+     - Setup +10.139 ns, hold +5.548 ns
    * - SCAN_IN, SPI_MOSI, SPI_CS_N
      - Change from 0 to 16 ns after the edge
-     - SCAN_IN setup +21.055 ns, hold +0.130 ns at the fast corner
-       (SCAN_IN[1])
+     - SCAN_IN setup +20.484 ns, hold +0.360 ns at the fast corner
+       (SCAN_IN[0])
    * - SCAN_OUT, SPI_MISO, STROBE, IRQ, DOUT, DOUT_VALID
      - Valid from 24 ns after the edge until the next rising edge
-     - SCAN_OUT setup +13.875 ns, hold +3.369 ns
+     - SCAN_OUT setup +13.925 ns, hold +3.389 ns
    * - DOUT_CLK
      - As the outputs, counted from the falling edge
-     - Setup +13.067 ns, hold +3.610 ns
+     - Setup +13.380 ns, hold +3.588 ns
    * - RST_N
      - Changed only between patterns, with CLK stopped
      - Not timed
@@ -356,8 +361,8 @@ Open items
 Each row of signoff/pending, with its figure. Over the die less the pixel
 array and its 30 um halo, which is the area the chip draws, every layer is
 within the kit's global range and every 800 um window clear of the pixel
-array within its window range (scripts/check_density.py on release 1.4's
-GDS, run 032, as on release 1.3's, 1.2's, 1.1's and 1.0.1's). The density rules below fail over the
+array within its window range (scripts/check_density.py on release 1.4.1's
+GDS, run 033, as on release 1.4's, 1.3's, 1.2's, 1.1's and 1.0.1's). The density rules below fail over the
 whole die only because the black box holds no Activ, GatPoly or metal. At commit
 2fcf796 the rows stood under the ECO's configuration (``aukiview_eco``) with
 the same figures, and under the chip's (``aukiview``); later commits keep
@@ -375,16 +380,16 @@ the chip's alone.
        282 of them moved aside by the router. It says how far the layout
        moved, and bears on no function or limit
    * - ``aukiview:drc:rule/AFil.g``
-     - Activ 39.8% over the chip's own area, 28.6% over the whole die,
+     - Activ 39.8% over the chip's own area, 28.7% over the whole die,
        against 35%
    * - ``aukiview:drc:rule/GFil.g``
-     - GatPoly 16.5% over the chip's own area, 11.9% over the whole die,
+     - GatPoly 16.5% over the chip's own area, 12.0% over the whole die,
        against 15%
    * - ``aukiview:drc:rule/M1.j``
      - Metal1 47.5% over the chip's own area, 34.2% over the whole die,
        against 35%
    * - ``aukiview:drc:rule/M2.j``
-     - Metal2 46.7% over the chip's own area, 33.5% over the whole die,
+     - Metal2 46.8% over the chip's own area, 33.5% over the whole die,
        against 35%
    * - ``aukiview:drc:rule/AFil.g2``
      - Activ under 25% in 20 windows of 800 um, each over the black box
@@ -392,18 +397,12 @@ the chip's alone.
      - Metal1 to Metal5 under 25% in 16, 19, 15, 14 and 15 windows of
        800 um, each over the black box
 
-   * - ``check_utilization`` (the project's own check)
-     - 51.3% of the core less the pixel array, the SRAMs and their halos,
-       against 50% and a tolerance of 1.0 point: the partition's cells grew
-       from 610,571 to 624,970 um2 with the mend of a load beside a skipped
-       masked write and the placement that routes it
-
 The chip's global routing also ends one track over the adjusted capacity
-at one tile, with free tracks, by the partition's south-west corner, and
-the detailed router leaves no marker (run 032).
+at each of two tiles, with free tracks, by the partition's south-west
+corner, and the detailed router leaves no marker (run 033).
 
 The pixel array is a black box in this GDS, drawn as its pins and outline,
 so the density rules over its 2.3 mm2 are judged only once its own GDS is
 merged in its place. The partition passes every density rule on its own
-die, its Metal5 with supply straps over its PE rows (37.2%) and its Metal3
-at 35.08% against the kit's 35% (run 032).
+die, its Metal5 with supply straps over its PE rows (37.6%) and its Metal3
+at 35.24% against the kit's 35% (run 033).

@@ -4,7 +4,7 @@ Aukiview-VPU interface specification
 This page specifies what you see at the chip's pins: the pads, the SPI
 target with its registers and memories, the result port, the trigger,
 strobe and interrupt pins, and the pixel-array macro's own pins, for
-release 1.4 of the chip. All times are in cycles of ``clk`` (140 MHz,
+release 1.4.1 of the chip. All times are in cycles of ``clk`` (140 MHz,
 7.142 ns) unless a unit is given.
 
 Pins

@@ -609,8 +609,8 @@ of each metal in pieces at least 1 um wide, at most 5 um across, 0.42 um
 apart and 0.42 um off drawn metal. A piece of the open area that fits
 within 5 um is kept whole, a strip narrower than that across is cut into
 equal lengths from its own ends, and wider pieces are cut on a lattice. The
-cells hold 39.1% Activ and 19.7% GatPoly, so no front-end fill is needed.
-With the fill, the density of the die is (run 032):
+cells hold 38.8% Activ and 19.8% GatPoly (run 033), so no front-end fill is needed.
+With the fill, the density of the die is (run 033):
 
 .. list-table::
    :header-rows: 1
@@ -619,20 +619,20 @@ With the fill, the density of the die is (run 032):
      - Drawn
      - With fill
    * - Metal1
-     - 34.3%
-     - 47.3%
+     - 33.9%
+     - 47.5%
    * - Metal2
-     - 11.6%
-     - 38.8%
+     - 10.9%
+     - 40.1%
    * - Metal3
-     - 30.0%
-     - 35.08% (the kit's deck)
+     - 29.0%
+     - 35.24% (the kit's deck)
    * - Metal4
-     - 10.5%
-     - 44.3%
+     - 11.0%
+     - 42.6%
    * - Metal5
-     - 29.6%
-     - 37.2%
+     - 30.7%
+     - 37.6%
    * - TopMetal1
      - 5.6%
      - 31.6%
@@ -644,7 +644,7 @@ Without its supply straps, Metal5 held 24.5% drawn and 32.7% with fill, under
 the kit's global minimum of 35% (run 021): it carries the rows' horizontal
 wires with Metal3, the room between them is mostly too narrow for fill, and
 channels kept free of wires for fill ran global routing over capacity.
-Metal3, at 35.08%, is the layer with the least margin now.
+Metal3, at 35.24%, is the layer with the least margin now.
 
 Fill keeps 2.5 um off the die's edge on Metal1 to Metal5 and 5 um on the top
 metals. The chip's TopMetal2 straps cross the partition east to west, so its
@@ -829,10 +829,10 @@ enable on the low phase, so the enable must be set up before the gate's
 clock rises, which arrives ahead of its registers by the delay of the tree
 behind it. The layout builds the gates' own trees first and the trunk
 ends' trees after them, so that the tree builder counts the time behind
-each gate. In release 1.4 the latest register
-(``u_dout_port.read_record[3]``) is reached at 3.435 ns, 0.29 ns past the
-mean register arrival of 3.143 ns, which keeps the flat insertion within
-the 3.5 ns budget and the skew at 0.461 ns (run 032).
+each gate. In release 1.4.1 the latest register
+(``u_loader.trb2_capture[61]``) is reached at 3.351 ns, 0.26 ns past the
+mean register arrival of 3.089 ns, which keeps the flat insertion within
+the 3.5 ns budget and the skew at 0.441 ns (run 033).
 
 The clock enters at the top-left corner. A root buffer beside the pad drives
 two wide-wire branches placed by script, one down the left column to the

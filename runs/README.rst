@@ -299,3 +299,13 @@ of each run stands beside this table.
      - black-box density (pending) / clean
      - 297,449 / 624,970
      - `032 <032-release-1-4-load-beside-masked-write.rst>`_
+   * - 033
+     - Release 1.4.1: make signoff from an empty build on commit 26ad7da (release 1.4's RTL; partition's clock tree at a slew aim of 0.10 ns, row gates clear of the straps, Metal5 reserve 0.06)
+     - Sign-off: pe_array PASS (27); aukiview OPEN (29 passed, drc open on black-box density); own checks 10 of 10 PASS (utilization 50.9%, clock insertion 3.351 ns)
+     - 0 (latches) / +0.310
+     - 0
+     - +0.081 (fast, both modes) / +0.050 (fast); +0.049 flat
+     - 2 tiles / 0
+     - black-box density (pending) / clean
+     - 298,893 / 617,482
+     - `033 <033-release-1-4-1-partition-tree-and-routing.rst>`_
